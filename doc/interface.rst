@@ -1,0 +1,812 @@
+Lydney-MFA interface
+====================
+
+Lydney-MFA takes multicast cell descriptors on two lanes, groups the cells of each
+fanout set into frames of up to eight cells, and hands each frame off as one
+multicast frame descriptor plus unicast copies for the destinations that are not
+eligible when the frame closes. This page specifies what is seen at the ports and
+registers of ``mfa_top`` and at the ports of the ``mfa_slice`` partition. It is
+the reference for the testbench and the reference model.
+
+All datapath logic runs on ``clk``. The APB slave runs on ``apb_pclk``, which is
+asynchronous to ``clk``. Every interface is valid/ready unless noted: a word
+moves in each cycle in which both ``valid`` and ``ready`` are high at the rising
+edge of ``clk``. Once ``valid`` is high, the sender holds it and the word until
+the transfer happens. ``ready`` may fall without a transfer.
+
+Top-level ports
+---------------
+
+Bit 0 is the least significant bit of every bus. The pin order on each edge is
+given under `Pin order`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 850 MHz (1.176 ns) in func and bist, 100 MHz in shift
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - reset of the ``clk`` domain, active low, asserted asynchronously
+   * - ``desc0_valid``, ``desc1_valid``
+     - in
+     - 1
+     - south
+     - cell descriptor valid, lane 0 and lane 1
+   * - ``desc0_ready``, ``desc1_ready``
+     - out
+     - 1
+     - south
+     - cell descriptor ready (registered)
+   * - ``desc0_data``, ``desc1_data``
+     - in
+     - 96
+     - south
+     - cell descriptor, `Cell descriptor`_
+   * - ``elig_valid``
+     - in
+     - 1
+     - south
+     - eligibility vector valid
+   * - ``elig_ready``
+     - out
+     - 1
+     - south
+     - eligibility ready (registered, high whenever the ``clk`` domain is out of reset)
+   * - ``elig_vector``
+     - in
+     - 64
+     - south
+     - bit d set: destination d may take multicast
+   * - ``ucast0_valid`` .. ``ucast3_valid``
+     - out
+     - 1
+     - south
+     - unicast copy valid; each valid cycle spends one credit
+   * - ``ucast0_data`` .. ``ucast3_data``
+     - out
+     - 48
+     - south
+     - unicast copy, `Unicast copy`_
+   * - ``ucast0_credit`` .. ``ucast3_credit``
+     - in
+     - 1
+     - south
+     - one credit returned in each cycle in which it is high
+   * - ``frame_valid``
+     - out
+     - 1
+     - south
+     - frame descriptor valid
+   * - ``frame_ready``
+     - in
+     - 1
+     - south
+     - frame descriptor ready
+   * - ``frame_data``
+     - out
+     - 128
+     - south
+     - frame descriptor, `Frame descriptor`_
+   * - ``free0_valid``, ``free1_valid``
+     - out
+     - 1
+     - south
+     - buffer-free valid
+   * - ``free0_ready``, ``free1_ready``
+     - in
+     - 1
+     - south
+     - buffer-free ready
+   * - ``free0_data``, ``free1_data``
+     - out
+     - 24
+     - south
+     - buffer-free word, `Buffer-free word`_
+   * - ``apb_pclk``
+     - in
+     - 1
+     - west
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - west
+     - reset of the APB slave, active low, asserted asynchronously
+   * - ``apb_paddr``
+     - in
+     - 12
+     - west
+     - byte address; bits 1:0 are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - west
+     - APB control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - west
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - west
+     - read data, valid in the cycle with ``apb_pready`` high
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - west
+     - transfer end and error
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable; also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - west
+     - test mode: resets under port control, SRAM read data from the scan stand-in flops
+   * - ``scan_in``
+     - in
+     - 152
+     - west
+     - chain inputs: bits 23:0 the top's chains, bits 24+16s+i chain i of slice s
+   * - ``scan_out``
+     - out
+     - 152
+     - west
+     - chain outputs, numbered as ``scan_in``
+
+Word formats
+------------
+
+Cell descriptor
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - fanout
+     - destinations of the cell; all zero is an empty fanout
+   * - 83:64
+     - cell
+     - cell pointer of the buffer manager
+   * - 86:84
+     - class
+     - traffic class
+   * - 95:87
+     - length
+     - cell length; the block does not read it
+
+Frame descriptor
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - multicast
+     - destinations that take this frame as multicast
+   * - 83:64
+     - first
+     - pointer of the frame's first cell
+   * - 87:84
+     - count
+     - cells in the frame, 1 to 8
+   * - 90:88
+     - class
+     - traffic class
+   * - 101:91
+     - key
+     - queue key of the frame
+   * - 105:102
+     - sequence
+     - frame sequence number of the queue, modulo 16
+   * - 127:106
+     - reserved
+     - always zero
+
+Unicast copy
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 5:0
+     - destination
+     - the one destination of this copy
+   * - 25:6
+     - first
+     - pointer of the frame's first cell
+   * - 29:26
+     - count
+     - cells in the frame, 1 to 8
+   * - 32:30
+     - class
+     - traffic class
+   * - 43:33
+     - key
+     - queue key of the frame
+   * - 47:44
+     - sequence
+     - frame sequence number of the queue
+
+Buffer-free word
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - first
+     - first cell of the run to return
+   * - 23:20
+     - count
+     - cells in the run, 1 to 8, linked from ``first`` in the buffer manager
+
+Queue-state word
+~~~~~~~~~~~~~~~~
+
+The queue-state SRAM holds one word per queue. The same layout is returned by
+the register ``DBG_STATE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - first
+     - first cell of the partial frame
+   * - 22:20
+     - count
+     - cells in the partial frame, 0 to 7 (a frame closes when it reaches 8)
+   * - 25:23
+     - class
+     - class of the partial frame
+   * - 29:26
+     - sequence
+     - sequence number that the next frame of this queue will carry
+   * - 31:30
+     - age
+     - sweep visits since the last cell arrived
+
+With count 0, only ``sequence`` is defined. The residue SRAM holds, per queue,
+the fanout set of the partial frame (64 bits, defined when count is not 0).
+
+Frame record
+~~~~~~~~~~~~
+
+Each slice has 512 frame records in two banks of 256; record bit 0 picks the
+bank and bits 8:1 the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - first
+     - first cell of the frame
+   * - 22:20
+     - count
+     - cells in the frame minus one
+   * - 29:23
+     - owed
+     - hand-offs still owed (frame descriptor and copies), 1 to 65
+   * - 30
+     - allocated
+     - record in use
+   * - 31
+     - held
+     - the owed count lives in the in-progress flops, not in this word
+   * - 33:32
+     - reserved
+     - written zero
+
+Queue key
+---------
+
+Each descriptor is given an 11-bit queue key from its fanout and class. Key
+bits 2:0 select the slice and bits 10:3 the queue inside it. The fanout is cut
+into six chunks of 11 bits, chunk ``k`` being ``fanout[11k+10:11k]`` (chunk 5
+holds bits 63:55 and is padded with two zero bits at the top). Each chunk is
+rotated left by ``k`` places within 11 bits, and the six are XORed. The class
+is then XORed into bits 2:0 and into bits 10:8::
+
+    key = rotl(c0,0) ^ rotl(c1,1) ^ rotl(c2,2) ^ rotl(c3,3) ^ rotl(c4,4) ^ rotl(c5,5)
+    key[2:0]  ^= class
+    key[10:8] ^= class
+
+For example, fanout ``0x3`` (destinations 0 and 1) with class 0 gives key
+``0x003``, slice 3, queue 0. An empty fanout with class ``c`` gives key
+``{c, 5'b0, c}``.
+
+Normal operation
+----------------
+
+A queue holds the partial frame of one fanout set and class. A cell is appended
+to its queue's partial frame when the frame has the same fanout and class, or
+when the queue's count is 0. The first cell of a frame sets its ``first`` field.
+When the count reaches 8 the frame closes.
+
+A frame also closes:
+
+* when a cell with another fanout or class reaches its queue (the new cell then
+  starts the next frame of that queue);
+* when a cell with an empty fanout reaches its queue (the empty cell is then
+  returned at once on a free lane as a run of one, and starts no frame);
+* when the idle sweep has visited the queue ``idle_limit`` times with no cell
+  arriving in between (register ``SWEEP``);
+* while ``CTRL.drain`` is 1, at the sweep's next visit to the queue.
+
+At close, the frame's multicast set is its fanout ANDed with the slice's current
+eligibility vector, and every other destination of the fanout gets one unicast
+copy. A frame whose multicast set is empty sends no frame descriptor. Each
+destination of the fanout therefore receives each cell of the frame exactly
+once, either in the frame descriptor or in its own copy. The queue's sequence
+number is carried by the frame and its copies and then incremented.
+
+While a frame descriptor waits in its slice, the eligibility vector can shrink.
+The destinations that the waiting frame loses from its multicast set are served
+as unicast copies (shrink copies), which go ahead of all ordinary copies at every
+stage. A frame descriptor whose multicast set becomes empty is dropped. A frame
+descriptor presented on the slice's ``frm_`` port, or already in the top level,
+no longer shrinks. Growth of the vector changes no closed frame.
+
+A hand-off is a frame descriptor or a copy. Once every hand-off of a frame has
+been taken from its slice, the frame's cells are returned as one buffer-free word
+(``first``, ``count``). The free word leaves the block only after every hand-off
+that was taken from the same slice before it has left the block, so the buffer
+manager never reuses a cell that a waiting hand-off still names.
+
+Eligibility
+~~~~~~~~~~~
+
+The block keeps the last vector taken on the ``elig_`` port. ``elig_ready`` is
+high in every cycle in which the ``clk`` domain is out of reset, so a new vector
+can be taken every cycle. A vector reaches the slices three cycles after it is
+taken. After a reset no frame closes until the first vector after that reset
+has reached the slices.
+
+Credits
+~~~~~~~
+
+Each unicast lane has 8 credits after reset. A cycle with ``ucastN_valid`` high
+spends one, and each cycle with ``ucastN_credit`` high returns one. The block
+never presents a copy on a lane with no credit. Returning more than 8 credits is
+a protocol error of the receiver, and the count saturates at 8.
+
+Rates and latency
+~~~~~~~~~~~~~~~~~
+
+With fanout sets spread evenly over the slices, the block takes two descriptors
+a cycle and sends four copies a cycle. A shrinking eligibility vector reaches the
+first shrink copy at the ``ucast`` edge in at most 10 cycles, counted from the
+cycle in which the vector is taken, when the lane has credit.
+
+Order
+~~~~~
+
+* Frames of one queue leave on ``frame_`` in sequence order; a dropped frame
+  leaves a gap in the sequence.
+* Copies of one frame leave in any order and on any lane.
+* Between the frame port and the unicast lanes, and between different queues,
+  the order is free. The sequence field is informational and does not let the
+  egress restore order across these ports.
+* Free words from one slice leave in the order in which the slice releases them;
+  between slices, and between the two free lanes, the order is free.
+* Cells of one queue arriving in one cycle on both lanes are taken in lane order,
+  lane 0 first.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two descriptors of one queue in one cycle
+     - lane 0's cell is appended first, then lane 1's
+   * - A descriptor and the idle sweep on one queue in one cycle
+     - the cell is appended and the queue's age restarts; the sweep closes nothing
+   * - A cell with another fanout or class, or an empty fanout, on a queue with a
+       partial frame
+     - the partial frame closes first, then the cell is handled
+   * - A frame reaching 8 cells and an eligibility change in one cycle
+     - the frame closes with the vector that the slice held before the change
+   * - An eligibility shrink and a frame descriptor being taken by the top in one
+       cycle
+     - the taken descriptor keeps its multicast set; only descriptors still in the
+       slice's queue shrink
+   * - Two shrinks of one waiting frame
+     - each lost destination gets one copy; a destination lost, regained and lost
+       again gets one copy in all
+   * - Close with no free frame record
+     - the close waits, and the slice stops taking arrivals until a record is freed
+   * - A free word and a hand-off of the same slice taken in one cycle
+     - the hand-off counts as taken before the free word
+   * - ``DBG_QUEUE`` read of a queue that is receiving cells
+     - returns the state before or after each cell; the order is free
+   * - APB write of ``CTRL`` and a drain completing in one cycle
+     - the write wins
+   * - ``BIST_CTRL.start`` while BIST runs
+     - ignored
+
+Registers
+---------
+
+The APB slave answers every access with one wait state or more; ``apb_pready``
+rises once the access has been carried out in the ``clk`` domain. Addresses not
+listed answer with ``apb_pslverr`` and read zero. Writes to read-only registers
+are ignored without an error. The reset values hold after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - 31:0
+     - RO
+     - 0x4D46_4101
+     - block identifier and revision
+   * - 0x004
+     - CTRL
+     - 0
+     - RW
+     - 0
+     - drain: the sweep closes every partial frame that it visits, one visit a
+       cycle
+   * - 0x008
+     - SWEEP
+     - 7:0
+     - RW
+     - 16
+     - interval: cycles between sweep steps; 0 stops the sweep
+   * - 
+     - 
+     - 9:8
+     - RW
+     - 3
+     - idle_limit: visits without a cell before a partial frame closes; 0 turns
+       idle closing off
+   * - 0x00C
+     - STATUS
+     - 0
+     - RO
+     - 
+     - idle: no partial or closed frame, record or hand-off is held anywhere in
+       the block
+   * - 
+     - 
+     - 1
+     - RO
+     - 
+     - bist_busy
+   * - 
+     - 
+     - 2
+     - RO
+     - 
+     - bist_done: a BIST run has ended since reset
+   * - 
+     - 
+     - 3
+     - RO
+     - 
+     - init_busy: the slices are clearing their queue state
+   * - 
+     - 
+     - 4
+     - RO
+     - 
+     - elig_seen: a vector has been taken since reset
+   * - 0x010
+     - BIST_CTRL
+     - 0
+     - W
+     - 0
+     - start: writing 1 starts a BIST run; reads as bist_busy
+   * - 0x014
+     - BIST_FAIL
+     - 31:0
+     - RO
+     - 0
+     - bit 4s+m: macro m of slice s failed (m = 0 residue, 1 queue state, 2 frame
+       bank 0, 3 frame bank 1)
+   * - 0x018
+     - BIST_CYCLES
+     - 15:0
+     - RO
+     - 0
+     - ``clk`` cycles of the last run, from start to done
+   * - 0x020
+     - DBG_QUEUE
+     - 10:0
+     - RW
+     - 0
+     - queue key; a write reads that queue's state into the DBG registers before
+       the write completes
+   * - 0x024
+     - DBG_STATE
+     - 31:0
+     - RO
+     - 0
+     - queue-state word of the queue, including a partial frame held in the
+       slice's flops
+   * - 0x028
+     - DBG_RESIDUE_LO
+     - 31:0
+     - RO
+     - 0
+     - residue bits 31:0 (the partial frame's fanout)
+   * - 0x02C
+     - DBG_RESIDUE_HI
+     - 31:0
+     - RO
+     - 0
+     - residue bits 63:32
+
+The debug window returns the live partial frame: a frame held in the frame
+packer's flops is read from there, any other from the SRAMs. The ``age`` field
+is timing dependent and is not compared by the testbench.
+
+BIST
+----
+
+A write of 1 to ``BIST_CTRL.start`` runs March C- (up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; down r0) on all 32 macros at once, first with a solid
+background and then with a checkerboard, one operation a cycle. A run takes
+about 5,200 cycles and sets one sticky fail bit per macro, readable in
+``BIST_FAIL``. A run discards every frame held in the block: it is started
+right after reset, or once ``STATUS.idle`` reads 1 after a drain. While BIST
+runs and until every slice has cleared its queue state after it, the descriptor
+``ready`` outputs are low and no frame closes.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Ports meanwhile
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+     - every ``clk``-domain flop: frames, records, credits (back to 8), the
+       eligibility vector, registers, BIST results
+     - ``desc*_ready``, ``elig_ready`` low; ``ucast*_valid``, ``frame_valid``,
+       ``free*_valid`` low; APB accesses answer with ``apb_pslverr`` and have no
+       effect
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles
+     - the APB slave and its side of the handshake into ``clk``
+     - ``apb_pready`` low; the ``clk`` domain keeps running, and registers keep
+       their values
+   * - both
+     - the longer of the two
+     - everything
+     - as above
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. After ``rst_n`` is released, each slice
+writes zero to all 256 queue-state words (``init_busy``), which takes 256
+cycles; the same clear follows every BIST run. Descriptor ready stays low until
+the clear is done. An APB transfer in progress when ``apb_presetn`` is asserted
+is abandoned: a write either takes effect or not, and the order is free. An APB
+transfer in progress when ``rst_n`` is asserted ends with ``apb_pslverr``.
+
+The 64-cycle minimum of ``rst_n`` covers the reset synchronizer (2 cycles), the
+reset pipeline to the slices (3 cycles) and the 4-phase APB handshake, whose
+``apb_pclk`` side must see the ``clk`` domain in reset (3 ``apb_pclk`` cycles,
+about 30 ns, or 26 ``clk`` cycles) and drop its request before the ``clk`` side
+leaves reset.
+
+Slice ports
+-----------
+
+``mfa_slice`` has every port on its south edge. Every port except the scan ports
+is registered inside the slice next to its pin, and its top-level end is a
+register in the south strip or the row channel. Valid/ready pairs are registered
+on both sides, so each slice input has a two-entry skid buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset pipeline, active low
+   * - ``slice_id``
+     - in
+     - 3
+     - slice number, tied at the top; becomes key bits 2:0 of every word sent
+   * - ``arr_valid``, ``arr_ready``
+     - in, out
+     - 1
+     - one arrival a cycle
+   * - ``arr_data``
+     - in
+     - 95
+     - 63:0 fanout, 83:64 cell, 86:84 class, 94:87 queue (key bits 10:3)
+   * - ``elig_valid``
+     - in
+     - 1
+     - a vector has been taken since reset
+   * - ``elig_vector``
+     - in
+     - 64
+     - current eligibility vector
+   * - ``copy0_valid``, ``copy0_ready``
+     - out, in
+     - 1
+     - ordinary copies
+   * - ``copy0_data``
+     - out
+     - 48
+     - unicast copy word
+   * - ``copy1_valid``, ``copy1_ready``
+     - out, in
+     - 1
+     - shrink copies only
+   * - ``copy1_data``
+     - out
+     - 48
+     - unicast copy word
+   * - ``frm_valid``, ``frm_ready``
+     - out, in
+     - 1
+     - frame descriptors
+   * - ``frm_data``
+     - out
+     - 128
+     - frame descriptor word
+   * - ``free_valid``, ``free_ready``
+     - out, in
+     - 1
+     - buffer-free words
+   * - ``free_data``
+     - out
+     - 24
+     - buffer-free word
+   * - ``cfg_sweep_interval``
+     - in
+     - 8
+     - from ``SWEEP``
+   * - ``cfg_idle_limit``
+     - in
+     - 2
+     - from ``SWEEP``
+   * - ``cfg_drain``
+     - in
+     - 1
+     - from ``CTRL``
+   * - ``dbg_req_valid``
+     - in
+     - 1
+     - one-cycle request to read a queue
+   * - ``dbg_req_queue``
+     - in
+     - 8
+     - queue index
+   * - ``dbg_rsp_valid``
+     - out
+     - 1
+     - one-cycle response, at most 16 cycles after the request
+   * - ``dbg_rsp_state``
+     - out
+     - 32
+     - queue-state word
+   * - ``dbg_rsp_residue``
+     - out
+     - 64
+     - residue word
+   * - ``dbg_idle``
+     - out
+     - 1
+     - the slice holds no partial frame, record or hand-off, and is not
+       clearing
+   * - ``dbg_init_busy``
+     - out
+     - 1
+     - the slice is clearing its queue state
+   * - ``bist_active``
+     - in
+     - 1
+     - selects the test side of every SRAM mux
+   * - ``bist_valid``
+     - in
+     - 1
+     - one March operation this cycle
+   * - ``bist_write``
+     - in
+     - 1
+     - 1 write, 0 read and compare
+   * - ``bist_addr``
+     - in
+     - 8
+     - word address
+   * - ``bist_pattern``
+     - in
+     - 2
+     - bit 0 invert, bit 1 checkerboard (data bit i XOR address bit 0 XOR i bit 0)
+   * - ``bist_clear``
+     - in
+     - 1
+     - clears the fail bits
+   * - ``bist_fail``
+     - out
+     - 4
+     - sticky fail bit per macro (0 residue, 1 queue state, 2 bank 0, 3 bank 1)
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - test controls, not registered
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - chain ends, not registered
+
+Pin order
+---------
+
+The neighbors' frozen interface lists fix the bit order on the south edge. The
+project's pin order, from west to east along the south edge, is::
+
+    desc0_valid desc0_ready desc0_data[0..95]
+    desc1_valid desc1_ready desc1_data[0..95]
+    elig_valid elig_ready elig_vector[0..63]
+    clk rst_n
+    ucast0_valid ucast0_credit ucast0_data[0..47] ... ucast3_valid ucast3_credit ucast3_data[0..47]
+    frame_valid frame_ready frame_data[0..127]
+    free0_valid free0_ready free0_data[0..23] free1_valid free1_ready free1_data[0..23]
+
+and from south to north along the west edge::
+
+    apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[0..11]
+    apb_pwdata[0..31] apb_prdata[0..31] apb_pready apb_pslverr
+    scan_en scan_mode scan_in[0..151] scan_out[0..151]

@@ -1,0 +1,118 @@
+# Lydney-MFA top level: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 28000
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[timing]
+max_delay_ns = 1.176
+
+# Core clock: 850 MHz in func and bist, 100 MHz scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# APB clock: 100 MHz, asynchronous to clk
+[[timing.clock]]
+name = "apb_pclk"
+modes = ["func", "bist", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Descriptor lanes
+[[timing.port]]
+name = ["desc0_*", "desc1_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# Eligibility vector: the scheduler is across the die
+[[timing.port]]
+name = ["elig_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+# Credited unicast lanes
+[[timing.port]]
+name = ["ucast0_*", "ucast1_*", "ucast2_*", "ucast3_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# Frame descriptor
+[[timing.port]]
+name = ["frame_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+# Buffer-free lanes
+[[timing.port]]
+name = ["free0_*", "free1_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+# APB, timed against apb_pclk
+[[timing.port]]
+name = ["apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata", "apb_prdata", "apb_pready", "apb_pslverr"]
+modes = ["func", "bist", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Scan data, timed against the shift clock
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Neighbours' drivers and loads, every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Throughput, latency and BIST length from the testbench's FIGURE lines
+[[goal]]
+figure = "bench_arrivals_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_copies_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_max_elig_to_copy_cycles"
+max = 10
+
+[[goal]]
+figure = "bench_max_bist_cycles"
+max = 12000
