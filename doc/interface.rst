@@ -773,7 +773,7 @@ on both sides, so each slice input has a two-entry skid buffer.
    * - ``bist_pattern``
      - in
      - 2
-     - bit 0 invert, bit 1 checkerboard (data bit i XOR address bit 0 XOR i bit 0)
+     - bit 0 invert, bit 1 checkerboard; data bit i at address a is pattern[0] XOR (pattern[1] AND (i[0] XOR a[0]))
    * - ``bist_clear``
      - in
      - 1
