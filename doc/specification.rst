@@ -1,0 +1,329 @@
+Lydney-MFA specification
+========================
+
+Lydney-MFA is the multicast frame aggregator of one ingress pipe of a fabric
+ingress chip. It takes up to two multicast cell descriptors a cycle, hashes each
+by its 64-bit fanout bitmap and class to one of 2,048 fanout-set queues spread
+over eight slices, and packs the cells of a queue into frames of up to eight
+cells. A closing frame goes out as one multicast frame descriptor for the
+destinations that are eligible at that moment, plus one unicast copy for each of
+the others. When the scheduler's eligibility vector shrinks, frames still
+waiting in their slice hand the lost destinations over as unicast copies.
+
+The block is built in ASAP7 at 850 MHz as one top level (``mfa_top``) and eight
+copies of one hardened partition (``mfa_slice``, instances ``u_slice0`` to
+``u_slice7``). Ports, words, registers and reset behaviour are specified in the
+interface specification. The module boundaries are in the unit specification.
+This page gives the sizes, rates, budgets, clocking and floorplan, with their
+derivations.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+     - Macros
+   * - top
+     - ``mfa_top``
+     - 1
+     - 14,000 cells
+     - none of its own
+   * - partition
+     - ``mfa_slice``
+     - 8
+     - 24,000 cells
+     - 4 single-port SRAMs
+
+The top instantiates ``mfa_slice`` with no parameter override, so every slice
+parameter has its final value as the module default. The sizing parameter is
+``OPEN_FRAMES``, the number of partial frames a slice holds in flops (planned 8,
+allowed 4 to 12). It does not change throughput, because a frame that is not
+held lives in the SRAMs and keeps filling.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice SRAM
+     - Macro
+     - Size (um)
+     - Content
+   * - residue
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - per queue, the partial frame's fanout set
+   * - queue state
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - per queue, first cell, count, class, sequence and idle age
+   * - frame bank 0 and 1
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - 512 frame records, record bit 0 selects the bank
+
+Every macro has one typical timing view only (clock to output 218 ps, setup
+50 ps). Timing through the macros is therefore an estimate, and a 10% derate is
+applied to them on top of the 5% on-chip variation. The kit's behavioural models
+OR the write data into the old word, so the project simulates with corrected
+models in which a write replaces the word.
+
+Access budget
+~~~~~~~~~~~~~
+
+At the sustained rate each slice takes 0.25 arrivals a cycle. The workload
+spreads 64 active fanout sets over each slice, so with 8 open frames about one
+arrival in eight hits a held frame and 0.22 a cycle miss. A miss reads the
+queue's residue and queue-state words and writes back the frame that it
+displaces. Frames close at eight cells, so a slice closes 0.031 frames a cycle,
+and each frame owes 17 hand-offs (one descriptor and 16 copies). The sweep
+visits one queue every 16 cycles by default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rate per slice (per cycle)
+     - Residue
+     - Queue state
+     - Each frame bank
+   * - arrival on a held frame
+     - 0.031
+     - 0
+     - 0
+     - 0
+   * - arrival on a queue not held (read)
+     - 0.219
+     - 0.219
+     - 0.219
+     - 0
+   * - write-back of the displaced frame
+     - 0.219
+     - 0.219
+     - 0.219
+     - 0
+   * - sweep visit (read, and write when the age changes)
+     - 0.063
+     - 0
+     - 0.078
+     - 0
+   * - close (record write)
+     - 0.031
+     - 0
+     - 0
+     - 0.016
+   * - take of a frame not in progress (read and write)
+     - 0.53 at most
+     - 0
+     - 0
+     - 0.53 at most
+   * - release (record read)
+     - 0.031
+     - 0
+     - 0
+     - 0.016
+   * - debug read
+     - software rate
+     - < 0.001
+     - < 0.001
+     - 0
+   * - total
+     -
+     - 0.44
+     - 0.52
+     - 0.56 at most
+
+The frame banks are shown at their worst, with every take of every hand-off
+going through a read-modify-write. Normally a frame's count stays in the
+in-progress flops until its last hand-off is taken, and the banks see only the
+close and release accesses. Every single-port macro stays below 0.7 accesses a
+cycle.
+
+Rates and latency
+-----------------
+
+Two descriptor lanes give two arrivals a cycle. With evenly spread fanout sets
+each slice takes 0.25 a cycle against a capacity of one, so the per-slice
+staging buffers in the dispatcher rarely fill. The four unicast lanes carry four
+copies a cycle, and each lane needs a credit back every cycle to sustain it. At
+two arrivals a cycle, frames of eight cells close at 0.25 a cycle, and a copy set
+of 16 destinations per frame gives the four copies a cycle. The frame port
+carries 0.25 frames a cycle against its capacity of one.
+
+Each slice sends ordinary copies on ``copy0_`` and shrink copies on ``copy1_``,
+one of each a cycle. Shrink copies have their own buffers and ready signals at
+every stage of the merge, so ordinary copies never block them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Eligibility change to first shrink copy
+   * - 1
+     - eligibility port register
+   * - 2
+     - column replica register in the south strip
+   * - 3
+     - slice pin register
+   * - 4
+     - shrink compare against waiting frames
+   * - 5
+     - ``copy1_`` port register in the slice
+   * - 6
+     - column node register in the south strip
+   * - 7
+     - unicast lane register at the edge
+
+The planned latency is 7 cycles against the limit of 10, when the lane has a
+credit. The three spare cycles cover a shrink copy that meets another shrink
+copy at a merge stage.
+
+One-cycle update loop
+~~~~~~~~~~~~~~~~~~~~~
+
+A slice may update one queue or record every other cycle, so the read-modify-
+write closes in the cycle after the SRAM read. The loop runs from the macro's
+clock through its output, the one test gate on the read data, the update logic
+and the write-data wire into the same macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 1,176
+   * - setup uncertainty
+     - 35
+   * - macro clock to output, derated by 15%
+     - 251
+   * - macro setup, derated by 15%
+     - 58
+   * - clock skew between macro and logic allowed
+     - 30
+   * - left for the read-data gate, update logic and wire
+     - 802
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.176 ns in func and bist, 10 ns in shift
+     - datapath, BIST, registers
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 10 ns, asynchronous to ``clk``
+     - APB slave only
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``bist_active``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk`` 1.176 ns, ``apb_pclk`` 10 ns
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - ``clk`` 1.176 ns, ``apb_pclk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - both 10 ns
+
+``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the APB slave. Each is
+asserted asynchronously and released through a two-flop synchronizer in its own
+domain. ASAP7 has no scan flop with an asynchronous reset, so every other flop
+takes a synchronous reset from the synchronizer, pipelined to the slices. The
+two flops of each reset synchronizer are the only flops that are not scan flops.
+In ``scan_mode`` the synchronizer output follows the reset port, so reset is
+under port control during test.
+
+The APB slave carries each transfer into ``clk`` by a 4-phase request and
+acknowledge handshake through two-flop synchronizers. Address, data and
+direction are held stable while the request is high, so they cross as
+qualified data.
+
+BIST and scan
+-------------
+
+One controller in the west strip of the top runs March C- (10 operations per
+word) on all 32 macros at once, first with a solid background and then with a
+checkerboard: 2 x 10 x 256 = 5,120 operations at one a cycle, plus the command
+pipeline and the last compare, about 5,130 cycles against the limit of 12,000.
+The command reaches each slice through three register stages (controller
+output, column register, slice pin register).
+
+Each macro sits in a wrapper with one mux gate on each address and control pin,
+no gate on the write data, and one gate on each read-data bit. During BIST the
+read-data gate delivers the BIST write data and the slice's update logic passes
+it unchanged to the write-data pin, so the one-cycle update loop holds exactly
+one test gate. In ``scan_mode`` the read-data gate delivers scan stand-in flops
+that also observe the write data.
+
+Every flop is a mux-D scan flop, apart from the reset synchronizers. Chains are
+stitched by placement inside each instance: 16 chains in each slice and 24 at
+the top, none over 400 flops, one clock domain per chain. Clock gates take their
+test enable from ``scan_en``. The top's ports ``scan_in[151:0]`` and
+``scan_out[151:0]`` hold the top's 24 chains in bits 23:0 and chain ``i`` of
+slice ``s`` in bit ``24 + 16s + i``.
+
+Floorplan
+---------
+
+The slice is near square at 52% starting utilization. The residue and
+queue-state macros stand on the west edge, mirrored so that their pins face
+east, and the two frame banks on the east edge with their pins facing west. The
+bitmap update unit sits by the west pins, the reference-count engine by the
+east pins, and the frame packer between them. Every slice pin is on the south
+edge on M5, with the clock pin at the centre. The slice routes on M2 to M6, and
+its supply pins are its M6 straps.
+
+The top is two rows of four slices, all in orientation R0. Column ``c`` holds
+slice ``c`` in the south row and slice ``c + 4`` in the north row. A south strip
+holds the dispatcher and its staging, the column and centre merge nodes and the
+port registers. A west strip holds the APB registers, the BIST controller and
+the scan ports. The far row's data nets run on M7 straight over the near-row
+slice of its column, and its scan, configuration, debug and BIST nets run along
+the row channel that its pins face.
+
+The south strip's height follows from the nets that cross it. About 900 nets
+cross the cut between columns 1 and 2 (the descriptor staging outputs of the
+east columns, the eligibility replicas, and the merge inputs of the west
+columns). The slices block M2 to M6 and M7 runs vertically, so these nets use
+the horizontal layers M4 and M6 in the strip. M4 (48 nm pitch) and M6 (64 nm
+pitch) give 36 tracks per um of height, and at half of them usable for long
+nets, 900 nets need about 50 um. The strip is 48 um.
+
+Power
+-----
+
+Power comes down M9 (vertical) and M8 (horizontal) from the chip's bumps, one
+per rail every 50 um, each modelled as feed points along the straps under its
+16 um pad. M7 straps join M8 to the slices' M6 supply pins and to the top's M5
+and M6 straps. The 3% static drop is shared as 0.5% inside the slice and 2.5%
+from the bumps to the slice pins, because the two drops add. At about 25 mW a
+slice, 20 mW for the top and the macros' 1.2 to 2.0 mW, the block draws about
+0.3 A at 0.7 V.
