@@ -6,6 +6,7 @@
     "rtl/mfa_clock_gate.sv",
     "rtl/mfa_fifo.sv",
     "rtl/mfa_skid.sv",
+    "rtl/mfa_gated_register.sv",
     "rtl/mfa_sram.sv",
     "rtl/mfa_bitmap_update.sv",
     "rtl/mfa_frame_packer.sv",
@@ -15,6 +16,7 @@
     "rtl/mfa_handoff.sv",
     "rtl/mfa_slice.sv",
     "rtl/mfa_queue_hash.sv",
+    "rtl/mfa_staging_buffer.sv",
     "rtl/mfa_dispatcher.sv",
     "rtl/mfa_elig_broadcast.sv",
     "rtl/mfa_copy_allocator.sv",
@@ -26,6 +28,7 @@
     "rtl/mfa_bist_controller.sv",
     "rtl/mfa_apb_slave.sv",
     "rtl/mfa_registers.sv",
+    "rtl/mfa_column_control.sv",
     "rtl/mfa_top.sv"
   ],
   "inc": [],
