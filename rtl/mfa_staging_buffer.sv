@@ -80,8 +80,9 @@ module mfa_staging_buffer #(
       assign shift_data = '0;
     end
 
-    // The gate also opens in reset so that the entry clears synchronously.
-    assign load = take_shift[i] | take_lane0[i] | take_lane1[i] | ~rst_n;
+    // Entry data has no reset, because held[] marks what is valid. This
+    // saves a gate on each of the 6,080 staging bits of the top.
+    assign load = take_shift[i] | take_lane0[i] | take_lane1[i];
 
     mfa_clock_gate u_gate (
       .clk(clk),
@@ -91,13 +92,9 @@ module mfa_staging_buffer #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= ({WIDTH{take_shift[i]}} & shift_data)
-               | ({WIDTH{take_lane0[i]}} & write0_data)
-               | ({WIDTH{take_lane1[i]}} & write1_data);
-      end
+      value <= ({WIDTH{take_shift[i]}} & shift_data)
+             | ({WIDTH{take_lane0[i]}} & write0_data)
+             | ({WIDTH{take_lane1[i]}} & write1_data);
     end
 
     assign entry[i] = value;
