@@ -421,8 +421,8 @@ Order
 * Between the frame port and the unicast lanes, and between different queues,
   the order is free. The sequence field is informational and does not let the
   egress restore order across these ports.
-* Free words from one slice leave in the order in which the slice releases them;
-  between slices, and between the two free lanes, the order is free.
+* Free words from one slice leave in the order in which the slice releases them,
+  across both free lanes; between slices the order is free.
 * Cells of one queue arriving in one cycle on both lanes are taken in lane order,
   lane 0 first.
 
@@ -456,8 +456,9 @@ Where requests meet
      - the hand-off counts as taken before the free word
    * - ``DBG_QUEUE`` read of a queue that is receiving cells
      - returns the state before or after each cell; the order is free
-   * - APB write of ``CTRL`` and a drain completing in one cycle
-     - the write wins
+   * - Two free words of one slice on the two free lanes
+     - a free word enters a lane only when the other lane holds no free word of
+       its slice, so one slice's free words leave in release order
    * - ``BIST_CTRL.start`` while BIST runs
      - ignored
 
@@ -630,7 +631,10 @@ writes zero to all 256 queue-state words (``init_busy``), which takes 256
 cycles; the same clear follows every BIST run. Descriptor ready stays low until
 the clear is done. An APB transfer in progress when ``apb_presetn`` is asserted
 is abandoned: a write either takes effect or not, and the order is free. An APB
-transfer in progress when ``rst_n`` is asserted ends with ``apb_pslverr``.
+transfer in progress when ``rst_n`` is asserted ends with ``apb_pslverr``,
+unless its acknowledge had already crossed into ``apb_pclk`` (a window of about
+three ``apb_pclk`` cycles), in which case it completes normally. ``CTRL.drain``
+is a plain read-write bit; software clears it once ``STATUS.idle`` reads 1.
 
 The 64-cycle minimum of ``rst_n`` covers the reset synchronizer (2 cycles), the
 reset pipeline to the slices (3 cycles) and the 4-phase APB handshake, whose

@@ -123,11 +123,11 @@ visits one queue every 16 cycles by default.
      - 0
      - 0
      - 0.53 at most
-   * - release (record read)
-     - 0.031
+   * - release of a frame written back earlier (record write)
+     - 0.031 at most
      - 0
      - 0
-     - 0.016
+     - 0.016 at most
    * - debug read
      - software rate
      - < 0.001
@@ -150,7 +150,40 @@ Rates and latency
 
 Two descriptor lanes give two arrivals a cycle. With evenly spread fanout sets
 each slice takes 0.25 a cycle against a capacity of one, so the per-slice
-staging buffers in the dispatcher rarely fill. The four unicast lanes carry four
+staging buffers in the dispatcher rarely fill.
+
+``desc0_ready`` and ``desc1_ready`` are registered, so the dispatcher grants
+credits ahead. A slice's credit is held for at least three cycles (column
+register, staging output register, return register), and four more are kept
+back for the two cells taken in one cycle whose slice is not yet known and the
+two that may follow in the next. A cycle model with two cells offered every
+cycle to uniformly random slices gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Staging depth per slice
+     - Arrivals a cycle
+     - Cycles with ready low
+   * - 4
+     - 0.98
+     - 51%
+   * - 6
+     - 1.76
+     - 12%
+   * - 7
+     - 1.96
+     - 1.9%
+   * - 8
+     - 1.997
+     - 0.14%
+   * - 9
+     - 1.9999
+     - 0.007%
+
+The staging depth is 8 entries, counting the output register that drives the
+slice's ``arr_`` port. The dispatcher's unit testbench measured 1.997 arrivals a
+cycle with ready low in 0.16% of cycles. The four unicast lanes carry four
 copies a cycle, and each lane needs a credit back every cycle to sustain it. At
 two arrivals a cycle, frames of eight cells close at 0.25 a cycle, and a copy set
 of 16 destinations per frame gives the four copies a cycle. The frame port
