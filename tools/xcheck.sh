@@ -1,0 +1,32 @@
+#!/bin/sh
+# Four-state reset check in Poppy, from the project root:
+#   tools/xcheck.sh rtl [+xcheck_inject]
+#   tools/xcheck.sh netlist FOLDER NETLIST... [+xcheck_inject]
+set -eu
+threads="--threads 4 --build-threads 4"
+mode=$1
+shift
+case $mode in
+  rtl)
+    exec poppy sim -f tests/xcheck/xcheck.f -y rtl +libext+.sv --top xcheck_tb --seed 1 $threads "$@"
+    ;;
+  netlist)
+    folder=$1
+    shift
+    netlists=""
+    plusargs=""
+    for word in "$@"; do
+      case $word in
+        +*) plusargs="$plusargs $word" ;;
+        *) netlists="$netlists $word" ;;
+      esac
+    done
+    python3 scripts/scan_shift_check.py --models-only --top mfa_top --out "$folder" $netlists
+    exec poppy sim -f "$folder/models.f" $netlists tests/xcheck/xcheck_tb.sv --top xcheck_tb --seed 1 \
+      -nospecify $threads $plusargs
+    ;;
+  *)
+    echo "usage: tools/xcheck.sh rtl | netlist FOLDER NETLIST..." >&2
+    exit 2
+    ;;
+esac
