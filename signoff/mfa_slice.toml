@@ -29,3 +29,23 @@ sdc = ["constraints/mfa_slice.bist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mfa_slice.shift.sdc"]
+
+# Port budgets of the slice, derived with the port delays in the SDC. Every
+# port but the scan ports is registered next to its pin, with a register of
+# the top at the other end. Chain ends have 30% of the shift clock each side.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.30]
+output_ns = [0.01, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
