@@ -75,6 +75,7 @@
   "spec": "doc/specification.rst",
   "model": "model/mfa_model.py",
   "macros": [
+    "mfa_slice",
     "fakeram_256x64",
     "fakeram7_256x32",
     "fakeram7_256x34"
