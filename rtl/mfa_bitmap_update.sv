@@ -2,8 +2,9 @@
 // plan: the frame packer's stage-two write goes first, then its stage-one
 // read, and the clear after reset and after BIST writes zero words in the
 // cycles left over. The unit also paces the idle sweep and holds debug
-// requests, which the packer takes as background visits. While BIST runs, the
-// write data pins carry the read data unchanged.
+// requests, which the packer takes as background visits. BIST reaches the
+// port only through registers, so the logic in front of the wrapper's test
+// muxes holds no test gate of its own.
 module mfa_bitmap_update (
   input  logic        clk,
   input  logic        rst_n,
@@ -51,15 +52,20 @@ module mfa_bitmap_update (
   input  logic [31:0] state_rdata
 );
 
-  logic       active;
+  typedef enum logic [1:0] {
+    SOURCE_PACKER = 2'd0,
+    SOURCE_ZERO   = 2'd1,
+    SOURCE_READ   = 2'd2
+  } source_t;
+
+  source_t    write_source;
   logic       clear_write;
   logic [7:0] clear_addr;
 
-  assign active = rst_n & ~bist_active;
-
   // Clear after reset and after BIST. It takes the cycles in which the packer
-  // plans no access; while it runs, the packer only makes debug reads.
-  assign clear_write = active & init_busy & ~write_cycle & ~read_cycle;
+  // plans no access; while it runs, the packer only makes debug reads. The
+  // clear waits for the zero source, which comes a cycle after BIST ends.
+  assign clear_write = (write_source == SOURCE_ZERO) & ~write_cycle & ~read_cycle;
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
@@ -107,23 +113,27 @@ module mfa_bitmap_update (
     end
   end
 
-  // Debug requests. A request during BIST is answered at once with zero words
-  // because the SRAMs are not reachable then.
-  logic debug_pending;
+  // Debug requests. The SRAMs are out of reach while BIST runs, so a request
+  // then is answered with zero words and never reaches the packer. A request
+  // already waiting when BIST starts is answered the same way.
   logic debug_blank;
-
-  assign debug_blank = debug_pending & bist_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      debug_pending <= 1'b0;
+      debug_request <= 1'b0;
+      debug_blank <= 1'b0;
       debug_queue <= '0;
     end else begin
+      debug_blank <= 1'b0;
       if (dbg_req_valid) begin
-        debug_pending <= 1'b1;
+        debug_request <= ~bist_active;
+        debug_blank <= bist_active;
         debug_queue <= dbg_req_queue;
-      end else if (debug_blank || debug_taken) begin
-        debug_pending <= 1'b0;
+      end else if (debug_request && bist_active) begin
+        debug_request <= 1'b0;
+        debug_blank <= 1'b1;
+      end else if (debug_taken) begin
+        debug_request <= 1'b0;
       end
     end
   end
@@ -131,8 +141,6 @@ module mfa_bitmap_update (
   assign dbg_rsp_valid = debug_valid | debug_blank;
   assign dbg_rsp_state = debug_valid ? debug_state : '0;
   assign dbg_rsp_residue = debug_valid ? debug_residue : '0;
-
-  assign debug_request = debug_pending & ~bist_active;
 
   // Port. The address follows the packer's plan, which comes from registers,
   // so it does not wait for the slot lookup.
@@ -155,20 +163,41 @@ module mfa_bitmap_update (
   assign state_we = write_valid | clear_write;
   assign state_addr = port_addr;
 
-  // Write data. During BIST the read data gate carries the pattern, which
-  // goes straight back to the write pins; the select is the registered
-  // bist_active, so the update loop holds no further test gate.
-  always_comb begin
-    if (bist_active) begin
-      residue_wdata = residue_rdata;
-      state_wdata = state_rdata;
-    end else if (init_busy) begin
-      residue_wdata = '0;
-      state_wdata = '0;
+  // Write data source, chosen a cycle ahead: the packer's data, zero words
+  // while the clear runs, or the read data while BIST runs. The wrapper then
+  // delivers the BIST pattern as read data, so the pattern reaches the write
+  // pins with no test gate after the wrapper's own.
+  logic clear_next;
+
+  assign clear_next = init_busy & ~(clear_write & (clear_addr == 8'd255));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_source <= SOURCE_ZERO;
+    end else if (bist_active) begin
+      write_source <= SOURCE_READ;
+    end else if (clear_next) begin
+      write_source <= SOURCE_ZERO;
     end else begin
-      residue_wdata = write_residue_data;
-      state_wdata = write_state_data;
+      write_source <= SOURCE_PACKER;
     end
+  end
+
+  always_comb begin
+    case (write_source)
+      SOURCE_READ: begin
+        residue_wdata = residue_rdata;
+        state_wdata = state_rdata;
+      end
+      SOURCE_PACKER: begin
+        residue_wdata = write_residue_data;
+        state_wdata = write_state_data;
+      end
+      default: begin
+        residue_wdata = '0;
+        state_wdata = '0;
+      end
+    endcase
   end
 
 endmodule

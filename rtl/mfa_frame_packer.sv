@@ -498,9 +498,11 @@ module mfa_frame_packer #(
   assign rmw_age = (state_rdata[31:30] == 2'd3) ? 2'd3 : state_rdata[31:30] + 2'd1;
   assign rmw_close = cfg_drain | ((cfg_idle_limit != 2'd0) & (rmw_age >= cfg_idle_limit));
 
-  // SRAM write: the displaced slot, or the swept word when it holds a
-  // partial frame
-  assign write_valid = s2_valid & ((s2_fill & held_valid) | (s2_sweep & s2_sram & rmw_active));
+  // SRAM write: the displaced slot, or the swept word. A swept word with no
+  // partial frame is written back unchanged. The write enables then come from
+  // registers alone, and no path runs from the read data, through its test
+  // gate, to a test mux on the enables.
+  assign write_valid = s2_valid & ((s2_fill & held_valid) | (s2_sweep & s2_sram));
   assign write_residue = s2_fill;
   assign write_queue = s2_fill ? held_queue : s2_queue;
   assign write_residue_data = held_fanout;
@@ -508,6 +510,8 @@ module mfa_frame_packer #(
   always_comb begin
     if (s2_fill) begin
       write_state_data = {held_age, held_seq, held_class, held_count, held_first};
+    end else if (!rmw_active) begin
+      write_state_data = state_rdata;
     end else if (rmw_close) begin
       write_state_data = {2'd0, state_rdata[29:26] + 4'd1, state_rdata[25:23], 3'd0, state_rdata[19:0]};
     end else begin

@@ -5,6 +5,8 @@
 // written back to its record. A take for a frame without an entry becomes a
 // read-modify-write of its record bank, queued per bank. When a count reaches
 // zero the frame's free word is released and the record returns to the bitmap.
+// A free word that finds the free queue full is parked in its record, so the
+// frame holds only its record until a walking pointer fetches the word again.
 module mfa_refcount_engine #(
   parameter int IN_PROGRESS = 4
 ) (
@@ -302,6 +304,7 @@ module mfa_refcount_engine #(
 
   // Release arbiter: bank releases first, then a finished entry
   logic [1:0]  bank_release_valid;
+  logic [1:0]  bank_release_fetched;
   logic [23:0] bank_release_word [2];
   logic [8:0]  bank_release_record [2];
   logic [1:0]  bank_release_grant;
@@ -327,6 +330,82 @@ module mfa_refcount_engine #(
 
   assign return_valid = release_valid & release_ready;
 
+  // Parking. A release that the free queue cannot take now does not hold its
+  // bank or its entry: the record, which already holds the frame's first cell
+  // and count, is marked parked instead. One release is parked a cycle, a
+  // bank release first. A fetched release that is not taken stays parked.
+  logic [511:0] parked;
+  logic [1:0]   bank_release_park;
+  logic         park_done;
+  logic         park_valid;
+  logic [8:0]   park_record;
+  logic         unpark;
+
+  always_comb begin
+    bank_release_park = '0;
+    park_done = 1'b0;
+    park_record = entry_record[done_entry];
+    if (bank_release_valid[0] && !bank_release_grant[0] && !bank_release_fetched[0]) begin
+      bank_release_park[0] = 1'b1;
+      park_record = bank_release_record[0];
+    end else if (bank_release_valid[1] && !bank_release_grant[1] && !bank_release_fetched[1]) begin
+      bank_release_park[1] = 1'b1;
+      park_record = bank_release_record[1];
+    end else begin
+      park_done = done_any && !release_done;
+    end
+  end
+
+  assign park_valid = (|bank_release_park) || park_done;
+  assign unpark = |(bank_release_grant & bank_release_fetched);
+
+  // Parked records are found by a pointer that walks round them while any
+  // is parked, and read back from their bank when the free queue has room
+  logic [8:0] park_index;
+  logic [8:0] park_next;
+  logic       park_hit;
+  logic       fetch_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      park_index <= '0;
+      park_next <= 9'd1;
+      park_hit <= 1'b0;
+    end else if (unpark || (!park_hit && |parked)) begin
+      park_index <= park_next;
+      park_next <= park_next + 1'b1;
+      park_hit <= parked[park_next];
+    end
+  end
+
+  assign fetch_request = park_hit & release_ready & !bank_release_valid[park_index[0]];
+
+  for (genvar g = 0; g < 8; g++) begin : g_parked
+    logic        touch;
+    logic [63:0] group_d;
+
+    assign touch = init
+                 || (park_valid && park_record[8:6] == 3'(g))
+                 || (unpark && park_index[8:6] == 3'(g));
+
+    always_comb begin
+      for (int b = 0; b < 64; b++) begin
+        group_d[b] = !init
+                   && ((parked[64*g+b] && !(unpark && park_index == 9'(64*g+b)))
+                       || (park_valid && park_record == 9'(64*g+b)));
+      end
+    end
+
+    mfa_gated_register #(.WIDTH(64)) u_group (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .enable(touch),
+      .d(group_d),
+      .q(parked[64*g +: 64])
+    );
+  end
+
   // Entry updates
   for (genvar i = 0; i < IN_PROGRESS; i++) begin : g_entry
     logic create;
@@ -343,7 +422,7 @@ module mfa_refcount_engine #(
         entry_owed[i] <= open_owed;
       end else if (evict && victim == ENTRY_BITS'(i)) begin
         entry_live[i] <= 1'b0;
-      end else if (release_done && done_entry == ENTRY_BITS'(i)) begin
+      end else if ((release_done || park_done) && done_entry == ENTRY_BITS'(i)) begin
         entry_done[i] <= 1'b0;
       end else if (entry_live[i]) begin
         entry_owed[i] <= owed_next[i];
@@ -365,20 +444,8 @@ module mfa_refcount_engine #(
   end
 
   // Record banks
-  logic       bist_pass;
-  logic       bist_hold;
   logic [1:0] bank_idle;
   logic [1:0] queue_space;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bist_pass <= 1'b0;
-    end else begin
-      bist_pass <= bist_active;
-    end
-  end
-
-  assign bist_hold = bist_active | bist_pass;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic        write_push;
@@ -391,7 +458,10 @@ module mfa_refcount_engine #(
     logic [10:0] update_out;
     logic [2:0]  update_count;
     logic        issue;
+    logic        fetch;
+    logic        fetch_phase;
     logic        write_phase;
+    logic        write_update;
     logic [7:0]  flight_addr;
     logic [2:0]  flight_delta;
     logic [6:0]  owed_sum;
@@ -451,18 +521,35 @@ module mfa_refcount_engine #(
 
     // Bank order: the write of a read-modify-write, queued writes, then reads.
     // A record is only read once every write queued before has been done.
-    assign write_pop = write_valid & !write_phase & !bist_hold;
-    assign issue = update_valid & !write_valid & !write_phase & !bank_release_valid[b] & !bist_hold;
-    assign update_pop = issue;
+    // BIST holds both queues through the next-state logic alone; the port
+    // signals below come from registers and carry no test gate.
+    assign write_pop = write_valid & !write_update & !bist_active;
+    assign issue = update_valid & !write_valid & !write_update & !bank_release_valid[b];
+    assign update_pop = issue & !bist_active;
 
+    // A parked record is read only when the bank has nothing else to do, so
+    // every write queued before it has been done
+    assign fetch = fetch_request && park_index[0] == 1'(b) && !fetch_phase
+                && !update_valid && !write_valid && !write_update;
+
+    // write_update selects the update as write data and is set a cycle ahead.
+    // BIST sets it with a zero delta, so the update then writes the read data
+    // unchanged, and the pattern from the wrapper's read-data gate reaches the
+    // write pins.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_phase <= 1'b0;
+        write_update <= 1'b0;
+        fetch_phase <= 1'b0;
         flight_addr <= '0;
         flight_delta <= '0;
       end else begin
-        write_phase <= issue;
-        if (issue) begin
+        write_phase <= update_pop;
+        fetch_phase <= fetch & !bist_active;
+        write_update <= update_pop | bist_active;
+        if (bist_active) begin
+          flight_delta <= '0;
+        end else if (update_pop) begin
           flight_addr <= update_out[10:3];
           flight_delta <= update_out[2:0];
         end
@@ -470,32 +557,44 @@ module mfa_refcount_engine #(
     end
 
     // The release is found by comparing the old count with the negated
-    // delta, which keeps the adder off the release registers.
+    // delta, which keeps the adder off the release registers. A record read
+    // for an update is allocated and not held, so the update keeps those bits.
     assign owed_sum = ram_rdata[OWED_LSB +: 7] + {{4{flight_delta[2]}}, flight_delta};
-    assign finished = ram_rdata[OWED_LSB +: 7] == 7'(-{{4{flight_delta[2]}}, flight_delta});
-    assign update_word = {2'b00, 1'b0, !finished, owed_sum, ram_rdata[22:0]};
+    assign finished = flight_delta != 3'd0
+                   && ram_rdata[OWED_LSB +: 7] == 7'(-{{4{flight_delta[2]}}, flight_delta});
+    assign update_word = {ram_rdata[33:31], ram_rdata[30] & !finished, owed_sum, ram_rdata[22:0]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_release_valid[b] <= 1'b0;
+        bank_release_fetched[b] <= 1'b0;
         bank_release_word[b] <= '0;
         bank_release_record[b] <= '0;
-      end else if (write_phase && finished) begin
+      end else if ((write_phase && finished) || fetch_phase) begin
         bank_release_valid[b] <= 1'b1;
+        bank_release_fetched[b] <= fetch_phase;
         bank_release_word[b] <= {{1'b0, ram_rdata[22:20]} + 4'd1, ram_rdata[19:0]};
-        bank_release_record[b] <= {flight_addr, 1'(b)};
-      end else if (bank_release_grant[b]) begin
+        bank_release_record[b] <= fetch_phase ? park_index : {flight_addr, 1'(b)};
+      end else if (bank_release_grant[b] || bank_release_park[b] || bank_release_fetched[b]) begin
         bank_release_valid[b] <= 1'b0;
       end
     end
 
-    assign ram_ce = !bist_hold && (write_phase || write_valid || issue);
-    assign ram_we = write_phase || write_valid;
-    assign ram_addr = write_phase ? flight_addr : (write_valid ? write_out[41:34] : update_out[10:3]);
+    always_comb begin
+      if (write_phase) begin
+        ram_addr = flight_addr;
+      end else if (write_valid) begin
+        ram_addr = write_out[41:34];
+      end else if (update_valid) begin
+        ram_addr = update_out[10:3];
+      end else begin
+        ram_addr = park_index[8:1];
+      end
+    end
 
-    // During BIST the write data is the read data, which the wrapper then
-    // takes from the BIST pattern.
-    assign ram_wdata = bist_pass ? ram_rdata : (write_phase ? update_word : write_out[33:0]);
+    assign ram_ce = write_phase || write_valid || issue || fetch;
+    assign ram_we = write_phase || write_valid;
+    assign ram_wdata = write_update ? update_word : write_out[33:0];
 
     mfa_sram #(.WIDTH(34)) u_bank (
       .clk(clk),
@@ -515,7 +614,7 @@ module mfa_refcount_engine #(
       .scan_en(scan_en)
     );
 
-    assign bank_idle[b] = !write_valid && !update_valid && !write_phase && !bank_release_valid[b];
+    assign bank_idle[b] = !write_valid && !update_valid && !write_phase && !fetch_phase && !bank_release_valid[b];
   end
 
   assign event_room = queue_space[0] & queue_space[1];

@@ -4,7 +4,7 @@
 // to its pin. The front is held in reset while BIST runs and clears the queue
 // state when BIST ends, as it does after rst_n.
 module mfa_slice #(
-  parameter int OPEN_FRAMES = 8
+  parameter int OPEN_FRAMES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -122,19 +122,21 @@ module mfa_slice #(
     end
   end
 
-  // Front reset and the hand-off's init pulse at the end of BIST
+  // Front reset and the hand-off's init pulse at the end of BIST. The front
+  // reset is a register of its own, so that no gate on bist_active sits on a
+  // path from the SRAM read data to the packer's flops and clock gates.
   logic front_reset_n;
   logic bist_ended;
   logic init;
   logic init_busy;
   logic arrival_reset_n;
 
-  assign front_reset_n = reset_n & ~bist_active_q;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      front_reset_n <= 1'b0;
       bist_ended <= 1'b0;
     end else begin
+      front_reset_n <= ~bist_active_q;
       bist_ended <= bist_active_q;
     end
   end

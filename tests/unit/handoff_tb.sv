@@ -1,6 +1,7 @@
 // mfa_handoff against a frame model: random closes, empty cells, eligibility
-// changes and port backpressure, a directed shrink, a sustained-rate phase
-// and a BIST pass. Every hand-off and free word is checked as it is taken.
+// changes and port backpressure, a directed shrink, a stopped free port, a
+// sustained-rate phase and a BIST pass. Every hand-off and free word is
+// checked as it is taken.
 module handoff_tb;
 
   localparam logic [2:0] SLICE = 3'd5;
@@ -563,6 +564,7 @@ module handoff_tb;
   initial begin
     int missing;
     int dropped;
+    int stalled;
     foreach (next_sequence[q]) next_sequence[q] = '0;
     repeat (8) @(posedge clk);
     @(negedge clk);
@@ -613,6 +615,23 @@ module handoff_tb;
     drain(5000);
     shrink_latency();
     drain(5000);
+
+    // Free port stopped: closes go on until every record is in use
+    $display("phase: records");
+    close_rate = 80;
+    fanout_mode = 2;
+    elig_rate = 0;
+    empty_rate = 0;
+    set_ports(100, 100, 100, 0);
+    stalled = 0;
+    for (int n = 0; n < 20000 && stalled < 200; n++) begin
+      @(posedge clk);
+      #1;
+      stalled = (close_valid && !close_ready) ? stalled + 1 : 0;
+    end
+    $display("records: closes stopped with %0d records in use", $countones(u_dut.u_refcount.used));
+    if ($countones(u_dut.u_refcount.used) != 512) fail("closes stopped while records were free");
+    drain(20000);
 
     // Sustained rate: 0.03 frames and about 0.5 copies a cycle
     $display("phase: sustained");

@@ -7,7 +7,7 @@
 /* verilator lint_off PROCASSINIT */
 /* verilator lint_off UNUSEDSIGNAL */
 module slice_tb #(
-  parameter int OPEN_FRAMES = 8
+  parameter int OPEN_FRAMES = 12
 );
 
   localparam int SLICE = 5;
