@@ -42,7 +42,9 @@ Levels
 The top instantiates ``mfa_slice`` with no parameter override, so every slice
 parameter has its final value as the module default. The sizing parameter is
 ``OPEN_FRAMES``, the number of partial frames a slice holds in flops (planned 8,
-allowed 4 to 12). It does not change throughput, because a frame that is not
+allowed 4 to 12). The first synthesis gave 18,938 cells at 8 open frames; even
+12, the largest value allowed, gives 22,900 cells, so ``OPEN_FRAMES`` is 12. It
+does not change throughput, because a frame that is not
 held lives in the SRAMs and keeps filling.
 
 Memories
@@ -108,10 +110,10 @@ visits one queue every 16 cycles by default.
      - 0.219
      - 0.219
      - 0
-   * - sweep visit (read, and write when the age changes)
+   * - sweep visit of a queue not held (read and write back)
      - 0.063
      - 0
-     - 0.078
+     - 0.125
      - 0
    * - close (record write)
      - 0.031
@@ -136,14 +138,18 @@ visits one queue every 16 cycles by default.
    * - total
      -
      - 0.44
-     - 0.52
+     - 0.56
      - 0.56 at most
 
 The frame banks are shown at their worst, with every take of every hand-off
 going through a read-modify-write. Normally a frame's count stays in the
 in-progress flops until its last hand-off is taken, and the banks see only the
-close and release accesses. Every single-port macro stays below 0.7 accesses a
-cycle.
+close and release accesses. A release whose free word cannot leave yet, because
+the free lanes hold back, is parked in a 512-bit map and its record is read
+back once there is room, which adds one read per parked release. Every
+single-port macro stays below 0.7 accesses a cycle. The slice's unit testbench
+measured 0.46 (residue) and 0.52 (queue state) accesses a cycle at 12 open frames
+and 0.25 arrivals a cycle over 64 queues.
 
 Rates and latency
 -----------------
