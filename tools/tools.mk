@@ -15,9 +15,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 synth_run = $(SYNTH) $(SYNTH_SCRIPT) -top $(1) -files $(2) -sdc $(3) -out $(4) -blackbox "$(5)" \
   -libs "$(SLOW_LIBS)" -lefs "$(LEFS)" -dont_use "$(SYNTH_DONT_USE)" -threads $(THREADS)
 
-# One layout stage: a Tcl script of OpenROAD commands
+# One layout stage: a Tcl script of OpenROAD commands, with the tool's own
+# commands in a file of hooks
 # $(call pnr_run,SCRIPT)
-pnr_run = $(PNR) -exit $(1)
+PNR_HOOKS := tools/pnr_hooks.tcl
+pnr_run = FLOW_PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit $(1)
 
 # Equivalence of a layout netlist with the RTL
 # $(call equiv_run,TOP,FILE_LIST,NETLIST,SYNTH_DIR,WORK_DIR,REMOVED_OUTPUTS,CONSTANTS)
