@@ -17,15 +17,19 @@ THREADS ?= 4
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Kit views at the slow corner
-# The first Liberty file sets the units (ps, fF), so the SRAM views (ns, pF) come last.
+# Kit views at the slow, typical and fast corners
+# The first Liberty file sets the units (ps, fF), so the SRAM views (ns, pF) come
+# last. The SRAMs have a typical view only, which every corner reads.
 VTS := LVT RVT SLVT
-CELL_LIB_NAMES = AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
-  OA_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib SIMPLE_$(1)_SS_nldm_211120.lib.gz
-CELL_LIBS := $(foreach vt,$(VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(call CELL_LIB_NAMES,$(vt))))
+CELL_LIB_NAMES = AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  OA_$(1)_$(2)_nldm_211120.lib.gz SEQ_$(1)_$(2)_nldm_220123.lib SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+CORNER_CELL_LIBS = $(foreach vt,$(VTS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(call CELL_LIB_NAMES,$(vt),$(1))))
+CELL_LIBS := $(call CORNER_CELL_LIBS,SS)
 SRAMS := fakeram_256x64 fakeram7_256x32 fakeram7_256x34
 SRAM_LIBS := $(SRAMS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
 SLOW_LIBS := $(CELL_LIBS) $(SRAM_LIBS)
+TYPICAL_LIBS := $(call CORNER_CELL_LIBS,TT) $(SRAM_LIBS)
+FAST_LIBS := $(call CORNER_CELL_LIBS,FF) $(SRAM_LIBS)
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef)
@@ -43,6 +47,8 @@ export FLOW_PLATFORM := $(PLATFORM_DIR)
 export FLOW_THREADS := $(THREADS)
 export FLOW_LEFS := $(LEFS)
 export FLOW_SLOW_LIBS := $(SLOW_LIBS)
+export FLOW_TYPICAL_LIBS := $(TYPICAL_LIBS)
+export FLOW_FAST_LIBS := $(FAST_LIBS)
 export FLOW_DONT_USE := $(DONT_USE)
 
 FLOW_LIB := flow/lib/flow.tcl flow/lib/pins.tcl flow/lib/scan.tcl
@@ -54,6 +60,9 @@ help:
 	@echo "make synth-slice floorplan-slice grid-slice place-slice  layout stages of mfa_slice"
 	@echo "make eqcheck-slice early-slice picture-slice check-slice  checks and picture"
 	@echo "make ci-slice                                              all of the above, as CI runs them"
+	@echo "make cts-slice route-slice finish-slice views-slice        clock tree, routing, fill and GDS, views"
+	@echo "make check-final-slice eqcheck-final-slice picture-final-slice  checks and picture of the finished slice"
+	@echo "make slice-all                                             mfa_slice through GDS and views"
 	@echo "make report-slice                                          figures of the last run"
 
 # Runs a command into a log, shows the log's end on failure, and records the time
@@ -78,14 +87,15 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	@$$(PYTHON) scripts/synth_cell_report.py $$@ --max-slvt-pct $$(SLVT_MAX_PCT) > $$(@D)/cell_report.txt
 endef
 
-# One layout stage, flow/LEVEL/STAGE.tcl, into build/LEVEL/STAGE/LEVEL.odb
-# $(call layout_stage,LEVEL,STAGE,INPUT,OTHER_INPUTS,ENVIRONMENT)
+# One layout stage, flow/LEVEL/STAGE.tcl, into build/LEVEL/STAGE/LEVEL.odb, or
+# into build/LEVEL/FOLDER/ where the stage names its own folder
+# $(call layout_stage,LEVEL,STAGE,INPUT,OTHER_INPUTS,ENVIRONMENT[,FOLDER])
 define layout_stage
-$(BUILD)/$(1)/$(2)/inputs.sha: $(3) FORCE
+$(BUILD)/$(1)/$(or $(6),$(2))/inputs.sha: $(3) FORCE
 	@$$(STAMP) $$@ $(3) $(4) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $$(FLOW_LIB) \
 	  --setting "$$(PNR_VERSION)" --setting "$$(THREADS)" --setting "$(5)"
 
-$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+$(BUILD)/$(1)/$(or $(6),$(2))/$(1).odb: $(BUILD)/$(1)/$(or $(6),$(2))/inputs.sha
 	@rm -f $$(@D)/figures.txt
 	$$(call logged,$$(@D)/$(2).log,$(5) FLOW_BUILD=$(BUILD)/$(1) $$(call pnr_run,flow/$(1)/$(2).tcl))
 	@$$(PYTHON) scripts/flow_log_check.py $$(@D)/$(2).log
@@ -103,7 +113,8 @@ SLICE_NETLIST := $(SLICE_DIR)/synth/$(SLICE).v
 SLICE_PLACED := $(SLICE_DIR)/scan/$(SLICE)
 
 .PHONY: synth-slice floorplan-slice grid-slice place-slice eqcheck-slice early-slice \
-  picture-slice check-slice report-slice ci-slice eco-slice
+  picture-slice check-slice report-slice ci-slice eco-slice cts-slice route-slice finish-slice \
+  views-slice picture-final-slice check-final-slice eqcheck-final-slice slice-all
 
 $(eval $(call synth_level,$(SLICE),$(SLICE_FILES),constraints/$(SLICE).func.sdc,$(SLICE_SDCS),))
 synth-slice: $(SLICE_NETLIST)
@@ -120,6 +131,40 @@ floorplan-slice: $(SLICE_DIR)/floorplan/$(SLICE).odb
 grid-slice: $(SLICE_DIR)/grid/$(SLICE).odb
 place-slice: $(SLICE_PLACED).odb
 
+# Clock tree, routing and finishing, timed at the slow and fast corners
+SLICE_CORNER_FLOW := $(SLICE_FLOW) $(FAST_LIBS) $(PNR_HOOKS)
+SLICE_FINAL := $(SLICE_DIR)/final/$(SLICE)
+$(eval $(call layout_stage,$(SLICE),cts,$(SLICE_PLACED).odb,$(SLICE_CORNER_FLOW) flow/lib/tree.tcl,$(SLICE_ENV)))
+$(eval $(call layout_stage,$(SLICE),route,$(SLICE_DIR)/cts/$(SLICE).odb,$(SLICE_CORNER_FLOW),$(SLICE_ENV)))
+$(eval $(call layout_stage,$(SLICE),finish,$(SLICE_DIR)/route/$(SLICE).odb,$(SLICE_CORNER_FLOW),$(SLICE_ENV),final))
+
+cts-slice: $(SLICE_DIR)/cts/$(SLICE).odb
+route-slice: $(SLICE_DIR)/route/$(SLICE).odb
+finish-slice: $(SLICE_FINAL).odb
+
+# Views for the top: the LEF abstract and a Liberty view a corner, each corner
+# in a session of its own, from an SDC without driving cells. The abstract's
+# M5 obstruction leaves the south pins' strip open, where the top reaches them.
+SLICE_VIEWS := $(SLICE_DIR)/views
+slice_view = $(call logged,$(SLICE_VIEWS)/views_$(1).log,$(SLICE_ENV) FLOW_BUILD=$(SLICE_DIR) \
+  FLOW_VIEW_CORNER=$(1) $(call pnr_run,flow/$(SLICE)/views.tcl))
+$(SLICE_VIEWS)/inputs.sha: $(SLICE_FINAL).odb FORCE
+	@$(STAMP) $@ $(SLICE_FINAL).odb $(SLICE_FINAL).spef $(SLICE_CORNER_FLOW) $(TYPICAL_LIBS) \
+	  flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl flow/lib/tree.tcl $(FLOW_LIB) scripts/flow_views_sdc.py \
+	  scripts/flow_abstract_open.py \
+	  --setting "$(PNR_VERSION)" --setting "$(SLICE_ENV)"
+
+$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/inputs.sha
+	@rm -f $(@D)/figures.txt $(@D)/*.lib $@
+	$(PYTHON) scripts/flow_views_sdc.py constraints/$(SLICE).func.sdc --out $(@D)/$(SLICE).views.sdc
+	$(call slice_view,SS)
+	$(PYTHON) scripts/flow_abstract_open.py $@ --layer M5 --height 0.6
+	$(call slice_view,TT)
+	$(call slice_view,FF)
+	@$(PYTHON) scripts/flow_log_check.py $(@D)/views_SS.log
+
+views-slice: $(SLICE_VIEWS)/$(SLICE).lef
+
 # Equivalence of the placed netlist, chains stitched, with the RTL
 # The chain outputs have no counterpart in the RTL, and scan_en is held low.
 $(SLICE_DIR)/eqcheck/pass: $(SLICE_PLACED).odb
@@ -128,6 +173,14 @@ $(SLICE_DIR)/eqcheck/pass: $(SLICE_PLACED).odb
 	touch $@
 
 eqcheck-slice: $(SLICE_DIR)/eqcheck/pass
+
+# The same proof on the finished netlist, with its tree, repairs and fill
+$(SLICE_DIR)/eqcheck_final/pass: $(SLICE_FINAL).odb
+	rm -f $@
+	$(call logged,$(SLICE_DIR)/eqcheck_final.log,$(call equiv_run,$(SLICE),$(SLICE_DIR)/synth/files.f,$(SLICE_FINAL).v,$(SLICE_DIR)/synth,$(SLICE_DIR)/eqcheck_final,scan_out,scan_en:0))
+	touch $@
+
+eqcheck-final-slice: $(SLICE_DIR)/eqcheck_final/pass
 
 # ECO on the placed slice: make eco-slice ECO_EDITS="eco/NAME.tcl ..."
 eco-slice: $(SLICE_PLACED).odb
@@ -154,8 +207,25 @@ runs/$(SLICE)_place.png: $(SLICE_PLACED).odb flow/lib/picture.tcl
 
 picture-slice: runs/$(SLICE)_place.png
 
+runs/$(SLICE)_final.png: $(SLICE_FINAL).odb flow/lib/picture.tcl
+	PICTURE_DEF=$(SLICE_FINAL).def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.3 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(SLICE_DIR)/picture_final.log 2>&1
+	@size=$$(stat -c %s $@); if [ $$size -gt 300000 ]; then echo "$@ is $$size bytes"; rm $@; exit 1; fi
+
+picture-final-slice: runs/$(SLICE)_final.png
+
+# Floorplan and scan targets held against the finished slice, read without
+# its fill and wires
+check-final-slice: $(SLICE_FINAL).odb
+	$(PYTHON) scripts/flow_def_placed.py $(SLICE_FINAL).def --out $(SLICE_FINAL).placed.def
+	$(PYTHON) scripts/floorplan_check.py --def $(SLICE_FINAL).placed.def --floorplan-def $(SLICE_DIR)/floorplan/$(SLICE).def \
+	  --chains $(SLICE_DIR)/scan/chains.txt --setup flow/$(SLICE)/setup.tcl --lefs $(LEFS)
+
+# The slice through GDS and the views for the top
+slice-all: finish-slice views-slice check-final-slice eqcheck-final-slice picture-final-slice
+
 report-slice:
-	@for stage in synth floorplan grid place scan; do \
+	@for stage in synth floorplan grid place scan cts route final views; do \
 	  [ -f $(SLICE_DIR)/$$stage/figures.txt ] && sed "s/^/$$stage /" $(SLICE_DIR)/$$stage/figures.txt; \
 	done; [ -f $(SLICE_DIR)/synth/cell_report.txt ] && sed "s/^/synth /" $(SLICE_DIR)/synth/cell_report.txt; true
 

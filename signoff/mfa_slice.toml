@@ -49,3 +49,11 @@ input_ns = [0.02, 0.30]
 output_ns = [0.01, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Scan is stitched in the layout: the chain ports stand in the RTL with the
+# outputs tied low, and scan_en reaches the scan flops' enables only there.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after placement"

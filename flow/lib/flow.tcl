@@ -22,6 +22,27 @@ proc flow_read_stage {database} {
   read_db $database
 }
 
+# Kit views at several corners (SS, TT, FF), one scene each. The SRAMs' single
+# view is read at every corner.
+proc flow_read_corners {corners} {
+  define_corners {*}$corners
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  set variables {SS FLOW_SLOW_LIBS TT FLOW_TYPICAL_LIBS FF FLOW_FAST_LIBS}
+  foreach corner $corners {
+    foreach lib $::env([dict get $variables $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $::env(FLOW_DONT_USE)
+}
+
+proc flow_read_stage_at {database corners} {
+  flow_read_corners $corners
+  read_db $database
+}
+
 # Saves the stage as a database and as DEF, which other OpenROAD builds can read
 proc flow_save_stage {folder top} {
   file mkdir $folder

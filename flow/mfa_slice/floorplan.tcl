@@ -76,8 +76,12 @@ proc place_sram {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
+# The lower SRAM of each stack stands two M4 tracks below the upper one. Both
+# SRAMs' obstructions cover M4 to their edges, and wide metal needs 72 nm of
+# spacing.
+set stack_gap 0.096
 set upper_y [expr {$core_y1 - $macro_height}]
-set lower_y [expr {$core_y1 - 2 * $macro_height}]
+set lower_y [expr {$core_y1 - 2 * $macro_height - $stack_gap}]
 set bank_x [expr {$core_x1 - $bank_width}]
 place_sram $residue $core_margin $upper_y MY
 place_sram $queue_state $core_margin $lower_y MY
