@@ -2,6 +2,7 @@
   "top": "mfa_top",
   "files": [
     "rtl/mfa_sync.sv",
+    "rtl/mfa_scan_bypass.sv",
     "rtl/mfa_reset_sync.sv",
     "rtl/mfa_clock_gate.sv",
     "rtl/mfa_fifo.sv",
@@ -69,7 +70,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=elig",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_slice5.u_state +expect_fail=00200000",
+      "+test=resets",
+      "+test=collisions",
+      "+test=cases",
+      "+test=stress",
+      "+test=sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,6 +2,7 @@
   "top": "mfa_slice",
   "files": [
     "rtl/mfa_sync.sv",
+    "rtl/mfa_scan_bypass.sv",
     "rtl/mfa_reset_sync.sv",
     "rtl/mfa_clock_gate.sv",
     "rtl/mfa_fifo.sv",

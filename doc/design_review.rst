@@ -141,3 +141,11 @@ case; its state is in the runs table.
      - Shrink copies leave the slice on their own port and have their own
        buffers and ready at every merge stage.
      - ``elig_to_copy_cycles`` under full copy load in bench run ``workload``
+   * - R12
+     - The synthesized top holds 12,937 flops, more than twice the plan's
+       6,000. With 24 chains the longest is 561 flops against the limit of
+       400.
+     - medium
+     - The top has 36 chains and ``scan_in``/``scan_out`` grow to 164 bits;
+       the slices' chains move to bits 36 and up.
+     - placed-top chain check; scan shift simulation of the top netlist

@@ -160,12 +160,12 @@ given under `Pin order`_.
      - test mode: resets under port control, SRAM read data from the scan stand-in flops
    * - ``scan_in``
      - in
-     - 152
+     - 164
      - west
-     - chain inputs: bits 23:0 the top's chains, bits 24+16s+i chain i of slice s
+     - chain inputs: bits 35:0 the top's chains, bits 36+16s+i chain i of slice s
    * - ``scan_out``
      - out
-     - 152
+     - 164
      - west
      - chain outputs, numbered as ``scan_in``
 
@@ -813,4 +813,4 @@ and from south to north along the west edge::
 
     apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[0..11]
     apb_pwdata[0..31] apb_prdata[0..31] apb_pready apb_pslverr
-    scan_en scan_mode scan_in[0..151] scan_out[0..151]
+    scan_en scan_mode scan_in[0..163] scan_out[0..163]

@@ -323,11 +323,22 @@ one test gate. In ``scan_mode`` the read-data gate delivers scan stand-in flops
 that also observe the write data.
 
 Every flop is a mux-D scan flop, apart from the reset synchronizers. Chains are
-stitched by placement inside each instance: 16 chains in each slice and 24 at
+stitched by placement inside each instance: 16 chains in each slice and 36 at
 the top, none over 400 flops, one clock domain per chain. Clock gates take their
-test enable from ``scan_en``. The top's ports ``scan_in[151:0]`` and
-``scan_out[151:0]`` hold the top's 24 chains in bits 23:0 and chain ``i`` of
-slice ``s`` in bit ``24 + 16s + i``.
+test enable from ``scan_en``. The top's ports ``scan_in[163:0]`` and
+``scan_out[163:0]`` hold the top's 36 chains in bits 35:0 and chain ``i`` of
+slice ``s`` in bit ``36 + 16s + i``.
+
+The plan counted about 6,000 flops at the top, for the staging alone. The
+synthesized top holds 12,937: staging 6,144, output merge about 3,500, column
+control 768 and the rest about 1,700. At 400 flops a chain that needs at least
+33 chains, so the top has 36 (about 360 flops each), with the apb_pclk flops on
+a chain of their own. Each slice holds about 5,100 flops in 16 chains of 319.
+
+The reset synchronizers' test bypass, and the scan-mode bypass of the top's
+reset pipeline, are built from kit cells (``mfa_scan_bypass``), so that
+synthesis keeps each as one gate and case analysis on ``scan_mode`` closes the
+port path in func and bist.
 
 Floorplan
 ---------

@@ -22,6 +22,11 @@ module mfa_reset_sync (
   end
 
   // Reset under port control in scan
-  assign rst_sync_n = scan_mode ? rst_async_n : stage2;
+  mfa_scan_bypass u_bypass (
+    .scan_mode(scan_mode),
+    .functional(stage2),
+    .test(rst_async_n),
+    .selected(rst_sync_n)
+  );
 
 endmodule

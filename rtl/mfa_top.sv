@@ -49,8 +49,8 @@ module mfa_top (
   output logic         apb_pslverr,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [151:0] scan_in,
-  output logic [151:0] scan_out
+  input  logic [163:0] scan_in,
+  output logic [163:0] scan_out
 );
 
   // Resets. Both are released through a synchronizer in their own domain. The
@@ -107,16 +107,41 @@ module mfa_top (
     end
   end
 
-  assign column_reset_n = scan_mode ? {4{core_reset_n}} : reset_column;
-  assign port_reset_n = scan_mode ? core_reset_n : reset_port;
-  assign merge_reset_n = scan_mode ? core_reset_n : reset_merge;
-  assign west_reset_n = scan_mode ? core_reset_n : reset_west;
+  for (genvar c = 0; c < 4; c++) begin : g_column_reset
+    mfa_scan_bypass u_bypass (
+      .scan_mode(scan_mode),
+      .functional(reset_column[c]),
+      .test(core_reset_n),
+      .selected(column_reset_n[c])
+    );
+  end
+
+  mfa_scan_bypass u_port_reset (
+    .scan_mode(scan_mode),
+    .functional(reset_port),
+    .test(core_reset_n),
+    .selected(port_reset_n)
+  );
+
+  mfa_scan_bypass u_merge_reset (
+    .scan_mode(scan_mode),
+    .functional(reset_merge),
+    .test(core_reset_n),
+    .selected(merge_reset_n)
+  );
+
+  mfa_scan_bypass u_west_reset (
+    .scan_mode(scan_mode),
+    .functional(reset_west),
+    .test(core_reset_n),
+    .selected(west_reset_n)
+  );
 
   // Top chains are stitched in the layout
   logic unused_scan_in;
 
-  assign unused_scan_in = ^scan_in[23:0];
-  assign scan_out[23:0] = '0;
+  assign unused_scan_in = ^scan_in[35:0];
+  assign scan_out[35:0] = '0;
 
   // Slice ports, slice s in bits [s*W +: W]
   logic [7:0]    arr_valid;
@@ -454,8 +479,8 @@ module mfa_top (
     .bist_fail(bist_fail[0*4 +: 4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[24 +: 16]),
-    .scan_out(scan_out[24 +: 16])
+    .scan_in(scan_in[36 +: 16]),
+    .scan_out(scan_out[36 +: 16])
   );
 
   mfa_slice u_slice1 (
@@ -498,8 +523,8 @@ module mfa_top (
     .bist_fail(bist_fail[1*4 +: 4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[40 +: 16]),
-    .scan_out(scan_out[40 +: 16])
+    .scan_in(scan_in[52 +: 16]),
+    .scan_out(scan_out[52 +: 16])
   );
 
   mfa_slice u_slice2 (
@@ -542,8 +567,8 @@ module mfa_top (
     .bist_fail(bist_fail[2*4 +: 4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[56 +: 16]),
-    .scan_out(scan_out[56 +: 16])
+    .scan_in(scan_in[68 +: 16]),
+    .scan_out(scan_out[68 +: 16])
   );
 
   mfa_slice u_slice3 (
@@ -586,8 +611,8 @@ module mfa_top (
     .bist_fail(bist_fail[3*4 +: 4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[72 +: 16]),
-    .scan_out(scan_out[72 +: 16])
+    .scan_in(scan_in[84 +: 16]),
+    .scan_out(scan_out[84 +: 16])
   );
 
   mfa_slice u_slice4 (
@@ -630,8 +655,8 @@ module mfa_top (
     .bist_fail(bist_fail[4*4 +: 4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[88 +: 16]),
-    .scan_out(scan_out[88 +: 16])
+    .scan_in(scan_in[100 +: 16]),
+    .scan_out(scan_out[100 +: 16])
   );
 
   mfa_slice u_slice5 (
@@ -674,8 +699,8 @@ module mfa_top (
     .bist_fail(bist_fail[5*4 +: 4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[104 +: 16]),
-    .scan_out(scan_out[104 +: 16])
+    .scan_in(scan_in[116 +: 16]),
+    .scan_out(scan_out[116 +: 16])
   );
 
   mfa_slice u_slice6 (
@@ -718,8 +743,8 @@ module mfa_top (
     .bist_fail(bist_fail[6*4 +: 4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[120 +: 16]),
-    .scan_out(scan_out[120 +: 16])
+    .scan_in(scan_in[132 +: 16]),
+    .scan_out(scan_out[132 +: 16])
   );
 
   mfa_slice u_slice7 (
@@ -762,8 +787,8 @@ module mfa_top (
     .bist_fail(bist_fail[7*4 +: 4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[136 +: 16]),
-    .scan_out(scan_out[136 +: 16])
+    .scan_in(scan_in[148 +: 16]),
+    .scan_out(scan_out[148 +: 16])
   );
 
 endmodule

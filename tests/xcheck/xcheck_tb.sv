@@ -54,8 +54,8 @@ module xcheck_tb;
   logic         apb_pslverr;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [151:0] scan_in = '0;
-  logic [151:0] scan_out;
+  logic [163:0] scan_in = '0;
+  logic [163:0] scan_out;
 
   mfa_top dut (
     .clk(clk),
