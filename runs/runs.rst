@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow that decided something; its record is under
+``records/``. Timing is at the slow corner (SS) unless marked, in ps. Hold is the
+worst of SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, OPEN_FRAMES 8
+     - slice
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,938 cells
+     - ``slice_first_synthesis``
+   * - first placement
+     - slice
+     - placement
+     - +80.1
+     - 0
+     - -4.0 (ideal clocks)
+     - 
+     - 
+     - 52.5% utilization
+     - ``slice_first_synthesis``
+   * - one-gate check, first netlist
+     - slice
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 violations
+     - ``one_gate_first_netlist``
+   * - OPEN_FRAMES 12, after the one-gate fix
+     - slice
+     - GDS and views
+     - +157.2
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 4,326 cells, 22,900 synthesized cells
+     - ``slice_route``
+   * - first placement with real slice views
+     - top
+     - placement
+     - +120.9
+     - 0
+     - +14.1
+     - 12% of the die (trial)
+     - 
+     - 9,084 (top cells)
+     - ``top_first_placement``
