@@ -9,6 +9,7 @@ slice_lef = "build/mfa_slice/views/mfa_slice.lef"
 slice_slow = "build/mfa_slice/views/mfa_slice_SS.lib"
 slice_typical = "build/mfa_slice/views/mfa_slice_TT.lib"
 slice_fast = "build/mfa_slice/views/mfa_slice_FF.lib"
+slice_gds = "build/mfa_slice/final/mfa_slice.gds"
 layout = "build/mfa_top/final/mfa_top.def"
 
 [files]
@@ -135,6 +136,7 @@ reason = "the top's scan chains are stitched by location after global placement"
 [[macro]]
 name = "mfa_slice"
 lef = "$slice_lef"
+gds = "$slice_gds"
 lib = { slow = "$slice_slow", typical = "$slice_typical", fast = "$slice_fast" }
 
 # Corrected behavioural models: the kit's models OR each write into the old word

@@ -55,18 +55,29 @@ dict for {number inst} $numbered {
   $inst setPlacementStatus FIRM
 }
 
+# Scan flops
+# The swap makes new instances, so it comes before the strip's group, which
+# would otherwise lose every swapped flop.
+lassign [scan_swap $scan_twins $scan_enable $scan_skip] swapped kept
+puts "scan swap: $swapped flops, [llength $kept] kept"
+
 # West strip
-# APB slave, register file and BIST controller are fenced into the west
-# strip above the south strip's corner. The placer treats a region as a
-# fence for all other cells too, so the south strip, whose units are drawn
-# there by their ports and slices anyway, has none.
+# APB slave, register file and BIST controller are fenced into the foot of
+# the west strip and the corner of the south strip below it. The register
+# file's debug and configuration buses run to the column controls in the
+# south strip, and fenced up the strip alone they all crossed its 16 um foot,
+# where the scan ports' nets come down too. The placer treats a region as a
+# fence for all other cells too, so the rest of the south strip, whose units
+# are drawn there by their ports and slices anyway, has none.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-proc make_strip {name box patterns} {
+proc make_strip {name boxes patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box { flow_dbu $value }]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { flow_dbu $value }]
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -82,12 +93,51 @@ proc make_strip {name box patterns} {
 }
 set core_x0 [flow_microns [$core xMin]]
 set core_y1 [flow_microns [$core yMax]]
-make_strip west_strip [list $core_x0 $first_y [expr {$first_x - [lindex $slice_halo 0]}] $core_y1] \
+set core_y0 [flow_microns [$core yMin]]
+set west_foot [list $core_x0 $first_y [expr {$first_x - [lindex $slice_halo 0]}] [expr {$first_y + $west_fence_height}]]
+set south_corner [list $core_x0 $core_y0 [expr {$first_x + $west_fence_reach}] $first_y]
+make_strip west_strip [list $west_foot $south_corner] \
   {u_apb_slave.* u_registers.* u_bist_controller.* u_apb_reset.*}
+
+# Channels
+# The channels take no cells. Logic or repair buffers there pulled the far
+# row's port nets along the row channel and down the column channels, which
+# overflowed both, instead of straight over the near slices on M7. The row
+# channel is left to the far row's scan, configuration, debug and BIST nets,
+# and the west strip above its foot gets a soft blockage, so that only
+# repair puts buffers there.
+set channel_boxes {}
+set near_top [expr {$first_y + $slice_height + [lindex $slice_halo 1]}]
+set far_bottom [expr {$first_y + $row_pitch - [lindex $slice_halo 1]}]
+lappend channel_boxes [list [lindex $west_foot 2] $near_top [flow_microns [$core xMax]] $far_bottom]
+for {set column 0} {$column < 3} {incr column} {
+  set west [expr {$first_x + $column * $column_pitch + $slice_width + [lindex $slice_halo 0]}]
+  set east [expr {$first_x + ($column + 1) * $column_pitch - [lindex $slice_halo 0]}]
+  lappend channel_boxes [list $west $first_y $east $core_y1]
+}
+set west_upper [odb::dbBlockage_create $block {*}[lmap value [list $core_x0 [lindex $west_foot 3] [lindex $west_foot 2] $core_y1] { flow_dbu $value }]]
+$west_upper setSoft
 
 # Rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $slice_halo 0] -halo_width_y [lindex $slice_halo 1]
+
+# The channels' blockages come after the taps, and their taps go,
+# since no cell is placed there for them to serve.
+set channel_taps 0
+foreach box $channel_boxes {
+  lassign [lmap value $box { flow_dbu $value }] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach inst [$block getInsts] {
+    set bounds [$inst getBBox]
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP} && [$bounds xMin] >= $x0 && [$bounds xMax] <= $x1
+        && [$bounds yMin] >= $y0 && [$bounds yMax] <= $y1} {
+      odb::dbInst_destroy $inst
+      incr channel_taps
+    }
+  }
+}
+flow_figure $stage channel_taps_removed $channel_taps
 
 # Pins
 # The pin order of the interface specification, expanded by the make flow.
@@ -169,9 +219,6 @@ place_along {clk rst_n} $south_layer x [expr {$middle - $centre_gap}] [expr {$mi
 place_along [lrange $south [expr {$centre + 2}] end] $south_layer x [expr {$middle + 2 * $centre_gap}] [expr {$die_x1 - $pin_margin}]
 place_along $west $west_layer y $pin_margin [expr {$die_y1 - $pin_margin}]
 
-# Scan flops
-lassign [scan_swap $scan_twins $scan_enable $scan_skip] swapped kept
-puts "scan swap: $swapped flops, [llength $kept] kept"
 
 # Figures
 set cell_area [flow_cell_area]

@@ -28,7 +28,7 @@ TOP_SLICE_LIB := $(SLICE_VIEWS)/$(SLICE)_SS.lib
 $(TOP_SLICE_LIB): $(TOP_SLICE_LEF) ;
 endif
 
-.PHONY: synth-top floorplan-top grid-top place-top ir-top clock-check-top picture-top check-top \
+.PHONY: synth-top floorplan-top grid-top place-top ir-top clock-check-top route-check-top picture-top check-top \
   early-top eco-top report-top
 
 $(TOP_DIR)/slice_placeholder/$(SLICE).lef $(foreach corner,SS TT FF,$(TOP_DIR)/slice_placeholder/$(SLICE)_$(corner).lib) &: \
@@ -47,12 +47,14 @@ $(TOP_NETLIST): SLOW_LIBS += $(TOP_SLICE_LIB)
 synth-top: $(TOP_NETLIST)
 
 # Layout stages
-# Every stage of the top also reads the slice's views.
-$(TOP_DIR)/% eco-top: export FLOW_LEFS = $(LEFS) $(TOP_SLICE_LEF)
-$(TOP_DIR)/% eco-top: export FLOW_SLOW_LIBS = $(SLOW_LIBS) $(TOP_SLICE_LIB)
-runs/$(TOP)_place.png: export FLOW_LEFS = $(LEFS) $(TOP_SLICE_LEF)
+# Every stage of the top also reads the slice's views. They are passed on
+# each command line, because a target-specific export would reach the slice's
+# own stages too when make rebuilds them as prerequisites.
+TOP_SLICE_FAST_LIB := $(patsubst %_SS.lib,%_FF.lib,$(TOP_SLICE_LIB))
 TOP_ENV := FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=constraints/$(TOP).func.sdc TOP_PIN_ORDER=$(TOP_PIN_ORDER) \
-  TOP_REPAIR_SETTINGS=$(TOP_REPAIR_SETTINGS)
+  TOP_REPAIR_SETTINGS=$(TOP_REPAIR_SETTINGS) FLOW_LEFS='$(LEFS) $(TOP_SLICE_LEF)' \
+  FLOW_SLOW_LIBS='$(SLOW_LIBS) $(TOP_SLICE_LIB)' FLOW_FAST_LIBS='$(FAST_LIBS) $(TOP_SLICE_FAST_LIB)'
+runs/$(TOP)_place.png: private export FLOW_LEFS = $(LEFS) $(TOP_SLICE_LEF)
 TOP_FLOW := $(TOP_SDCS) $(TOP_PIN_ORDER) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/$(TOP)/chains.tcl \
   $(TOP_REPAIR_SETTINGS)
 $(eval $(call layout_stage,$(TOP),floorplan,$(TOP_NETLIST),$(TOP_FLOW),$(TOP_ENV)))
@@ -67,7 +69,7 @@ grid-top: $(TOP_DIR)/grid/$(TOP).odb
 place-top: $(TOP_PLACED).odb
 
 # Trials on the placed top, which save no stage: the IR drop at the bumps,
-# and the clock trunk with its leaf tree
+# the clock trunk with its leaf tree, and the global route
 # $(call top_trial,NAME,RESULT)
 define top_trial
 $(TOP_DIR)/$(1)/inputs.sha: $(TOP_PLACED).odb FORCE
@@ -80,8 +82,10 @@ $(TOP_DIR)/$(1)/$(2): $(TOP_DIR)/$(1)/inputs.sha
 endef
 $(eval $(call top_trial,ir,power_sources.toml))
 $(eval $(call top_trial,clock_check,skew.txt))
+$(eval $(call top_trial,route_check,congestion.rpt))
 ir-top: $(TOP_DIR)/ir/power_sources.toml
 clock-check-top: $(TOP_DIR)/clock_check/skew.txt
+route-check-top: $(TOP_DIR)/route_check/congestion.rpt
 
 # ECO on the placed top: make eco-top TOP_ECO_EDITS="eco/NAME.tcl ..."
 eco-top: $(TOP_PLACED).odb
@@ -111,6 +115,6 @@ early-top: $(if $(filter synth,$(TOP_EARLY)),$(TOP_NETLIST),$(TOP_PLACED).odb)
 	signoff run signoff/$(TOP).toml --early $(TOP_EARLY_INPUT) --out $(BUILD)/signoff/$(TOP).early
 
 report-top:
-	@for stage in synth floorplan grid place scan ir clock_check; do \
+	@for stage in synth floorplan grid place scan ir clock_check route_check; do \
 	  [ -f $(TOP_DIR)/$$stage/figures.txt ] && sed "s/^/$$stage /" $(TOP_DIR)/$$stage/figures.txt; \
 	done; [ -f $(TOP_DIR)/synth/cell_report.txt ] && sed "s/^/synth /" $(TOP_DIR)/synth/cell_report.txt; true

@@ -42,6 +42,46 @@ global_connect
 
 global_placement -incremental -timing_driven -density $place_density
 
+# Far-row port cells
+# The placer leaves the cells at the top end of the far slices' ports (a
+# register, or the buffer or gate in front of it) wherever their other pins
+# pull them, so that the far nets turn along the row channel. Each is moved
+# into the top rows of the south strip, right under its slice pin, and its
+# net then runs straight down over the near slice on M7. Legalization
+# spreads them over the next rows. Nets with many top loads stay as placed.
+set block [ord::get_db_block]
+set port_row_y [flow_dbu [expr {$south_strip - $port_row_depth}]]
+set moved_cells 0
+foreach slice [flow_instances_of mfa_slice] {
+  lassign [[$slice getBBox] yMin] slice_y
+  if {[flow_microns $slice_y] < $south_strip + $channel} {
+    continue
+  }
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {clk scan_en}} {
+      continue
+    }
+    set ends {}
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {![[$inst getMaster] isBlock]} {
+        lappend ends $inst
+      }
+    }
+    if {[llength $ends] > $port_row_fanout} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach inst $ends {
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {$pin_x - $width / 2}] $port_row_y
+      incr moved_cells
+    }
+  }
+}
+flow_figure $stage far_port_cells $moved_cells
+
 # Buffering
 # The scan ports are held at 0 in func, and repair_design leaves a held
 # port's net alone. The hold is lifted for the repair, so that scan_en gets
@@ -49,7 +89,7 @@ global_placement -incremental -timing_driven -density $place_density
 set scan_ports [get_ports {scan_en scan_mode scan_in[*] scan_out[*]}]
 unset_case_analysis $scan_ports
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 $scan_ports
 global_connect
 
@@ -59,7 +99,7 @@ if {[info exists ::env(TOP_REPAIR_SETTINGS)] && $::env(TOP_REPAIR_SETTINGS) ne "
   source $::env(TOP_REPAIR_SETTINGS)
 }
 repair_timing -setup
-repair_design
+repair_design -max_wire_length $max_wire_length
 global_connect
 
 detailed_placement

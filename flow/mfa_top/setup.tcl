@@ -30,6 +30,11 @@ set row_height 0.27
 set x_step 0.432
 set slice_halo {1.0 0.54}
 
+# The west strip's units sit in its foot, 40 um tall, and in the south
+# strip's corner below it, up to 40 um east of the west strip.
+set west_fence_height 40.0
+set west_fence_reach 40.0
+
 # Rows and taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -44,6 +49,11 @@ set centre_gap 0.48
 set routing_layers M2-M7
 set clock_layers M4-M7
 
+# Global-route reserve by layer. M2 keeps more for the cells' pins; the
+# upper layers run long nets over the strip and the slices, where the
+# router has little to add.
+set route_adjustments {M2 0.2 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+
 # Scan
 set scan_twins {
   {^DFFHQNx([123])_ASAP7_75t_(.*)$} {SDFHx\1_ASAP7_75t_\2}
@@ -57,6 +67,16 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.60
+
+# The far row's port cells are moved 3 um below the top of the south strip,
+# under their pins, where a port net has at most four of them.
+set port_row_depth 3.0
+set port_row_fanout 4
+
+# Repair
+# A far-row net crosses the near slice, about 110 um with no rows under it,
+# so the length limit for repair lies well above that.
+set max_wire_length 250
 
 # Power
 # Each rail has a bump every 50 um both ways, modelled as points along the M9
