@@ -8,7 +8,7 @@ mode=$1
 shift
 case $mode in
   rtl)
-    exec poppy sim -f tests/xcheck/xcheck.f -y rtl +libext+.sv --top xcheck_tb --seed 1 $threads "$@"
+    exec poppy sim -f tests/xcheck/xcheck.f -y rtl -y tb/models +libext+.sv --top xcheck_tb --seed 1 $threads "$@"
     ;;
   netlist)
     folder=$1
