@@ -237,3 +237,4 @@ ci-slice: place-slice
 	$(MAKE) check-slice early-slice eqcheck-slice
 
 -include flow/mfa_top/rules.mk
+include ci.mk

@@ -1,0 +1,55 @@
+# Landing checks, as .ci/run calls them through "make ci"
+#
+# Sign-off runs get folders of their own, since every run empties its folder.
+
+SIGNOFF ?= signoff
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow ci-own ci-own-faults
+
+ci: ci-function ci-flow ci-own ci-own-faults
+	@echo "CI PASS"
+
+# Function: lock, design description, bench, coverage and mutants
+ci-function:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/mfa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function/mfa_top \
+	  | tee $(CI_DIR)/function_top.txt
+	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_top.txt
+	$(SIGNOFF) run signoff/mfa_slice.toml --only lock,design --out $(CI_DIR)/function/mfa_slice \
+	  | tee $(CI_DIR)/function_slice.txt
+	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_slice.txt
+
+# Slice flow through global placement, with its equivalence proof and early
+# sign-off; the top's early sign-off on its synthesized netlist
+ci-flow:
+	$(MAKE) ci-slice
+	$(MAKE) early-top TOP_EARLY=synth
+
+# The project's own checks on the design
+ci-own: synth-slice
+	@mkdir -p $(CI_DIR)
+	$(PYTHON) scripts/one_gate_check.py $(SLICE_NETLIST)
+	bash tools/xcheck.sh rtl
+	$(PYTHON) scripts/scan_shift_check.py $(SLICE_DIR)/scan/$(SLICE).v --chains $(SLICE_DIR)/scan/chains.txt \
+	  --out $(CI_DIR)/scan_slice
+
+# Each own check must fail on its bad inputs
+ci-own-faults:
+	@mkdir -p $(CI_DIR)
+	@for case in tests/cases/one_gate_*/; do \
+	  if [ "$$case" = tests/cases/one_gate_good/ ]; then \
+	    $(PYTHON) scripts/one_gate_check.py $$case/netlist.v > /dev/null || { echo "one-gate check failed on $$case"; exit 1; }; \
+	  elif $(PYTHON) scripts/one_gate_check.py $$case/netlist.v > /dev/null 2>&1; then \
+	    echo "one-gate check passed the bad input $$case"; exit 1; \
+	  fi; \
+	done
+	@if bash tools/xcheck.sh rtl +xcheck_inject > $(CI_DIR)/xcheck_inject.log 2>&1; then \
+	  echo "reset check passed a forced X"; exit 1; fi
+	$(PYTHON) scripts/scan_shift_check.py --self-test --out $(CI_DIR)/scan_self_test
+	@sed 's/\(u_residue.g_macro.u_macro fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' \
+	  $(SLICE_DIR)/scan/$(SLICE).def > $(CI_DIR)/unmirrored.def
+	@! cmp -s $(CI_DIR)/unmirrored.def $(SLICE_DIR)/scan/$(SLICE).def
+	@if $(MAKE) check-slice SLICE_CHECK_DEF=$(CI_DIR)/unmirrored.def > $(CI_DIR)/floorplan_fault.log 2>&1; then \
+	  echo "floorplan check passed an unmirrored macro"; exit 1; fi
+	@echo "own checks fail on their bad inputs"
