@@ -16,7 +16,7 @@ ci-function:
 	$(SIGNOFF) run signoff/mfa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function/mfa_top \
 	  | tee $(CI_DIR)/function_top.txt
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_top.txt
-	$(SIGNOFF) run signoff/mfa_slice.toml --only lock,design --out $(CI_DIR)/function/mfa_slice \
+	$(SIGNOFF) run signoff/mfa_slice.toml --only lock,design,bench --out $(CI_DIR)/function/mfa_slice \
 	  | tee $(CI_DIR)/function_slice.txt
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_slice.txt
 

@@ -57,3 +57,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Reserved bits of the frame descriptor
+[[allow]]
+what = "constant_output"
+names = ["frm_data[106]", "frm_data[107]", "frm_data[108]", "frm_data[109]", "frm_data[110]", "frm_data[111]", "frm_data[112]", "frm_data[113]", "frm_data[114]", "frm_data[115]", "frm_data[116]", "frm_data[117]", "frm_data[118]", "frm_data[119]", "frm_data[120]", "frm_data[121]", "frm_data[122]", "frm_data[123]", "frm_data[124]", "frm_data[125]", "frm_data[126]", "frm_data[127]"]
+reason = "bits 127:106 of the frame descriptor are reserved and always zero, as the interface specification's word format says"
