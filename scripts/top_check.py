@@ -13,7 +13,9 @@ from collections import defaultdict
 SLICE = "mfa_slice"
 SLICES_PER_ROW = 4
 MAX_CHANNEL_UM = 12.0
-OUTLINE_UM = (432.0, 252.0)
+# The south strip grew from 48 to 56 um for the nets that cross it, and the
+# planned height with it.
+OUTLINE_UM = (432.0, 260.0)
 OUTLINE_TOLERANCE = 0.05
 CENTRE_TOLERANCE_UM = 2.0
 CHAINS = 36
@@ -115,7 +117,7 @@ def check_outline(die, rows, report):
            f"within {OUTLINE_TOLERANCE:.0%}")
     south = rows[0][0][0] - die[1]
     west = min(x for _, x, *_ in rows[0]) - die[0]
-    report("strips", 44.0 <= south <= 52.0 and 14.0 <= west <= 18.0,
+    report("strips", 52.0 <= south <= 60.0 and 14.0 <= west <= 18.0,
            f"south strip {south:.2f} um, west strip {west:.2f} um")
 
 

@@ -188,3 +188,115 @@ proc clock_latency_at {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [get_property $pin arrival_max_rise]
 }
+
+# Trunk cells by name: root, branches, taps, slice drivers, slice delays and
+# leaf buffers
+proc clock_trunk_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(root|branch|tap|far|near|delay|leaf)(_|$)} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# Puts the trunk under dont_touch: its cells, the clock port's net and every
+# trunk net but the leaf buffers' outputs, on which the register trees grow
+proc clock_hold_trunk {cells} {
+  set block [ord::get_db_block]
+  set_dont_touch [get_nets [[[$block findBTerm clk] getNet] getName]]
+  foreach inst $cells {
+    set_dont_touch [get_cells [$inst getName]]
+    if {![string match clock_leaf_* [$inst getName]]} {
+      set_dont_touch [get_nets [[clock_output $inst] getName]]
+    }
+  }
+}
+
+proc clock_release_trunk {} {
+  set block [ord::get_db_block]
+  unset_dont_touch [get_nets [[[$block findBTerm clk] getNet] getName]]
+  foreach name [clock_trunk_names] {
+    set inst [$block findInst $name]
+    unset_dont_touch [get_cells $name]
+    unset_dont_touch [get_nets [[clock_output $inst] getName]]
+  }
+}
+
+# Mean rising arrival at the top's register clock pins at one corner
+proc clock_register_mean {corner} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set arrival [tree_arrival $pin $corner]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Moves the slices' registers onto the top's on average at one corner: the
+# later side's other side is delayed by buffers in front of its drivers, the
+# slice drivers of each tap or the leaf buffers.
+proc clock_balance {slice_latency corner} {
+  set registers [clock_register_mean $corner]
+  set far_pins [lmap pair $::clock_near_pairs { lindex $pair 3 }]
+  set slices 0.0
+  foreach pin $far_pins {
+    set slices [expr {$slices + [clock_iterm_arrival $pin $corner]}]
+  }
+  set slices [expr {$slices / [llength $far_pins] + $slice_latency}]
+  set gap [expr {$slices - $registers}]
+  puts [format "clock: slice registers at %.1f ps, top registers at %.1f ps" $slices $registers]
+  clock_release_trunk
+  set block [ord::get_db_block]
+  foreach pair $::clock_near_pairs {
+    lassign $pair near_driver near_pin far_driver far_pin
+    set column [lindex [split [$far_driver getName] _] end]
+    if {$gap > 0} {
+      set leaf [$block findInst clock_leaf_$column]
+      set probe [$leaf findITerm A]
+      set drivers [list $leaf]
+    } else {
+      set probe $far_pin
+      set drivers [list $far_driver $near_driver]
+    }
+    set count [clock_delay $drivers $probe [expr {[clock_iterm_arrival $probe $corner] + abs($gap)}] $column $corner]
+    puts [format "clock: column %s, %d delay buffers before %s" $column $count [[lindex $drivers 0] getName]]
+  }
+  estimate_parasitics -placement
+}
+
+# Puts buffers in front of the drivers, one at a time, until the probe pin's
+# arrival comes within half a buffer of the target (ps). Returns the count.
+proc clock_delay {drivers probe target column corner} {
+  global delay_buffer delay_most
+  set step 20.0
+  for {set count 0} {$count < $delay_most} {incr count} {
+    estimate_parasitics -placement
+    set before [clock_iterm_arrival $probe $corner]
+    if {$target - $before < $step / 2} {
+      break
+    }
+    set first [[lindex $drivers 0] findITerm A]
+    lassign [clock_pin_centre $first] x y
+    set buffer [clock_make_buffer "clock_delay_${column}_[[lindex $drivers 0] getName]_$count" $delay_buffer \
+      [expr {$x - 2.0}] [expr {$y - 1.0}] [$first getNet]]
+    foreach driver $drivers {
+      set pin [$driver findITerm A]
+      $pin disconnect
+      $pin connect [clock_output $buffer]
+    }
+    estimate_parasitics -placement
+    set step [expr {max(1.0, [clock_iterm_arrival $probe $corner] - $before)}]
+  }
+  return $count
+}
+
+proc clock_iterm_arrival {iterm corner} {
+  return [tree_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $corner]
+}

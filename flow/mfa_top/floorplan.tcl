@@ -115,6 +115,15 @@ for {set column 0} {$column < 3} {incr column} {
   set east [expr {$first_x + ($column + 1) * $column_pitch - [lindex $slice_halo 0]}]
   lappend channel_boxes [list $west $first_y $east $core_y1]
 }
+
+# The die's margins beside and above the slices are blocked too. Repair put
+# the far row's debug buffers in the east margin, the nearest rows to their
+# route over the near slice, and their nets then ran down its 2 um.
+set core_x1 [flow_microns [$core xMax]]
+set east_edge [expr {$first_x + 3 * $column_pitch + $slice_width + [lindex $slice_halo 0]}]
+set far_top [expr {$first_y + $row_pitch + $slice_height + [lindex $slice_halo 1]}]
+lappend channel_boxes [list $east_edge $first_y $core_x1 $core_y1]
+lappend channel_boxes [list [lindex $west_foot 2] $far_top $east_edge $core_y1]
 set west_upper [odb::dbBlockage_create $block {*}[lmap value [list $core_x0 [lindex $west_foot 3] [lindex $west_foot 2] $core_y1] { flow_dbu $value }]]
 $west_upper setSoft
 

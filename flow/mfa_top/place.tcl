@@ -9,6 +9,12 @@ flow_read_stage $build_root/grid/$top.odb
 read_sdc $::env(FLOW_SDC)
 set_wire_estimates
 
-global_placement -timing_driven -density $place_density
+# The placer swells cells where the global routes overflow, so that the
+# merge logic around the column 2/3 channel spreads out.
+foreach {layer adjustment} $place_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_route_demand \
+  -density $place_density
 
 flow_save_stage $stage $top

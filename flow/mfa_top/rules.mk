@@ -29,7 +29,7 @@ $(TOP_SLICE_LIB): $(TOP_SLICE_LEF) ;
 endif
 
 .PHONY: synth-top floorplan-top grid-top place-top ir-top clock-check-top route-check-top picture-top check-top \
-  early-top eco-top report-top
+  early-top eco-top report-top cts-top route-top finish-top picture-final-top top-all flat-timing
 
 $(TOP_DIR)/slice_placeholder/$(SLICE).lef $(foreach corner,SS TT FF,$(TOP_DIR)/slice_placeholder/$(SLICE)_$(corner).lib) &: \
     scripts/top_slice_placeholder.py doc/interface.rst
@@ -67,6 +67,56 @@ $(foreach stage,floorplan grid place scan,$(TOP_DIR)/$(stage)/inputs.sha): $(TOP
 floorplan-top: $(TOP_DIR)/floorplan/$(TOP).odb
 grid-top: $(TOP_DIR)/grid/$(TOP).odb
 place-top: $(TOP_PLACED).odb
+
+# Clock tree, routing and finishing, timed at the slow and fast corners
+TOP_CORNER_FLOW := $(TOP_FLOW) $(FAST_LIBS) $(TOP_SLICE_FAST_LIB) $(PNR_HOOKS)
+TOP_FINAL := $(TOP_DIR)/final/$(TOP)
+$(eval $(call layout_stage,$(TOP),cts,$(TOP_PLACED).odb,$(TOP_CORNER_FLOW) flow/$(TOP)/clock.tcl flow/lib/tree.tcl,$(TOP_ENV)))
+$(eval $(call layout_stage,$(TOP),route,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_CORNER_FLOW),$(TOP_ENV)))
+$(eval $(call layout_stage,$(TOP),finish,$(TOP_DIR)/route/$(TOP).odb,$(TOP_CORNER_FLOW),$(TOP_ENV),final))
+
+# The final GDS: the top's own, in which each slice is an empty cell, with
+# the slice's GDS merged in by KLayout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(TOP_FINAL).gds: $(TOP_FINAL).odb $(SLICE_FINAL).gds scripts/top_gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/top_gds_merge.py --top $(TOP_FINAL).top.gds --slice $(SLICE_FINAL).gds \
+	  --cell $(SLICE) --out $@ > $(TOP_DIR)/final/gds_merge.log 2>&1 || { cat $(TOP_DIR)/final/gds_merge.log; exit 1; }
+
+cts-top: $(TOP_DIR)/cts/$(TOP).odb
+route-top: $(TOP_DIR)/route/$(TOP).odb
+finish-top: $(TOP_FINAL).gds
+
+runs/$(TOP)_final.png: $(TOP_FINAL).odb flow/$(TOP)/picture.tcl
+	PICTURE_DEF=$(TOP_FINAL).def PICTURE_FILE=$@ PICTURE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl > $(TOP_DIR)/picture_final.log 2>&1
+	@size=$$(stat -c %s $@); if [ $$size -gt 300000 ]; then echo "$@ is $$size bytes"; rm $@; exit 1; fi
+
+runs/$(TOP)_final.png: private export FLOW_LEFS = $(LEFS) $(TOP_SLICE_LEF)
+picture-final-top: runs/$(TOP)_final.png
+
+# The top through GDS, its picture, and flat timing with the slices
+top-all: finish-top picture-final-top flat-timing
+
+# Flat timing of the finished chip: the top's netlist with each slice's, and
+# each one's parasitics, one session a mode and corner, into build/flat/
+FLAT_DIR := $(BUILD)/flat
+FLAT_CORNERS := SS FF
+FLAT_REPORTS := $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
+FLAT_SLICE_SPEF ?= $(SLICE_FINAL).spef
+flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+$(FLAT_DIR)/%.txt: $(TOP_FINAL).odb $(SLICE_FINAL).odb flow/flat/timing.tcl $(TOP_SDCS) \
+    $(wildcard $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
+	@mkdir -p $(@D)
+	$(call logged,$(FLAT_DIR)/$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_LIBS='$(call flat_libs,$(word 2,$(subst _, ,$*)))' FLAT_SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_OUT=$(FLAT_DIR) \
+	  $(call pnr_run,flow/flat/timing.tcl))
+
+flat-timing: $(FLAT_REPORTS)
+	$(PYTHON) scripts/top_flat_check.py $(FLAT_REPORTS)
 
 # Trials on the placed top, which save no stage: the IR drop at the bumps,
 # the clock trunk with its leaf tree, and the global route
@@ -115,6 +165,6 @@ early-top: $(if $(filter synth,$(TOP_EARLY)),$(TOP_NETLIST),$(TOP_PLACED).odb)
 	signoff run signoff/$(TOP).toml --early $(TOP_EARLY_INPUT) --out $(BUILD)/signoff/$(TOP).early
 
 report-top:
-	@for stage in synth floorplan grid place scan ir clock_check route_check; do \
+	@for stage in synth floorplan grid place scan ir clock_check route_check cts route final; do \
 	  [ -f $(TOP_DIR)/$$stage/figures.txt ] && sed "s/^/$$stage /" $(TOP_DIR)/$$stage/figures.txt; \
 	done; [ -f $(TOP_DIR)/synth/cell_report.txt ] && sed "s/^/synth /" $(TOP_DIR)/synth/cell_report.txt; true

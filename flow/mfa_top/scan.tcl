@@ -40,7 +40,11 @@ flow_figure $stage scan_chain_max [tcl::mathfunc::max {*}$lengths]
 flow_figure $stage scan_gated_ends $gated_ends
 global_connect
 
-global_placement -incremental -timing_driven -density $place_density
+foreach {layer adjustment} $place_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric $place_route_demand \
+  -density $place_density
 
 # Far-row port cells
 # The placer leaves the cells at the top end of the far slices' ports (a

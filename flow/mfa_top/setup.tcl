@@ -16,12 +16,13 @@ set_thread_count $::env(FLOW_THREADS)
 #
 # The slices block M2 to M6 and M7 runs north, so every net between columns
 # crosses the cut between columns 1 and 2 on the strip's horizontal tracks,
-# about 900 nets. M2, M4 and M6 give 26, 21 and 16 tracks a micron. A third
-# of M2 (the cells take the rest), M6 less 10% for its straps and the
-# router's 25% reserve leave 33 a micron, and with 40% of those kept for the
-# strip's own wiring, 20 a micron carry the crossing nets: 900 / 20 = 45 um,
-# so the strip is 48 um (178 rows).
-set south_strip 48.0
+# 1,024 nets in the placed top. M2, M4 and M6 give 26, 21 and 16 tracks a
+# micron. A third of M2 (the cells take the rest), M6 less 10% for its
+# straps and the router's reserve leave 33 a micron, and with 40% of those
+# kept for the strip's own wiring, 20 a micron carry the crossing nets:
+# 1,024 / 20 = 51 um. The centre merge node between columns 2 and 3 adds its
+# own wiring on the same tracks, so the strip is 56 um (207 rows).
+set south_strip 56.0
 set west_strip 16.0
 set channel 10.0
 set die_margin 2.0
@@ -49,10 +50,28 @@ set centre_gap 0.48
 set routing_layers M2-M7
 set clock_layers M4-M7
 
-# Global-route reserve by layer. M2 keeps more for the cells' pins; the
-# upper layers run long nets over the strip and the slices, where the
-# router has little to add.
-set route_adjustments {M2 0.2 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+# A detailed route still open after 40 minutes is not converging.
+set route_time_limit 2400
+
+# Global-route reserve by layer. The placer looks at the routes with more
+# reserve than the router keeps, so that it leaves room for the clock tree
+# and the hold buffers to come. A trial route of the top at the placer's
+# reserve, 243 gcell edges over, still closed in detailed routing with no
+# marker, and with any reserve left the router ended one or two single
+# tracks over in the south strip, so the router keeps none.
+set place_adjustments {M2 0.2 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+
+# Clock tree
+# The slices' registers sit 215.5 ps behind their clock pin at the slow
+# corner, as their views time it. Buffers of the delay cell, at most
+# delay_most a column, line them up with the top's registers.
+set clock_max_skew 40
+set clock_max_slew 60
+set slice_clock_latency 215.5
+set delay_buffer BUFx4_ASAP7_75t_R
+set delay_most 8
+set hold_margin 15
 
 # Scan
 set scan_twins {
@@ -67,6 +86,11 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.60
+
+# Routing demand over capacity that the placer's swelling of cells aims at,
+# below the tool's 1.0 so that some room is left for the tree and the hold
+# buffers still to come
+set place_route_demand 0.85
 
 # The far row's port cells are moved 3 um below the top of the south strip,
 # under their pins, where a port net has at most four of them.
@@ -100,4 +124,16 @@ proc set_wire_estimates {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_routing_layers -signal $routing_layers -clock $clock_layers
+}
+
+# Standard cells, taps and fill left out
+proc top_cell_count {} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      incr cells
+    }
+  }
+  return $cells
 }

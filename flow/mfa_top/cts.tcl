@@ -1,0 +1,95 @@
+# mfa_top clock tree, and timing repair at the slow and fast corners behind it
+
+source flow/mfa_top/setup.tcl
+source flow/mfa_top/clock.tcl
+source flow/lib/tree.tcl
+source $::env(FLOW_PNR_HOOKS)
+set stage $build_root/cts
+file mkdir $stage
+file delete $stage/figures.txt
+
+set corners {SS FF}
+flow_read_stage_at $build_root/scan/$top.odb $corners
+read_sdc $::env(FLOW_SDC)
+set_wire_estimates
+set_wire_rc -clock -layer M5
+
+# Port buffers
+# Every port that switches meets a buffer of its own, the test ports too,
+# so that the chip's pads see one cell's pin at each port.
+set scan_ports [get_ports {scan_en scan_mode scan_in[*] scan_out[*]}]
+unset_case_analysis $scan_ports
+buffer_ports
+set_case_analysis 0 $scan_ports
+detailed_placement
+
+# Trunk
+# The trunk is built by hand and kept whole under dont_touch, so that the
+# tree builder only grows the register trees below the four leaf buffers and
+# balances the gated branches against the rest.
+set leaf_nets [clock_build_trunk clk]
+set trunk_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    lappend trunk_cells $inst
+  }
+}
+clock_hold_trunk $trunk_cells
+global_connect
+detailed_placement
+
+# Register trees, and apb_pclk's whole tree
+pnr_clock_tree $clock_max_skew $clock_max_slew
+set_propagated_clock [all_clocks]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Constraints behind the tree
+# The port budgets count from the registers' mean arrival once the tree is
+# built, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Slice clocks
+# The slices' registers sit their own tree's latency behind the clock pin, and
+# slice ports talk to the top's registers, so the earlier of the two sides
+# is delayed until both arrive together on average.
+clock_balance $slice_clock_latency SS
+clock_match_near
+clock_hold_trunk [lmap name [clock_trunk_names] { [ord::get_db_block] findInst $name }]
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew > $stage/skew.txt
+report_clock_latency > $stage/latency.txt
+
+# Repair
+# The test controls are free here, so that the shift paths get their hold
+# repair too. Sign-off holds them per mode.
+unset_case_analysis $scan_ports
+report_checks -path_delay min_max -group_path_count 3 -digits 1 > $stage/before_repair.txt
+repair_timing -setup_margin 0 -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+set_case_analysis 0 $scan_ports
+
+# Figures
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $stage/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $stage/hold_paths.txt
+foreach corner $corners {
+  flow_figure $stage setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -scene $corner]]
+  flow_figure $stage hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -scene $corner]]
+}
+flow_figure $stage setup_tns_ps [format %.1f [sta::total_negative_slack -max]]
+foreach corner $corners {
+  tree_figures $stage clk $corner clk
+}
+flow_figure $stage cells [top_cell_count]
+flow_figure $stage cell_area_um2 [format %.1f [flow_cell_area]]
+flow_figure $stage utilization_pct [format %.2f [expr {100 * [flow_cell_area] / [flow_row_area]}]]
+flow_check_supplies VDD VSS
+
+flow_save_stage $stage $top
