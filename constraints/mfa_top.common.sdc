@@ -54,7 +54,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
-# apb_presetn clears apb_pready at once through the APB reset synchronizer.
-# The APB master samples nothing while it holds its own reset, so that path
-# is not timed against pready's output budget.
-set_false_path -from [get_ports apb_presetn] -to [get_ports apb_pready]
