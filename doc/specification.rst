@@ -359,13 +359,50 @@ the scan ports. The far row's data nets run on M7 straight over the near-row
 slice of its column, and its scan, configuration, debug and BIST nets run along
 the row channel that its pins face.
 
-The south strip's height follows from the nets that cross it. About 900 nets
-cross the cut between columns 1 and 2 (the descriptor staging outputs of the
-east columns, the eligibility replicas, and the merge inputs of the west
-columns). The slices block M2 to M6 and M7 runs vertically, so these nets use
-the horizontal layers M4 and M6 in the strip. M4 (48 nm pitch) and M6 (64 nm
-pitch) give 36 tracks per um of height, and at half of them usable for long
-nets, 900 nets need about 50 um. The strip is 48 um.
+The south strip's height follows from the nets that cross it. The plan counted
+about 900 nets across the cut between columns 1 and 2 (the descriptor staging
+outputs of the east columns, the eligibility replicas, and the merge inputs of
+the west columns); the placed top has 1,024. The slices block M2 to M6 and M7
+runs vertically, so these nets use the horizontal layers M2, M4 and M6 in the
+strip. After the cells' share of M2, the straps' share of M6 and a routing
+reserve, about 33 tracks per um of height remain, and keeping 40% of them for
+the strip's own wiring leaves 20. The 1,024 nets then need 51 um, and the centre
+merge node's own wiring adds a few more. A 48 um strip left 1,247 gcells of
+horizontal overflow around the centre merge node, so the strip is 56 um
+(207 rows) and the top routes with no overflow.
+
+The far row's port registers (the top ends of its slice ports) are placed by
+script in the south strip directly under their slice's pins, so that their nets
+run straight down on M7 over the near slice. The row and column channels and the
+die margins beside the slices are placement blockages, so no cell pulls a far
+net sideways into a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Slice
+     - Top
+   * - die (um)
+     - 100.872 x 100.440
+     - 451.872 x 268.650
+   * - core (um)
+     - 98.712 x 98.280
+     - 
+   * - starting utilization
+     - 52.5% (cells at scan-flop size over the core less macros and halos)
+     - 
+   * - channels (um)
+     - 
+     - 10.15 between columns, 9.99 between rows
+   * - strips (um)
+     - 
+     - south 55.89, west 15.98
+
+The slice is sized from its synthesized netlist at 52% starting utilization,
+which gives a core of about 98 um. The top's width is the west strip, four
+slices and three channels; its height is the south strip, two slices and the row
+channel.
 
 Power
 -----
