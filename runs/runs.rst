@@ -68,3 +68,23 @@ worst of SS and FF.
      - 
      - 9,084 (top cells)
      - ``top_first_placement``
+   * - first whole sign-off run
+     - slice
+     - GDS, signed off but for mutants
+     - +168.7
+     - 0
+     - +11.9 (shift FF)
+     - 0
+     - 0
+     - 4,326 cells area, 63.5% utilization
+     - ``slice_whole_signoff_1``
+   * - 56 um south strip, cleared channels
+     - top
+     - GDS, flat timing
+     - +83.1 (flat +84.8)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 10,047 (top cells)
+     - ``top_route_flat``
