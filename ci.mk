@@ -53,3 +53,14 @@ ci-own-faults:
 	@if $(MAKE) check-slice SLICE_CHECK_DEF=$(CI_DIR)/unmirrored.def > $(CI_DIR)/floorplan_fault.log 2>&1; then \
 	  echo "floorplan check passed an unmirrored macro"; exit 1; fi
 	@echo "own checks fail on their bad inputs"
+
+# Full sign-off from a clean checkout: both levels to GDS, flat timing, the
+# sign-off command on each level, and the project's own checks on the netlists
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-all
+	$(MAKE) top-all
+	$(MAKE) flat-timing
+	$(PYTHON) scripts/one_gate_check.py $(BUILD)/mfa_top/final/mfa_top.v $(BUILD)/mfa_slice/final/mfa_slice.v
+	$(SIGNOFF) run signoff/mfa_slice.toml --out $(BUILD)/signoff/mfa_slice
+	$(SIGNOFF) run signoff/mfa_top.toml --out $(BUILD)/signoff/mfa_top
