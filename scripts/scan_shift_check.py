@@ -56,7 +56,8 @@ def write_cell_shims(design, models, path):
         twin = VT_SUFFIX.sub("_ASAP7_75t_R", cell)
         if twin == cell or twin not in models:
             raise NetlistError(f"no simulation model for {cell}")
-        pins = sorted(kind.pins)
+        # Liberty's internal pins (the clock gates' latch output IQ) are no ports
+        pins = sorted(pin for pin in kind.pins if kind.pins[pin] in ("input", "output", "inout"))
         lines.append(f"module {cell} ({', '.join(pins)});")
         for pin in pins:
             lines.append(f"  {kind.pins[pin]} {pin};")
@@ -74,6 +75,20 @@ def write_models(design, out):
     write_cell_shims(design, model_names(kit), shims)
     macros = [os.path.join(ROOT, "tb", "models", f"{name}.sv") for name in MACROS]
     return kit + [shims] + macros
+
+
+def physical_stripped(netlists, out):
+    # Fill, tap and decap cells have no pins and no simulation model
+    stripped = []
+    pattern = re.compile(r"^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\);\s*$")
+    for path in netlists:
+        copy = os.path.join(out, "stripped_" + os.path.basename(path))
+        with open(path) as source, open(copy, "w") as target:
+            for line in source:
+                if not pattern.match(line):
+                    target.write(line)
+        stripped.append(copy)
+    return stripped
 
 
 # Chains
@@ -443,7 +458,7 @@ def check(args):
     hold = dict(item.split("=", 1) for item in args.hold or [])
     write_bench(design, top, chains, clocks, out, hold, args.max_length)
     write_delays(design, out)
-    files = write_models(design, out) + netlists + [os.path.join(out, "scan_shift_tb.sv")]
+    files = write_models(design, out) + physical_stripped(netlists, out) + [os.path.join(out, "scan_shift_tb.sv")]
     with open(os.path.join(out, "files.f"), "w") as listing:
         listing.write("\n".join(files) + "\n")
 
