@@ -1,0 +1,30 @@
+#!/bin/sh
+# Top-level testbench on the final netlists in Poppy, four-state, from the project root:
+#   tools/netlist_bench.sh FOLDER TOP_NETLIST SLICE_NETLIST
+set -eu
+folder=$1
+top=$2
+slice=$3
+mkdir -p "$folder"
+
+# Fill, tap and decap cells have no simulation model
+for netlist in "$top" "$slice"; do
+  grep -Ev '^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\);\s*$' "$netlist" > "$folder/$(basename "$netlist")"
+done
+top_copy="$folder/$(basename "$top")"
+slice_copy="$folder/$(basename "$slice")"
+python3 scripts/scan_shift_check.py --models-only --top mfa_top --out "$folder" "$top_copy" "$slice_copy"
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$folder/runs.txt"
+
+status=0
+while read -r plusargs; do
+  log="$folder/$(echo "$plusargs" | tr -c 'A-Za-z0-9\n' '_').log"
+  if poppy sim -f "$folder/models.f" "$top_copy" "$slice_copy" tb/mfa_tb.sv -Itb --top mfa_tb --seed 1 -nospecify \
+       --threads 4 --build-threads 4 $plusargs +period_ns=1.176 > "$log" 2>&1 && [ "$(tail -1 "$log")" = "BENCH PASS" ]; then
+    echo "pass  $plusargs"
+  else
+    echo "FAIL  $plusargs (see $log)"
+    status=1
+  fi
+done < "$folder/runs.txt"
+exit $status
