@@ -62,5 +62,10 @@ signoff:
 	$(MAKE) top-all
 	$(MAKE) flat-timing
 	$(PYTHON) scripts/one_gate_check.py $(BUILD)/mfa_top/final/mfa_top.v $(BUILD)/mfa_slice/final/mfa_slice.v
+	bash tools/netlist_bench.sh $(BUILD)/netsim $(BUILD)/mfa_top/final/mfa_top.v $(BUILD)/mfa_slice/final/mfa_slice.v
+	bash tools/xcheck.sh netlist $(BUILD)/xcheck $(BUILD)/netsim/mfa_top.v $(BUILD)/netsim/mfa_slice.v
+	$(PYTHON) scripts/scan_shift_check.py $(BUILD)/mfa_top/final/mfa_top.v $(BUILD)/mfa_slice/final/mfa_slice.v \
+	  --top mfa_top --out $(BUILD)/scan/mfa_top --chains $(BUILD)/mfa_top/scan/chains.txt \
+	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(BUILD)/mfa_slice/scan/chains.txt,u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))
 	$(SIGNOFF) run signoff/mfa_slice.toml --out $(BUILD)/signoff/mfa_slice
 	$(SIGNOFF) run signoff/mfa_top.toml --out $(BUILD)/signoff/mfa_top
