@@ -88,3 +88,13 @@ worst of SS and FF.
      - 0
      - 10,047 (top cells)
      - ``top_route_flat``
+   * - own checks on the routed netlists
+     - top with slices
+     - netlist checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - one-gate pass, 164 chains, 12 of 12 runs, BIST 5,129 cycles
+     - ``top_netlist_checks``
