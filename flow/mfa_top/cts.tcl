@@ -21,6 +21,39 @@ set scan_ports [get_ports {scan_en scan_mode scan_in[*] scan_out[*]}]
 unset_case_analysis $scan_ports
 buffer_ports
 set_case_analysis 0 $scan_ports
+
+# Inputs that the port buffering passed over
+# rst_n and apb_psel came out of buffer_ports still driving logic directly,
+# so every data input whose net does not end on one buffer gets one here.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk apb_pclk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+  puts "port buffer added on [$bterm getName]"
+}
+
+# Keep the input port buffers
+# Setup repair took the buffers off rst_n and apb_psel again, so each input
+# port's own buffer is kept out of repair.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk apb_pclk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+  }
+}
 detailed_placement
 
 # Trunk
