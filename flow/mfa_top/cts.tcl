@@ -42,11 +42,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # Keep the input port buffers
-# Setup repair took the buffers off rst_n and apb_psel again, so each input
-# port's own buffer is kept out of repair.
+# Setup repair took the buffers off rst_n and apb_psel again, so each
+# functional input port's own buffer is kept out of repair. The scan inputs
+# are left to repair, because their long nets to the far slices need
+# repeaters that a kept buffer would stop.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk apb_pclk}} {
+    continue
+  }
+  if {[string match scan_* [$bterm getName]]} {
     continue
   }
   set loads [$net getITerms]
