@@ -73,7 +73,7 @@
       "+test=workload",
       "+test=elig",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_slice5.u_state +expect_fail=00200000",
+      "+test=bist_fault +sram_fault=u_slice5.u_state +sram_word_fault=u_residue +sram_word_fault_address=214 +sram_word_fault_bit=37 +expect_fail=11311111",
       "+test=resets",
       "+test=collisions",
       "+test=cases",

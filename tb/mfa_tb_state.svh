@@ -18,6 +18,7 @@ localparam logic [31:0] SWEEP_RESET     = 32'h0000_0310;
 
 localparam int RESET_GRACE = 4;
 localparam int CLK_RESET_CYCLES = 64;
+localparam int BIST_OPERATIONS = 2 * 10 * 256;
 localparam int APB_RESET_CYCLES = 4;
 
 // Model state

@@ -263,12 +263,139 @@ task automatic test_workload();
   workload_running = 1'b0;
   settle("workload");
   compare_queues("workload", 8, 64);
+  compare_slice_residues(0, "workload slice 0");
   drain_all("workload drain");
   compare_queues("workload drained", 0, 32);
+  workload_slice_zero();
 
   print_figure("arrivals_per_cycle", arrival_hundredths);
   print_figure("copies_per_cycle", copy_hundredths);
   print_shrink_figure();
+endtask
+
+// Partial frames of one slice, chosen so that every residue bit is read as 1 and as 0 where the sets allow
+task automatic compare_slice_residues(int slice, string where);
+  logic [63:0] seen_one;
+  logic [63:0] seen_zero;
+  int          compared;
+  seen_one = '0;
+  seen_zero = '0;
+  compared = 0;
+  for (int key = slice; key < 2048 && compared < 12; key += 8) begin
+    if (queues[key].used && queues[key].count != 0
+        && ((queues[key].fanout & ~seen_one) != '0 || (~queues[key].fanout & ~seen_zero) != '0)) begin
+      check_queue(key, where);
+      seen_one |= queues[key].fanout;
+      seen_zero |= ~queues[key].fanout;
+      compared++;
+    end
+  end
+  $display("%s: %0d partial frames read, residue bits seen as 1 %h, as 0 %h", where, compared, seen_one, seen_zero);
+endtask
+
+// Slice 0 after the drain: idle after an arrival, free words held back and parked, then BIST
+task automatic workload_slice_zero();
+  logic [63:0] fanout;
+  logic [63:0] park_fanout [10];
+  logic [31:0] fail_bits;
+
+  // The sweep is stopped, so the arrival that closes the frame is the last
+  // operation through the packer and idle must not wait for another.
+  fanout = set_in_slice(0, 3'd2, 6);
+  for (int c = 0; c < 8; c++) begin
+    void'(send(fanout, 3'd2, c & 1));
+  end
+  settle("workload last arrival");
+  check_idle("workload last arrival");
+
+  // Empty cells queue behind a closing frame while both free lanes stall
+  free_hold_low = 1'b1;
+  for (int c = 0; c < 8; c++) begin
+    void'(send(fanout, 3'd2, c & 1));
+  end
+  for (int e = 0; e < 24; e++) begin
+    void'(send('0, 3'd0, e & 1));
+  end
+  wait_cycles(300);
+  check_idle("workload empty cells held");
+  free_hold_low = 1'b0;
+  settle("workload empty cells");
+  check_idle("workload empty cells");
+
+  // Forty frames finish while the free lanes stall, so most free words are
+  // parked in their records and fetched again after the stall.
+  for (int q = 0; q < 10; q++) begin
+    park_fanout[q] = set_in_slice(0, 3'(q), 5);
+  end
+  free_hold_low = 1'b1;
+  for (int round = 0; round < 4; round++) begin
+    for (int c = 0; c < 8; c++) begin
+      for (int q = 0; q < 10; q++) begin
+        void'(send(park_fanout[q], 3'(q), (c + q) & 1));
+      end
+    end
+  end
+  wait_sent(400);
+  check_idle("workload free words parked");
+  free_hold_low = 1'b0;
+  settle("workload free words parked");
+  check_idle("workload parked words fetched");
+
+  // One-cell frames closed by the drain with the free lanes stalled. Each
+  // round parks 64 records further round the ring, so eight rounds park
+  // every record of slice 0 at least once.
+  for (int round = 0; round < 8; round++) begin
+    free_hold_low = 1'b1;
+    for (int i = 0; i < 64; i++) begin
+      void'(send(set_fanout[0][i], set_class[0][i], i & 1));
+    end
+    wait_sent(20);
+    apb_write(REG_SWEEP, 32'h0000_0001);
+    void'(model_close_all());
+    apb_write(REG_CTRL, 32'h1);
+    wait_cycles(300);
+    free_hold_low = 1'b0;
+    settle($sformatf("workload park round %0d", round));
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_SWEEP, 32'h0);
+  end
+  check_idle("workload park rounds");
+
+  // With the free lanes stalled for over 512 frames, every record of slice 0
+  // ends up parked and the pointer laps the ring, stepping over parked records
+  // until closes have to wait for the stall to end.
+  free_hold_low = 1'b1;
+  for (int round = 0; round < 53; round++) begin
+    for (int c = 0; c < 8; c++) begin
+      for (int q = 0; q < 10; q++) begin
+        void'(send(park_fanout[q], 3'(q), (c + q) & 1));
+      end
+    end
+  end
+  wait_cycles(6000);
+  check_idle("workload record ring full");
+
+  // New frames keep taking records while the parked words trickle out. The
+  // fetches are slower than the closes, so the pointer overtakes the parked
+  // records still waiting and must step over every one of them.
+  free_hold_low = 1'b0;
+  free_ready_percent = 3;
+  for (int round = 0; round < 20; round++) begin
+    for (int c = 0; c < 8; c++) begin
+      for (int q = 0; q < 10; q++) begin
+        void'(send(park_fanout[q], 3'(q), (c + q) & 1));
+      end
+    end
+  end
+  wait_cycles(1500);
+  free_ready_percent = 100;
+  settle("workload record ring full");
+  check_idle("workload record ring drained");
+
+  run_bist("workload bist", 1'b0, fail_bits);
+  if (fail_bits != 0) begin
+    fail($sformatf("workload bist: fail bits %08h after traffic", fail_bits));
+  end
 endtask
 
 // Shrink latency and eligibility races under light traffic
@@ -408,6 +535,10 @@ task automatic run_bist(string where, bit restart_midway, output logic [31:0] fa
   if (cycles_value[15:0] == 0 || cycles_value[15:0] > 12000) begin
     fail($sformatf("%s: BIST took %0d cycles", where, cycles_value[15:0]));
   end
+  if (cycles_value[15:0] < BIST_OPERATIONS) begin
+    fail($sformatf("%s: BIST took %0d cycles, fewer than the %0d operations of March C- over two backgrounds",
+                   where, cycles_value[15:0], BIST_OPERATIONS));
+  end
   if (done_at - start > longint'(cycles_value[15:0]) + 256 + 400) begin
     fail($sformatf("%s: BIST done %0d cycles after the first start, run length %0d", where, done_at - start, cycles_value[15:0]));
   end
@@ -415,6 +546,7 @@ endtask
 
 task automatic test_bist();
   logic [31:0] fail_bits;
+  logic [31:0] status;
   int          worst;
 
   power_on(1'b1, 1'b1, UPPER_HALF);
@@ -448,6 +580,18 @@ task automatic test_bist();
   stop_background();
   settle("bist traffic again");
   compare_queues("bist traffic again", 16);
+
+  // A start written while BIST runs is dropped, even with no access after it
+  drain_all("bist quiet drain");
+  apb_write(REG_BIST_CTRL, 32'h1);
+  model_reset(1'b0);
+  wait_cycles(1000);
+  apb_write(REG_BIST_CTRL, 32'h1);
+  wait_cycles(bist_cycles_seen[0] + 1000);
+  apb_read(REG_STATUS, status);
+  if (status[2:1] != 2'b10 || status[3]) begin
+    fail($sformatf("bist quiet: STATUS %02h well after the run, expected done with BIST and the clear over", status[4:0]));
+  end
 
   worst = 0;
   foreach (bist_cycles_seen[i]) begin
@@ -503,6 +647,37 @@ task automatic first_access_after_clk_reset(string where);
   apb_write(REG_SWEEP, 32'h0);
 endtask
 
+// The slave leaves apb_presetn through two flops, so an access set up in the
+// release cycle starts two apb_pclk edges later than one in steady state.
+task automatic first_access_after_apb_reset();
+  logic [31:0] value;
+  int          steady;
+  steady = 1000;
+  for (int trial = 0; trial < 4; trial++) begin
+    apb_read(REG_ID, value);
+    if (apb_last_cycles < steady) begin
+      steady = apb_last_cycles;
+    end
+  end
+  for (int trial = 0; trial < 4; trial++) begin
+    @(negedge apb_pclk);
+    #(apb_period_ns * real'(trial + 1) / 5.0);
+    apb_presetn = 1'b0;
+    @(negedge apb_pclk);
+    #(apb_period_ns * APB_RESET_CYCLES - apb_period_ns / 4.0);
+    apb_presetn = 1'b1;
+    apb_read(REG_ID, value);
+    if (value != ID_VALUE) begin
+      fail($sformatf("apb_presetn release: first read returned %08h", value));
+    end
+    if (apb_last_cycles < steady + 2) begin
+      fail($sformatf("apb_presetn release: first read took %0d apb_pclk cycles, at least %0d in steady state plus two expected",
+                     apb_last_cycles, steady));
+    end
+  end
+  $display("resets: steady read %0d apb_pclk cycles, first read after apb_presetn %0d", steady, apb_last_cycles);
+endtask
+
 task automatic test_resets();
   logic [63:0] vector;
   logic [31:0] value;
@@ -543,6 +718,7 @@ task automatic test_resets();
     fail($sformatf("apb_presetn mid-traffic: SWEEP reads %03h after the APB reset, written 100", value[9:0]));
   end
   apb_write(REG_SWEEP, 32'h0);
+  first_access_after_apb_reset();
   wait_cycles(500);
 
   // Both together

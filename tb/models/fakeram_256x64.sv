@@ -25,6 +25,9 @@ module fakeram_256x64 (
   string         text;
   string         path;
   int            fault_bit;
+  reg [BITS-1:0] word_fault_mask;
+  int            word_fault_address;
+  int            word_fault_bit;
 
   // +sram_fault=TEXT holds read bit +sram_fault_bit=N (default 0) at 0 in every instance whose path contains TEXT
   initial begin
@@ -44,6 +47,26 @@ module fakeram_256x64 (
     end
   end
 
+  // +sram_word_fault=TEXT holds read bit +sram_word_fault_bit=N at 1 in word +sram_word_fault_address=N only
+  initial begin
+    word_fault_mask = '0;
+    word_fault_address = 0;
+    word_fault_bit = 0;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_word_fault=%s", text)) begin
+      void'($value$plusargs("sram_word_fault_address=%d", word_fault_address));
+      void'($value$plusargs("sram_word_fault_bit=%d", word_fault_bit));
+      for (int i = 0; i + text.len() <= path.len(); i = i + 1) begin
+        if (path.substr(i, i + text.len() - 1) == text) begin
+          word_fault_mask[word_fault_bit % BITS] = 1'b1;
+        end
+      end
+      if (word_fault_mask != '0) begin
+        $display("%m: bit %0d of word %0d stuck at 1", word_fault_bit % BITS, word_fault_address % WORD_DEPTH);
+      end
+    end
+  end
+
   // Like the kit's model, an unknown address or write enable clears the
   // whole array to X, and a cycle without ce_in leaves X on rd_out.
   always @(posedge clk) begin
@@ -56,7 +79,11 @@ module fakeram_256x64 (
       end else if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in] & ~fault_mask;
+      if (int'(addr_in) == word_fault_address % WORD_DEPTH) begin
+        rd_out <= (mem[addr_in] & ~fault_mask) | word_fault_mask;
+      end else begin
+        rd_out <= mem[addr_in] & ~fault_mask;
+      end
     end else begin
       rd_out <= 'x;
     end
