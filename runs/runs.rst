@@ -98,3 +98,13 @@ worst of SS and FF.
      - 
      - one-gate pass, 164 chains, 12 of 12 runs, BIST 5,129 cycles
      - ``top_netlist_checks``
+   * - functional port buffers kept, scan nets repaired
+     - top
+     - GDS, flat timing, electrical and slack subsets
+     - +62.8 (flat)
+     - 0
+     - +8.4 (flat, shift FF)
+     - 0
+     - 0
+     - 75,566 placed top cells
+     - ``top_port_buffers_mutants``
