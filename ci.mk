@@ -21,9 +21,11 @@ ci-function:
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_slice.txt
 
 # Slice flow through global placement, with its equivalence proof and early
-# sign-off; the top's early sign-off on its synthesized netlist
+# sign-off; the top's early sign-off on its synthesized netlist, which reads the
+# slice's timing views, so those are built first in a make of their own
 ci-flow:
 	$(MAKE) ci-slice
+	$(MAKE) views-slice
 	$(MAKE) early-top TOP_EARLY=synth
 
 # The project's own checks on the design
