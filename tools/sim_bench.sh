@@ -2,7 +2,7 @@
 # Top-level testbench in the simulators, from the project root:
 #   tools/sim_bench.sh build FILELIST FOLDER       build as sign-off does (Verilator, --binary --timing)
 #   tools/sim_bench.sh run FOLDER PLUSARGS...      one run of that build
-#   tools/sim_bench.sh poppy FILELIST SEED [--random-start N] PLUSARGS...
+#   tools/sim_bench.sh four-state FILELIST SEED [--random-start N] PLUSARGS...
 set -eu
 mode=$1
 shift
@@ -18,7 +18,7 @@ case $mode in
     shift
     exec "$folder/mfa_tb" "$@"
     ;;
-  poppy)
+  four-state)
     list=$1
     seed=$2
     shift 2
@@ -30,7 +30,7 @@ case $mode in
     exec poppy sim -f "$list" -Itb --top mfa_tb --seed "$seed" --threads 4 --build-threads 4 $start "$@"
     ;;
   *)
-    echo "usage: tools/sim_bench.sh build FILELIST FOLDER | run FOLDER PLUSARGS... | poppy FILELIST SEED PLUSARGS..." >&2
+    echo "usage: tools/sim_bench.sh build FILELIST FOLDER | run FOLDER PLUSARGS... | four-state FILELIST SEED PLUSARGS..." >&2
     exit 2
     ;;
 esac
