@@ -58,10 +58,10 @@ FORCE:
 
 help:
 	@echo "make synth-slice floorplan-slice grid-slice place-slice  layout stages of mfa_slice"
-	@echo "make eqcheck-slice early-slice picture-slice check-slice  checks and picture"
+	@echo "make equiv-slice early-slice picture-slice check-slice  checks and picture"
 	@echo "make ci-slice                                              all of the above, as CI runs them"
 	@echo "make cts-slice route-slice finish-slice views-slice        clock tree, routing, fill and GDS, views"
-	@echo "make check-final-slice eqcheck-final-slice picture-final-slice  checks and picture of the finished slice"
+	@echo "make check-final-slice equiv-final-slice picture-final-slice  checks and picture of the finished slice"
 	@echo "make slice-all                                             mfa_slice through GDS and views"
 	@echo "make report-slice                                          figures of the last run"
 
@@ -112,9 +112,9 @@ SLICE_SDCS := constraints/$(SLICE).common.sdc $(SLICE_MODES:%=constraints/$(SLIC
 SLICE_NETLIST := $(SLICE_DIR)/synth/$(SLICE).v
 SLICE_PLACED := $(SLICE_DIR)/scan/$(SLICE)
 
-.PHONY: synth-slice floorplan-slice grid-slice place-slice eqcheck-slice early-slice \
+.PHONY: synth-slice floorplan-slice grid-slice place-slice equiv-slice early-slice \
   picture-slice check-slice report-slice ci-slice eco-slice cts-slice route-slice finish-slice \
-  views-slice picture-final-slice check-final-slice eqcheck-final-slice slice-all
+  views-slice picture-final-slice check-final-slice equiv-final-slice slice-all
 
 $(eval $(call synth_level,$(SLICE),$(SLICE_FILES),constraints/$(SLICE).func.sdc,$(SLICE_SDCS),))
 synth-slice: $(SLICE_NETLIST)
@@ -167,20 +167,20 @@ views-slice: $(SLICE_VIEWS)/$(SLICE).lef
 
 # Equivalence of the placed netlist, chains stitched, with the RTL
 # The chain outputs have no counterpart in the RTL, and scan_en is held low.
-$(SLICE_DIR)/eqcheck/pass: $(SLICE_PLACED).odb
+$(SLICE_DIR)/equiv/pass: $(SLICE_PLACED).odb
 	rm -f $@
-	$(call logged,$(SLICE_DIR)/eqcheck.log,$(call equiv_run,$(SLICE),$(SLICE_DIR)/synth/files.f,$(SLICE_PLACED).v,$(SLICE_DIR)/synth,$(SLICE_DIR)/eqcheck,scan_out,scan_en:0))
+	$(call logged,$(SLICE_DIR)/equiv.log,$(call equiv_run,$(SLICE),$(SLICE_DIR)/synth/files.f,$(SLICE_PLACED).v,$(SLICE_DIR)/synth,$(SLICE_DIR)/equiv,scan_out,scan_en:0))
 	touch $@
 
-eqcheck-slice: $(SLICE_DIR)/eqcheck/pass
+equiv-slice: $(SLICE_DIR)/equiv/pass
 
 # The same proof on the finished netlist, with its tree, repairs and fill
-$(SLICE_DIR)/eqcheck_final/pass: $(SLICE_FINAL).odb
+$(SLICE_DIR)/equiv_final/pass: $(SLICE_FINAL).odb
 	rm -f $@
-	$(call logged,$(SLICE_DIR)/eqcheck_final.log,$(call equiv_run,$(SLICE),$(SLICE_DIR)/synth/files.f,$(SLICE_FINAL).v,$(SLICE_DIR)/synth,$(SLICE_DIR)/eqcheck_final,scan_out,scan_en:0))
+	$(call logged,$(SLICE_DIR)/equiv_final.log,$(call equiv_run,$(SLICE),$(SLICE_DIR)/synth/files.f,$(SLICE_FINAL).v,$(SLICE_DIR)/synth,$(SLICE_DIR)/equiv_final,scan_out,scan_en:0))
 	touch $@
 
-eqcheck-final-slice: $(SLICE_DIR)/eqcheck_final/pass
+equiv-final-slice: $(SLICE_DIR)/equiv_final/pass
 
 # ECO on the placed slice: make eco-slice ECO_EDITS="eco/NAME.tcl ..."
 eco-slice: $(SLICE_PLACED).odb
@@ -222,7 +222,7 @@ check-final-slice: $(SLICE_FINAL).odb
 	  --chains $(SLICE_DIR)/scan/chains.txt --setup flow/$(SLICE)/setup.tcl --lefs $(LEFS)
 
 # The slice through GDS and the views for the top
-slice-all: finish-slice views-slice check-final-slice eqcheck-final-slice picture-final-slice
+slice-all: finish-slice views-slice check-final-slice equiv-final-slice picture-final-slice
 
 report-slice:
 	@for stage in synth floorplan grid place scan cts route final views; do \
@@ -234,7 +234,7 @@ report-slice:
 # the floorplan check, the early sign-off check and equivalence
 ci-slice: place-slice
 	$(PYTHON) scripts/flow_figure_check.py $(SLICE_DIR)/scan/figures.txt constraint_gaps=0
-	$(MAKE) check-slice early-slice eqcheck-slice
+	$(MAKE) check-slice early-slice equiv-slice
 
 -include flow/mfa_top/rules.mk
 include ci.mk

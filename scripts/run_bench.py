@@ -38,12 +38,12 @@ def one_run(args, folder, list_path, plusargs, period):
     words = plusargs.split() + ["+period_ns=%g" % period]
     name = run_name(plusargs)
     log_path = os.path.join(folder, "logs", name + ".log")
-    if args.simulator == "poppy":
+    if args.simulator == "four-state":
         seed = "1"
         for word in words:
             if word.startswith("+seed="):
                 seed = word.split("=", 1)[1]
-        command = [SIM, "poppy", list_path, seed]
+        command = [SIM, "four-state", list_path, seed]
         if args.random_start is not None:
             command += ["--random-start", str(args.random_start)]
         command += words
@@ -70,9 +70,9 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
-    parser.add_argument("--simulator", choices=["verilator", "poppy"], default="verilator")
+    parser.add_argument("--simulator", choices=["verilator", "four-state"], default="verilator")
     parser.add_argument("--random-start", type=int, metavar="SEED",
-                        help="poppy only: random two-state start of mfa_top")
+                        help="four-state simulator only: random two-state start of mfa_top")
     parser.add_argument("--plusargs", action="append", default=[],
                         help="run these plusargs instead of design.json's list")
     args = parser.parse_args()
