@@ -220,6 +220,7 @@ check-final-slice: $(SLICE_FINAL).odb
 	$(PYTHON) scripts/flow_def_placed.py $(SLICE_FINAL).def --out $(SLICE_FINAL).placed.def
 	$(PYTHON) scripts/floorplan_check.py --def $(SLICE_FINAL).placed.def --floorplan-def $(SLICE_DIR)/floorplan/$(SLICE).def \
 	  --chains $(SLICE_DIR)/scan/chains.txt --setup flow/$(SLICE)/setup.tcl --lefs $(LEFS)
+	$(PYTHON) scripts/synth_cell_report.py $(SLICE_FINAL).v --max-slvt-pct $(SLVT_MAX_PCT) > $(SLICE_DIR)/final/cell_report.txt
 
 # The slice through GDS and the views for the top
 slice-all: finish-slice views-slice check-final-slice equiv-final-slice picture-final-slice
@@ -227,7 +228,9 @@ slice-all: finish-slice views-slice check-final-slice equiv-final-slice picture-
 report-slice:
 	@for stage in synth floorplan grid place scan cts route final views; do \
 	  [ -f $(SLICE_DIR)/$$stage/figures.txt ] && sed "s/^/$$stage /" $(SLICE_DIR)/$$stage/figures.txt; \
-	done; [ -f $(SLICE_DIR)/synth/cell_report.txt ] && sed "s/^/synth /" $(SLICE_DIR)/synth/cell_report.txt; true
+	done; for stage in synth final; do \
+	  [ -f $(SLICE_DIR)/$$stage/cell_report.txt ] && sed "s/^/$$stage /" $(SLICE_DIR)/$$stage/cell_report.txt; \
+	done; true
 
 # CI: the flow through global placement, which fails on a constraint gap, a
 # constraint that matches nothing, an illegal macro or an open supply, then

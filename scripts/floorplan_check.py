@@ -290,12 +290,13 @@ def main():
     check.report("unswapped_flops", len(unswapped))
 
     # Repeaters that repair puts on a net: buffers, and inverters in pairs
+    # (repair also takes the clock-class inverters, CKINVDC)
     def buffer_outputs(net):
         outputs = []
         for inst, pin in readers[net]:
             master = placed["components"].get(inst, {}).get("master", "")
-            if re.match(r"(BUF|HB|INV)", master) and pin == "A" and (inst, "Y") in net_of:
-                outputs.append((net_of[(inst, "Y")], master.startswith("INV")))
+            if re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A" and (inst, "Y") in net_of:
+                outputs.append((net_of[(inst, "Y")], "INV" in master))
         return outputs
 
     broken = []

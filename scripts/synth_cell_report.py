@@ -21,6 +21,7 @@ def main():
             continue
         cells[master] += 1
 
+    # Fill, decap and tap cells carry no logic and stay out of the shares
     flavours = collections.Counter()
     kinds = collections.Counter()
     for master, count in cells.items():
@@ -28,14 +29,15 @@ def main():
         if not match:
             kinds["macro" if master.startswith("fakeram") else "other"] += count
             continue
-        flavours[FLAVOURS[match.group(2)]] += count
         base = match.group(1)
+        if base.startswith(("TAPCELL", "FILLER", "DECAP")):
+            kinds["tap" if base.startswith("TAPCELL") else "fill or decap"] += count
+            continue
+        flavours[FLAVOURS[match.group(2)]] += count
         if base.startswith(("DFF", "SDF", "ASYNC")):
             kinds["flop"] += count
         elif base.startswith("ICG"):
             kinds["clock gate"] += count
-        elif base.startswith("TAPCELL"):
-            kinds["tap"] += count
         elif base.startswith(("BUF", "INV", "HB")):
             kinds["buffer or inverter"] += count
         elif base.startswith("TIE"):
@@ -43,7 +45,7 @@ def main():
         else:
             kinds["logic"] += count
 
-    standard = sum(flavours.values()) - kinds["tap"]
+    standard = sum(flavours.values())
     print(f"cells {sum(cells.values())}")
     print(f"standard_cells {standard}")
     for kind, count in sorted(kinds.items()):
