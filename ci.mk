@@ -54,6 +54,22 @@ ci-own-faults:
 	@! cmp -s $(CI_DIR)/unmirrored.def $(SLICE_DIR)/scan/$(SLICE).def
 	@if $(MAKE) check-slice SLICE_CHECK_DEF=$(CI_DIR)/unmirrored.def > $(CI_DIR)/floorplan_fault.log 2>&1; then \
 	  echo "floorplan check passed an unmirrored macro"; exit 1; fi
+	@if $(PYTHON) scripts/synth_cell_report.py $(SLICE_NETLIST) --max-slvt-pct 0.01 > /dev/null 2>&1; then \
+	  echo "threshold voltage report passed an SLVT share over its limit"; exit 1; fi
+	$(PYTHON) scripts/port_budget_check.py --sdc tests/cases/port_budget/budgets.sdc \
+	  --slow tests/cases/port_budget/slow.txt --fast tests/cases/port_budget/fast.txt > /dev/null
+	@for slow_fast in slow_late:fast slow:fast_early slow_unread:fast; do \
+	  if $(PYTHON) scripts/port_budget_check.py --sdc tests/cases/port_budget/budgets.sdc \
+	      --slow tests/cases/port_budget/$${slow_fast%:*}.txt --fast tests/cases/port_budget/$${slow_fast#*:}.txt \
+	      > /dev/null 2>&1; then \
+	    echo "port budget check passed $$slow_fast"; exit 1; fi; \
+	done
+	$(PYTHON) scripts/top_flat_check.py tests/cases/flat_timing/good.txt --max-clock-slew-ps 320 > /dev/null
+	@for case in setup_miss clock_slew no_slew; do \
+	  if $(PYTHON) scripts/top_flat_check.py tests/cases/flat_timing/$$case.txt --max-clock-slew-ps 320 \
+	      > /dev/null 2>&1; then \
+	    echo "flat timing check passed $$case"; exit 1; fi; \
+	done
 	@echo "own checks fail on their bad inputs"
 
 # Full sign-off from a clean checkout: both levels to GDS, flat timing, the
@@ -71,3 +87,4 @@ signoff:
 	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(BUILD)/mfa_slice/scan/chains.txt,u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))
 	$(SIGNOFF) run signoff/mfa_slice.toml --out $(BUILD)/signoff/mfa_slice
 	$(SIGNOFF) run signoff/mfa_top.toml --out $(BUILD)/signoff/mfa_top
+	$(MAKE) port-budgets

@@ -20,23 +20,20 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_256x34} {
 # Port groups
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set data_inputs [get_ports {
-  rst_n slice_id[*]
-  arr_valid arr_data[*]
-  elig_valid elig_vector[*]
-  copy0_ready copy1_ready frm_ready free_ready
-  cfg_sweep_interval[*] cfg_idle_limit[*] cfg_drain
+set reset_input [get_ports rst_n]
+set arrival_inputs [get_ports {arr_valid arr_data[*]}]
+set elig_inputs [get_ports {elig_valid elig_vector[*]}]
+set ready_inputs [get_ports {copy0_ready copy1_ready frm_ready free_ready}]
+set control_inputs [get_ports {
+  slice_id[*] cfg_sweep_interval[*] cfg_idle_limit[*] cfg_drain
   dbg_req_valid dbg_req_queue[*]
-  bist_active bist_valid bist_write bist_addr[*] bist_pattern[*] bist_clear
 }]
-set data_outputs [get_ports {
-  arr_ready
-  copy0_valid copy0_data[*] copy1_valid copy1_data[*]
-  frm_valid frm_data[*]
-  free_valid free_data[*]
-  dbg_rsp_valid dbg_rsp_state[*] dbg_rsp_residue[*] dbg_idle dbg_init_busy
-  bist_fail[*]
-}]
+set bist_inputs [get_ports {bist_active bist_valid bist_write bist_addr[*] bist_pattern[*] bist_clear}]
+set arrival_outputs [get_ports arr_ready]
+set copy_outputs [get_ports {copy0_valid copy0_data[*] copy1_valid copy1_data[*]}]
+set frame_outputs [get_ports {frm_valid frm_data[*] free_valid free_data[*]}]
+set debug_outputs [get_ports {dbg_rsp_valid dbg_rsp_state[*] dbg_rsp_residue[*] dbg_idle dbg_init_busy}]
+set bist_outputs [get_ports {bist_fail[*]}]
 
 # Test controls
 # scan_mode and scan_en stand still within a mode (0 in func and bist, 1 in
@@ -52,20 +49,36 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets
-# Inputs: SDFHx2 clock to QN (72 ps at SS, 76 derated), 130 um of repeated
-# M7 across the near-row slice (3 stages, 180 ps) and 30 ps of skew between
-# the top's register and ours give 286 ps, rounded up to 300. The earliest
-# input is that register's clock to QN at FF with no wire (34 ps), taken
-# down to 20 for skew.
-# Outputs: the same route (180 ps), the top register's setup (49 ps at SS)
-# and 30 ps of skew give 259 ps, budgeted at 300 as well. The top register's
-# hold (4 ps) and skew less the shortest wire give the 10 ps hold budget.
+# Measured on the routed chip by flat timing (slowest slice, SS for the late
+# and the worse of SS and FF for the early figures), then 20 ps added to each
+# late and 10 ps taken from each early figure. The top feeds several slice
+# outputs into clock-gate enables across the die, and those gates are clocked
+# up to 180 ps before the slices' registers, so outputs get far less time than
+# inputs. A negative early output budget is the hold time that the top's
+# later capture clock asks of the slice. The reset, eligibility and BIST
+# inputs end in a register behind the pin; the rebuilt top moved rst_n 40 ps
+# later, so these three take 50 to 100 ps more than measured.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 300 $data_inputs
-set_input_delay {*}$outside -min 20 $data_inputs
-set_output_delay {*}$outside -max 300 $data_outputs
-set_output_delay {*}$outside -min 10 $data_outputs
+foreach {ports late early} [list \
+  $reset_input 850 70 \
+  $arrival_inputs 730 30 \
+  $elig_inputs 800 30 \
+  $ready_inputs 620 40 \
+  $control_inputs 550 10 \
+  $bist_inputs 600 20] {
+  set_input_delay {*}$outside -max $late $ports
+  set_input_delay {*}$outside -min $early $ports
+}
+foreach {ports late early} [list \
+  $arrival_outputs 740 10 \
+  $copy_outputs 760 -40 \
+  $frame_outputs 820 -30 \
+  $debug_outputs 720 -40 \
+  $bist_outputs 750 0] {
+  set_output_delay {*}$outside -max $late $ports
+  set_output_delay {*}$outside -min $early $ports
+}
 
 # Scan ports
 # Chain ends are not registered at the pins. They get 30% of the clock

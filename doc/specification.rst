@@ -333,7 +333,7 @@ The plan counted about 6,000 flops at the top, for the staging alone. The
 synthesized top holds 12,937: staging 6,144, output merge about 3,500, column
 control 768 and the rest about 1,700. At 400 flops a chain that needs at least
 33 chains, so the top has 36 (about 360 flops each), with the apb_pclk flops on
-a chain of their own. Each slice holds about 5,100 flops in 16 chains of 319.
+a chain of their own. Each slice holds 6,060 flops in 16 chains of 378 or 379.
 
 The reset synchronizers' test bypass, and the scan-mode bypass of the top's
 reset pipeline, are built from kit cells (``mfa_scan_bypass``), so that
@@ -403,6 +403,71 @@ The slice is sized from its synthesized netlist at 52% starting utilization,
 which gives a core of about 98 um. The top's width is the west strip, four
 slices and three channels; its height is the south strip, two slices and the row
 channel.
+
+Slice port budgets
+------------------
+
+A slice port's budget is the time that the top takes on its side of the pin,
+counted from the mean clock arrival at the slice's registers. The first budgets
+assumed a register of the top at every pin (300 ps late, 10 to 20 ps early). Flat
+timing of the first routed chip showed otherwise. The top feeds several slice
+outputs straight into the clock-gate enables of its merge entries, and the
+slice-to-top paths run up to 450 um of repeated wire, while those clock gates
+are clocked up to 180 ps before the slices' registers. So the slices were
+rebudgeted from that run: each group takes the worst figure over the eight
+slices, late at SS plus 20 ps and early at the worse of SS and FF less 10 ps,
+rounded to 10 ps. The top rebuilt on the new slice views moved ``rst_n`` 40 ps
+later and one BIST pattern bit 4 ps later than that. The reset, eligibility and
+BIST inputs end in a register right behind the pin, so their late budgets were
+then raised with room to spare rather than chased layout by layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Late (ps)
+     - Early (ps)
+   * - ``rst_n``
+     - 850
+     - 70
+   * - ``arr_valid``, ``arr_data``
+     - 730
+     - 30
+   * - ``elig_valid``, ``elig_vector``
+     - 800
+     - 30
+   * - ``copy0_ready``, ``copy1_ready``, ``frm_ready``, ``free_ready``
+     - 620
+     - 40
+   * - ``slice_id``, ``cfg_*``, ``dbg_req_*``
+     - 550
+     - 10
+   * - ``bist_*`` inputs
+     - 600
+     - 20
+   * - ``arr_ready``
+     - 740
+     - 10
+   * - ``copy0_*``, ``copy1_*`` outputs
+     - 760
+     - -40
+   * - ``frm_*``, ``free_*`` outputs
+     - 820
+     - -30
+   * - ``dbg_rsp_*``, ``dbg_idle``, ``dbg_init_busy``
+     - 720
+     - -40
+   * - ``bist_fail``
+     - 750
+     - 0
+
+A negative early output budget is a hold time that the top's later capture
+clock asks of the slice. The scan ports keep 30% of the clock period on each
+side in every mode. After every layout of the chip the same measurement is
+repeated and held against these budgets (``make port-budgets``). The top's
+layout does not hold its side of a slice pin to these figures, only each whole
+path to the slice view's setup time, so a slow input such as a debug request
+can come out later than its budget while flat timing still meets.
 
 Power
 -----

@@ -1,40 +1,6 @@
-# Flat timing of the finished chip in one mode at one corner: the top's and
-# the slice's routed netlists, each slice with its own parasitics
+# Flat timing of the finished chip in one mode at one corner
 
-set corner $::env(FLAT_CORNER)
-set mode $::env(FLAT_MODE)
-set out $::env(FLAT_OUT)
-set_thread_count $::env(FLOW_THREADS)
-
-# Views
-# The slices are read as netlists, so their Liberty view stays out. The
-# first file sets the units, so the SRAM views come last.
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(FLAT_SLICE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design mfa_top
-
-set slices [get_cells -filter "ref_name == mfa_slice" *]
-if {[llength $slices] != 8} {
-  error "flat timing: expected 8 slices, found [llength $slices]"
-}
-
-# Parasitics
-foreach spef [list $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF)] {
-  if {![file exists $spef]} {
-    error "flat timing: $spef is missing"
-  }
-}
-read_spef $::env(FLAT_TOP_SPEF)
-foreach slice $slices {
-  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
-}
-
-# Constraints behind the trees
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+source flow/flat/load.tcl
 
 # Results
 set name ${mode}_$corner
@@ -47,5 +13,25 @@ puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 puts $summary "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"
+
+# Slew at every pin of the clock networks, both levels
+set slews {}
+foreach net [sta::find_all_clk_nets] {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical]} continue
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+}
+if {![llength $slews]} {
+  error "flat timing: no clock network pin found"
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set listing [open $out/${name}_clock_slew.txt w]
+foreach entry $slews {
+  puts $listing [format "%.1f %s" {*}$entry]
+}
+close $listing
+puts $summary "clock_pins [llength $slews]"
+puts $summary "clock_slew_max_ps [format %.1f [lindex $slews 0 0]] [lindex $slews 0 1]"
 close $summary
 puts [exec cat $out/$name.txt]

@@ -29,7 +29,7 @@ $(TOP_SLICE_LIB): $(TOP_SLICE_LEF) ;
 endif
 
 .PHONY: synth-top floorplan-top grid-top place-top ir-top clock-check-top route-check-top picture-top check-top \
-  early-top eco-top report-top cts-top route-top finish-top picture-final-top top-all flat-timing
+  early-top eco-top report-top cts-top route-top finish-top picture-final-top check-final-top top-all flat-timing port-budgets
 
 $(TOP_DIR)/slice_placeholder/$(SLICE).lef $(foreach corner,SS TT FF,$(TOP_DIR)/slice_placeholder/$(SLICE)_$(corner).lib) &: \
     scripts/top_slice_placeholder.py doc/interface.rst
@@ -95,7 +95,7 @@ runs/$(TOP)_final.png: private export FLOW_LEFS = $(LEFS) $(TOP_SLICE_LEF)
 picture-final-top: runs/$(TOP)_final.png
 
 # The top through GDS, its picture, and flat timing with the slices
-top-all: finish-top picture-final-top flat-timing
+top-all: finish-top picture-final-top check-final-top flat-timing
 
 # Flat timing of the finished chip: the top's netlist with each slice's, and
 # each one's parasitics, one session a mode and corner, into build/flat/
@@ -106,7 +106,7 @@ FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
 FLAT_SLICE_SPEF ?= $(SLICE_FINAL).spef
 flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
-$(FLAT_DIR)/%.txt: $(TOP_FINAL).odb $(SLICE_FINAL).odb flow/flat/timing.tcl $(TOP_SDCS) \
+$(FLAT_DIR)/%.txt: $(TOP_FINAL).odb $(SLICE_FINAL).odb flow/flat/timing.tcl flow/flat/load.tcl $(TOP_SDCS) \
     $(wildcard $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
 	@mkdir -p $(@D)
 	$(call logged,$(FLAT_DIR)/$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -115,8 +115,29 @@ $(FLAT_DIR)/%.txt: $(TOP_FINAL).odb $(SLICE_FINAL).odb flow/flat/timing.tcl $(TO
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_OUT=$(FLAT_DIR) \
 	  $(call pnr_run,flow/flat/timing.tcl))
 
+# Slice port budgets against the chip: what each slice port sees in flat
+# timing of the functional mode, held to the slice SDC's budgets. The top's
+# layout does not hold its side of a slice pin to the slice's budget, only the
+# whole path to the slice view's setup time, so this check reports on the
+# budgets and stays out of top-all.
+FLAT_BUDGETS := $(FLAT_DIR)/budget_func_SS.txt $(FLAT_DIR)/budget_func_FF.txt
+$(FLAT_DIR)/budget_func_%.txt: $(TOP_FINAL).odb $(SLICE_FINAL).odb flow/flat/budget.tcl flow/flat/load.tcl $(TOP_SDCS) \
+    $(wildcard $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
+	@mkdir -p $(@D)
+	$(call logged,$(FLAT_DIR)/budget_func_$*.log,FLAT_MODE=func FLAT_CORNER=$* \
+	  FLAT_LIBS='$(call flat_libs,$*)' FLAT_SDC=constraints/$(TOP).func.sdc \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_OUT=$(FLAT_DIR) \
+	  $(call pnr_run,flow/flat/budget.tcl))
+
+port-budgets: $(FLAT_BUDGETS)
+	$(PYTHON) scripts/port_budget_check.py --sdc constraints/$(SLICE).common.sdc \
+	  --slow $(FLAT_DIR)/budget_func_SS.txt --fast $(FLAT_DIR)/budget_func_FF.txt
+
+# The SDC sets no clock slew limit, so clock pins are held to the library's
+# 320 ps.
 flat-timing: $(FLAT_REPORTS)
-	$(PYTHON) scripts/top_flat_check.py $(FLAT_REPORTS)
+	$(PYTHON) scripts/top_flat_check.py $(FLAT_REPORTS) --max-clock-slew-ps 320
 
 # Trials on the placed top, which save no stage: the IR drop at the bumps,
 # the clock trunk with its leaf tree, and the global route
@@ -157,6 +178,14 @@ check-top: $(TOP_PLACED).odb $(TOP_PIN_ORDER)
 	$(PYTHON) scripts/top_check.py --def $(TOP_PLACED).def --chains $(TOP_DIR)/scan/chains.txt \
 	  --pin-order $(TOP_PIN_ORDER) --slice-lef $(TOP_SLICE_LEF)
 
+# The same held against the finished top, read without its fill and wires,
+# and the threshold voltage shares of its final netlist
+check-final-top: $(TOP_FINAL).odb $(TOP_PIN_ORDER)
+	$(PYTHON) scripts/flow_def_placed.py $(TOP_FINAL).def --out $(TOP_FINAL).placed.def
+	$(PYTHON) scripts/top_check.py --def $(TOP_FINAL).placed.def --chains $(TOP_DIR)/scan/chains.txt \
+	  --pin-order $(TOP_PIN_ORDER) --slice-lef $(TOP_SLICE_LEF)
+	$(PYTHON) scripts/synth_cell_report.py $(TOP_FINAL).v --max-slvt-pct $(SLVT_MAX_PCT) > $(TOP_DIR)/final/cell_report.txt
+
 # Constraints and taps in every mode and corner, on the placed DEF or, with
 # TOP_EARLY=synth, on the synthesized netlist
 TOP_EARLY ?= place
@@ -167,4 +196,6 @@ early-top: $(if $(filter synth,$(TOP_EARLY)),$(TOP_NETLIST),$(TOP_PLACED).odb)
 report-top:
 	@for stage in synth floorplan grid place scan ir clock_check route_check cts route final; do \
 	  [ -f $(TOP_DIR)/$$stage/figures.txt ] && sed "s/^/$$stage /" $(TOP_DIR)/$$stage/figures.txt; \
-	done; [ -f $(TOP_DIR)/synth/cell_report.txt ] && sed "s/^/synth /" $(TOP_DIR)/synth/cell_report.txt; true
+	done; for stage in synth final; do \
+	  [ -f $(TOP_DIR)/$$stage/cell_report.txt ] && sed "s/^/$$stage /" $(TOP_DIR)/$$stage/cell_report.txt; \
+	done; true
