@@ -377,6 +377,13 @@ run straight down on M7 over the near slice. The row and column channels and the
 die margins beside the slices are placement blockages, so no cell pulls a far
 net sideways into a channel.
 
+Final outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen. From here on an RTL change needs a reason from a report, a
+review or a failing test, named where the change is made. The outline below is
+the one both levels are routed with.
+
 .. list-table::
    :header-rows: 1
 
@@ -388,21 +395,34 @@ net sideways into a channel.
      - 451.872 x 268.650
    * - core (um)
      - 98.712 x 98.280
-     - 
+     - 451.008 x 267.570
    * - starting utilization
-     - 52.5% (cells at scan-flop size over the core less macros and halos)
+     - 52.5% (placed cells at scan-flop size over the core less macros and halos)
      - 
    * - channels (um)
      - 
-     - 10.15 between columns, 9.99 between rows
+     - 10.152 between columns, 9.990 between rows
    * - strips (um)
      - 
-     - south 55.89, west 15.98
+     - south 55.890, west 15.984
 
-The slice is sized from its synthesized netlist at 52% starting utilization,
-which gives a core of about 98 um. The top's width is the west strip, four
-slices and three channels; its height is the south strip, two slices and the row
-channel.
+The slice core is sized from its synthesized netlist (22,942 cells at
+``OPEN_FRAMES`` 12) so that the cells, at the size of their scan flops, fill
+52% of the core outside the four macros and their halos. That gives a square
+core of about 98.7 um, which sits 1.08 um (four rows) inside the die on each
+side. Repair, the clock tree and hold buffers then take the placed utilization
+to 58%.
+
+The top's outline follows from the slice's. Slice origins sit on 0.432 um steps
+in x, which hold both the 0.054 um site and the 0.048 um M5 pitch of the slice
+pins, and on the 0.27 um rows in y. The west strip is 16 um, snapped to 15.984,
+and a 10 um channel snaps the column pitch to 111.024 um, a channel of 10.152 um.
+The south strip is 207 rows (55.890 um) and a 10 um channel snaps the row pitch
+to 110.430 um, a channel of 9.990 um. With a 2 um margin east and north of the
+slices, the die is 15.984 + 3 x 111.024 + 100.872 + 2 = 451.872 um wide (after
+snapping) and 55.890 + 110.430 + 100.440 + 2 = 268.650 um tall (after snapping).
+The top's core is the die less one 0.432 um step in x and two rows in y on each
+side. Both channels are under the 12 um that the floorplan allows.
 
 Slice port budgets
 ------------------

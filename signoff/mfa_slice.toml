@@ -30,9 +30,10 @@ sdc = ["constraints/mfa_slice.bist.sdc"]
 name = "shift"
 sdc = ["constraints/mfa_slice.shift.sdc"]
 
-# Port budgets of the slice, derived with the port delays in the SDC. Every
-# port but the scan ports is registered next to its pin, with a register of
-# the top at the other end. Chain ends have 30% of the shift clock each side.
+# Port budgets of the slice, as the SDC sets them from flat timing of the
+# routed chip (the specification's slice port budgets). Chain ends have 30%
+# of the shift clock each side. The default holds the loosest figure of each
+# kind, and each group below tightens it to its own.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -45,10 +46,54 @@ output_pct = [0, 30]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.02, 0.30]
-output_ns = [0.01, 0.30]
+input_ns = [0.07, 0.50]
+output_ns = [0.01, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.07, 0.85]
+
+[[timing.port]]
+name = ["arr_valid", "arr_data*"]
+input_ns = [0.03, 0.73]
+
+[[timing.port]]
+name = ["elig_valid", "elig_vector*"]
+input_ns = [0.03, 0.80]
+
+[[timing.port]]
+name = ["copy0_ready", "copy1_ready", "frm_ready", "free_ready"]
+input_ns = [0.04, 0.62]
+
+[[timing.port]]
+name = ["slice_id*", "cfg_*", "dbg_req_*"]
+input_ns = [0.01, 0.55]
+
+[[timing.port]]
+name = ["bist_active", "bist_valid", "bist_write", "bist_addr*", "bist_pattern*", "bist_clear"]
+input_ns = [0.02, 0.60]
+
+[[timing.port]]
+name = "arr_ready"
+output_ns = [0.01, 0.74]
+
+[[timing.port]]
+name = ["copy0_valid", "copy0_data*", "copy1_valid", "copy1_data*"]
+output_ns = [-0.04, 0.76]
+
+[[timing.port]]
+name = ["frm_valid", "frm_data*", "free_valid", "free_data*"]
+output_ns = [-0.03, 0.82]
+
+[[timing.port]]
+name = ["dbg_rsp_*", "dbg_idle", "dbg_init_busy"]
+output_ns = [-0.04, 0.72]
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.00, 0.75]
 
 # Scan is stitched in the layout: the chain ports stand in the RTL with the
 # outputs tied low, and scan_en reaches the scan flops' enables only there.
