@@ -32,16 +32,14 @@ sdc = ["constraints/mfa_slice.shift.sdc"]
 
 # Port budgets of the slice, as the SDC sets them from flat timing of the
 # routed chip (the specification's slice port budgets). Chain ends have 30%
-# of the shift clock each side. The default holds the loosest figure of each
-# kind, and each group below tightens it to its own.
+# of the clock period each side in every mode. The default holds the loosest
+# figure of each kind, and each group below tightens it to its own.
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
 input_pct = [0, 30]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
 output_pct = [0, 30]
 
 [[timing.port]]
