@@ -128,6 +128,7 @@ task automatic apb_access(input bit write, input logic [11:0] address, input log
     return;
   end
   apb_psel = 1'b1;
+  apb_setup_cycle = cycle;
   apb_penable = 1'b0;
   apb_pwrite = write;
   apb_paddr = address;

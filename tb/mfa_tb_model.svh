@@ -115,6 +115,9 @@ function automatic void model_close(logic [10:0] key);
   frame.copies_seen = '0;
   frame.descriptor_seen = 1'b0;
   frame.freed = 1'b0;
+  frame.first_copy_at = -1;
+  frame.last_handoff_at = -1;
+  frame.freed_at = -1;
   if (frames.exists(int'(frame.first))) begin
     fail($sformatf("model: cell %05h starts a second frame", frame.first));
   end
@@ -266,6 +269,7 @@ function automatic void score_frame(logic [127:0] word);
   last_frame_index[frame.key] = frame.seq_number;
   frames[int'(first)].multicast_seen = multicast;
   frames[int'(first)].descriptor_seen = 1'b1;
+  frames[int'(first)].last_handoff_at = cycle;
 endfunction
 
 // Unicast copy
@@ -311,6 +315,10 @@ function automatic void score_copy(int lane, logic [47:0] word);
     fail($sformatf("copy %05h to %0d: left after the frame's free word", first, destination));
   end
   frames[int'(first)].copies_seen[destination] = 1'b1;
+  if (frame.first_copy_at < 0) begin
+    frames[int'(first)].first_copy_at = cycle;
+  end
+  frames[int'(first)].last_handoff_at = cycle;
 endfunction
 
 // Buffer-free word
@@ -349,7 +357,23 @@ function automatic void score_free(int lane, logic [23:0] word);
                    frame.descriptor_seen ? "left" : "not seen"));
   end
   frames[int'(first)].freed = 1'b1;
+  frames[int'(first)].freed_at = cycle;
   frames_open--;
+endfunction
+
+// Progress of a frame, false while the model has not closed it
+function automatic bit frame_freed(logic [19:0] first);
+  if (!frames.exists(int'(first))) begin
+    return 1'b0;
+  end
+  return frames[int'(first)].freed;
+endfunction
+
+function automatic bit frame_copied(logic [19:0] first);
+  if (!frames.exists(int'(first))) begin
+    return 1'b0;
+  end
+  return frames[int'(first)].first_copy_at >= 0;
 endfunction
 
 // Report what is still owed, after a settle

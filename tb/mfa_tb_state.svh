@@ -46,6 +46,9 @@ typedef struct {
   logic [63:0] copies_seen;
   bit          descriptor_seen;
   bit          freed;
+  longint      first_copy_at;
+  longint      last_handoff_at;
+  longint      freed_at;
 } frame_t;
 
 queue_t      queues [2048];
@@ -151,6 +154,7 @@ int apb_reset_edges = 0;
 
 // APB master
 bit     apb_busy = 1'b0;
+longint apb_setup_cycle = 0;
 real    apb_end_time = 0.0;
 int     apb_last_cycles = 0;
 

@@ -56,7 +56,7 @@ function automatic logic [63:0] set_with_bits(int slice, logic [2:0] cls, logic 
       return fanout;
     end
   end
-  fail($sformatf("no set with destinations %h in slice %0d", required, slice));
+  fail($sformatf("no set with destinations %h in slice %0d (pool %h, %0d more)", required, slice, pool, ones));
   return required;
 endfunction
 
@@ -1278,6 +1278,22 @@ task automatic test_stress();
   end
   compare_queues("stress", 16);
   drain_all("stress drain");
+
+  // One slice at a time. The empty cell between the two streams moves the slice's
+  // free fence to its other epoch.
+  present_vector(64'h0000_0000_0000_FFFF);
+  wait_vector_taken("stream");
+  for (int slice = 0; slice < 8; slice++) begin
+    slice_stream(slice, 64'h0000_0000_0000_FFFF, $sformatf("stream slice %0d", slice));
+    void'(send(64'h0, 3'(slice), 0));
+    slice_stream(slice, 64'h0000_0000_0000_FFFF, $sformatf("stream slice %0d again", slice));
+  end
+  settle("stream");
+  for (int slice = 0; slice < 8; slice++) begin
+    slice_shed(slice, 0, $sformatf("shed slice %0d", slice));
+    slice_shed(slice, 1, $sformatf("shed slice %0d again", slice));
+  end
+  drain_all("shed drain");
 endtask
 
 // Idle sweep and drain
@@ -1531,6 +1547,9 @@ task automatic test_regs();
     fail("regs: a write to an unlisted address changed SWEEP");
   end
 
+  // Credits of one slice run out before the first vector
+  credit_edge(3, 6, 64'h1234_5678_9ABC_DEF0, "regs credits");
+
   // elig_seen follows the first vector
   present_vector(64'h1234_5678_9ABC_DEF0);
   wait_vector_taken("regs");
@@ -1561,6 +1580,7 @@ task automatic test_regs();
   if (value[4]) begin
     fail("regs: STATUS.elig_seen survived rst_n");
   end
+  credit_edge(6, 1, 64'h1234_5678_9ABC_DEF0, "regs credits after reset");
   present_vector(64'h1234_5678_9ABC_DEF0);
   wait_vector_taken("regs after reset");
   apb_read(REG_STATUS, value);
@@ -1578,4 +1598,186 @@ task automatic test_regs();
   settle("regs traffic");
   compare_queues("regs traffic", 8);
   drain_all("regs drain");
+  for (int slice = 0; slice < 8; slice++) begin
+    idle_probe(slice, 7, $sformatf("regs idle slice %0d", slice));
+  end
+endtask
+
+// One slice alone: a long copy stream, then a frame with a descriptor only. The
+// slice sends one ordinary copy a cycle. The second frame's free word waits only
+// for the hand-offs taken before it, so the copies still streaming behind it
+// must not hold it back.
+task automatic slice_stream(int slice, logic [63:0] vector, string where);
+  logic [63:0] stream_set;
+  logic [63:0] short_set;
+  logic [2:0]  stream_class;
+  logic [2:0]  short_class;
+  logic [19:0] stream_first;
+  logic [19:0] short_first;
+  longint      start;
+  longint      spread;
+  longint      held;
+  int          copies;
+
+  stream_class = 3'(rand32(0));
+  short_class = 3'(rand32(0));
+  stream_set = set_with_bits(slice, stream_class, '0, ~vector, 36 + rand_below(0, 8));
+  short_set = set_with_bits(slice, short_class, '0, vector, 3);
+  stream_first = send(stream_set, stream_class, 0);
+  for (int c = 1; c < 8; c++) begin
+    void'(send(stream_set, stream_class, c & 1));
+  end
+  short_first = send(short_set, short_class, 0);
+  for (int c = 1; c < 8; c++) begin
+    void'(send(short_set, short_class, c & 1));
+  end
+  start = cycle;
+  while (!frame_freed(stream_first) || !frame_freed(short_first)) begin
+    @(posedge clk);
+    if (cycle - start > 2000) begin
+      fail($sformatf("%s: frames %05h and %05h not freed after %0d cycles", where, stream_first, short_first, cycle - start));
+      return;
+    end
+  end
+  copies = $countones(stream_set);
+  spread = frames[int'(stream_first)].last_handoff_at - frames[int'(stream_first)].first_copy_at + 1;
+  held = frames[int'(short_first)].freed_at - frames[int'(short_first)].last_handoff_at;
+  if (spread > copies + 2) begin
+    fail($sformatf("%s: %0d copies of one frame took %0d cycles, with every lane open", where, copies, spread));
+  end
+  if (held > 16 || frames[int'(short_first)].freed_at > frames[int'(stream_first)].last_handoff_at) begin
+    fail($sformatf("%s: free word of frame %05h left %0d cycles after its descriptor, behind the later copy stream",
+                   where, short_first, held));
+  end
+endtask
+
+// In-progress entries of one slice run out while a waiting descriptor sheds
+// destinations. Four descriptors fill the top's frame merge, the fifth waits in
+// the slice's port register and the sixth sheds in a frame slot, so that the two
+// frames closing meanwhile are counted in their records. The large one sheds in
+// turn while its copies stream and descriptors and one-cell frames pass. Extra
+// frames beforehand move the large frame to the other record bank.
+task automatic slice_shed(int slice, int extra, string where);
+  localparam logic [63:0] VECTOR = 64'h0000_00FF_FFFF_FFFF;
+  localparam logic [63:0] QUICK = 64'h0000_00FE_0000_07FF;
+  localparam logic [63:0] SHED = 64'h0000_0001_FFFF_F800;
+  logic [63:0] fanout [12];
+  logic [2:0]  cls [12];
+  logic [19:0] pointer;
+  logic [19:0] large_first;
+  logic [63:0] late_shed;
+  longint      start;
+  present_vector(VECTOR);
+  wait_vector_taken(where);
+  for (int f = 0; f < extra; f++) begin
+    cls[0] = 3'(rand32(0));
+    fanout[0] = set_with_bits(slice, cls[0], '0, QUICK, 4);
+    void'(send(fanout[0], cls[0], 0));
+    void'(send(fanout[0] ^ null_fanout(f), cls[0], 1));
+  end
+  wait_sent(10);
+  frame_hold_low = 1'b1;
+  for (int f = 0; f < 12; f++) begin
+    cls[f] = 3'(rand32(0));
+    case (f)
+      5: fanout[f] = set_with_bits(slice, cls[f], '0, SHED, 16);
+      6, 7, 8: fanout[f] = set_with_bits(slice, cls[f], '0, ~VECTOR, 16 + rand_below(0, 5));
+      11: begin
+        late_shed = random_bits(0, SHED & ~fanout[5], 4);
+        fanout[f] = set_with_bits(slice, cls[f], late_shed | (64'h3 << 36), ~VECTOR, 16 + rand_below(0, 5));
+      end
+      default: fanout[f] = set_with_bits(slice, cls[f], '0, QUICK, 4);
+    endcase
+  end
+
+  // One-cell frames, each closed by a cell of another set in its queue
+  for (int f = 0; f < 9; f++) begin
+    void'(send(fanout[f], cls[f], 0));
+    pointer = send(fanout[f] ^ null_fanout(f), cls[f], 1);
+  end
+  while (last_accepted_cell != pointer) begin
+    @(posedge clk);
+  end
+  present_vector(VECTOR & ~fanout[5]);
+  void'(send(fanout[9], cls[9], 0));
+  void'(send(fanout[9] ^ null_fanout(9), cls[9], 1));
+  large_first = send(fanout[11], cls[11], 0);
+  void'(send(fanout[11] ^ null_fanout(11), cls[11], 1));
+
+  // While the large frame's copies stream
+  start = cycle;
+  while (cycle - start < 400 && !frame_copied(large_first)) begin
+    @(posedge clk);
+  end
+  present_vector(VECTOR & ~fanout[5] & ~late_shed);
+  wait_cycles(6);
+  frame_hold_low = 1'b0;
+  for (int c = 0; c < 12; c++) begin
+    void'(send(c % 2 ? fanout[10] ^ null_fanout(25 + c % 7) : fanout[10], cls[10], c & 1));
+  end
+  wait_cycles(40);
+  settle(where);
+endtask
+
+// STATUS.idle read while one empty cell crosses a slice, with the free lanes held
+// so that its free word is still in the block when the read ends. The register
+// file takes the read at least a full apb_pclk cycle and two synchronizer edges
+// after the setup phase, so a cell taken up to eight cycles after the setup
+// phase is inside the block when STATUS is sampled.
+task automatic idle_probe(int slice, int trials, string where);
+  logic [31:0] status;
+  logic [19:0] pointer;
+  longint      setup;
+  longint      start;
+  for (int trial = 0; trial < trials; trial++) begin
+    free_hold_low = 1'b1;
+    setup = apb_setup_cycle;
+    fork
+      apb_read(REG_STATUS, status);
+      begin
+        while (apb_setup_cycle == setup) begin
+          @(posedge clk);
+        end
+        wait_cycles(trial % 7);
+        pointer = send('0, 3'(slice), trial & 1);
+      end
+    join
+    if (last_accept_cycle <= apb_setup_cycle + 8 && empty_cells.exists(int'(pointer)) && status[0]) begin
+      fail($sformatf("%s: STATUS.idle read 1 while the free word of empty cell %05h was still in the block", where, pointer));
+    end
+    free_hold_low = 1'b0;
+    start = cycle;
+    while (empty_cells.exists(int'(pointer)) && cycle - start < 200) begin
+      @(posedge clk);
+    end
+  end
+endtask
+
+// Descriptor credits of one slice run out. Before the first vector no frame
+// closes, so two closes fill the slice's close queue and it stops taking
+// cells. Lane 0 then feeds that slice in every cycle and lane 1 in every other
+// one, so the last credits go to cycles with one cell and with two for it.
+task automatic credit_edge(int slice, int other, logic [63:0] vector, string where);
+  logic [63:0] stalled;
+  logic [63:0] filler;
+  apb_write(REG_SWEEP, 32'h0);
+  stalled = set_in_slice(slice, 3'd1, 4);
+  filler = set_in_slice(other, 3'd2, 4);
+  void'(send(stalled, 3'd1, 0));
+  void'(send(stalled ^ null_fanout(slice), 3'd1, 0));
+  for (int c = 0; c < 3; c++) begin
+    void'(send(stalled, 3'd1, 0));
+  end
+  wait_sent(40);
+  for (int step = 0; step < 12; step++) begin
+    if (step % 2 == 0) begin
+      send_pair(stalled, 3'd1, filler, 3'd2);
+    end else begin
+      send_pair(stalled, 3'd1, stalled, 3'd1);
+    end
+  end
+  wait_cycles(40);
+  present_vector(vector);
+  wait_vector_taken(where);
+  settle(where);
 endtask
