@@ -17,10 +17,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 follow the rails. M5 and M6 straps cross the whole core, SRAMs
 # included, and the M6 straps are the slice's supply pins for the top's M7.
 # The 2.16 um M5 pitch matches the row and track period of the floorplan.
+# The M5 straps sit two tracks east of that period, so that none lands on the
+# first 0.1 um of the frame banks' supply bars: a via there stood 32 nm from
+# the end of the wire into the pin beside it, under the deck's 40 nm (M4.S.2).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.176
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
