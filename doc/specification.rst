@@ -188,7 +188,11 @@ cycle to uniformly random slices gives:
      - 0.007%
 
 The staging depth is 8 entries, counting the output register that drives the
-slice's ``arr_`` port. The dispatcher's unit testbench measured 1.997 arrivals a
+slice's ``arr_`` port. Each entry stores its data inverted, because the kit's
+scan flops have a QN output only and the complement then reads out true with no
+inverter. The first whole sign-off run of the top counted 42,389 cells against
+the 42,000 that its size check allows; the inverted entries took the synthesized
+top from 42,557 to 40,973 cells. The dispatcher's unit testbench measured 1.997 arrivals a
 cycle with ready low in 0.16% of cycles. The four unicast lanes carry four
 copies a cycle, and each lane needs a credit back every cycle to sustain it. At
 two arrivals a cycle, frames of eight cells close at 0.25 a cycle, and a copy set

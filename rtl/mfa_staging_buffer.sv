@@ -72,7 +72,7 @@ module mfa_staging_buffer #(
     logic             load;
     logic             entry_clk;
     logic [WIDTH-1:0] shift_data;
-    logic [WIDTH-1:0] value;
+    logic [WIDTH-1:0] value_n;
 
     if (i < DEPTH - 1) begin : g_shift
       assign shift_data = entry[i+1];
@@ -91,13 +91,16 @@ module mfa_staging_buffer #(
       .gated_clk(entry_clk)
     );
 
+    // The entry holds its data inverted. The kit's scan flops have a QN
+    // output only, so the complement reads out true with no inverter, which
+    // takes some 1,500 cells off the top.
     always_ff @(posedge entry_clk) begin
-      value <= ({WIDTH{take_shift[i]}} & shift_data)
-             | ({WIDTH{take_lane0[i]}} & write0_data)
-             | ({WIDTH{take_lane1[i]}} & write1_data);
+      value_n <= ~(({WIDTH{take_shift[i]}} & shift_data)
+                 | ({WIDTH{take_lane0[i]}} & write0_data)
+                 | ({WIDTH{take_lane1[i]}} & write1_data));
     end
 
-    assign entry[i] = value;
+    assign entry[i] = ~value_n;
   end
 
   assign out_valid = held[0];
