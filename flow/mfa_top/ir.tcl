@@ -14,16 +14,30 @@ set block [ord::get_db_block]
 
 # Feed points
 # Each bump is a row of points along its rail's M9 strap under the pad, as
-# sign-off's power sources model it. The same points go to the sign-off
-# configuration, written here as a TOML table to copy.
+# sign-off's power sources model it. The bumps of a rail sit on every other
+# M9 strap of that rail, taken from the built grid, from its first strap on.
+# The same points go to the sign-off configuration, written here as a TOML
+# table to copy.
 set core [$block getCoreArea]
-set core_x1 [flow_microns [$core xMax]]
 set core_y0 [flow_microns [$core yMin]]
 set core_y1 [flow_microns [$core yMax]]
 set half_pad [expr {$pad_size / 2}]
 set feeds {}
-foreach {net x0 y0} [list VDD $mesh_pitch $mesh_pitch VSS [expr {$mesh_pitch / 2}] [expr {2 * $mesh_pitch}]] {
-  for {set x $x0} {$x + $mesh_width / 2 < $core_x1} {set x [expr {$x + $bump_pitch}]} {
+foreach {net y0} [list VDD $mesh_pitch VSS [expr {2 * $mesh_pitch}]] {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      if {[[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [expr {([flow_microns [$wire xMin]] + [flow_microns [$wire xMax]]) / 2}]
+      }
+    }
+  }
+  set straps [lsort -real -unique $straps]
+  if {[llength $straps] < 2} {
+    error "ir: $net has [llength $straps] M9 straps"
+  }
+  foreach x [lmap {strap skipped} $straps {set strap}] {
     for {set y $y0} {$y - $half_pad < $core_y1} {set y [expr {$y + $bump_pitch}]} {
       set bump {}
       for {set offset -$half_pad} {$offset <= $half_pad} {set offset [expr {$offset + $feed_step}]} {
