@@ -7,7 +7,7 @@ file mkdir $stage
 file delete $stage/figures.txt
 
 set corners {SS FF}
-flow_read_stage_at $build_root/route/$top.odb $corners
+flow_read_stage_at $build_root/route_eco/$top.odb $corners
 
 # Fill
 # Filler cells alone, since the decap cells' metal can break spacing to wires

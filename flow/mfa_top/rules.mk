@@ -29,7 +29,7 @@ $(TOP_SLICE_LIB): $(TOP_SLICE_LEF) ;
 endif
 
 .PHONY: synth-top floorplan-top grid-top place-top ir-top clock-check-top route-check-top picture-top check-top \
-  early-top eco-top report-top cts-top route-top finish-top picture-final-top check-final-top top-all flat-timing port-budgets
+  early-top eco-top report-top cts-top route-top finish-top picture-final-top check-final-top top-all flat-timing port-budgets route-eco-top
 
 $(TOP_DIR)/slice_placeholder/$(SLICE).lef $(foreach corner,SS TT FF,$(TOP_DIR)/slice_placeholder/$(SLICE)_$(corner).lib) &: \
     scripts/top_slice_placeholder.py doc/interface.rst
@@ -73,7 +73,8 @@ TOP_CORNER_FLOW := $(TOP_FLOW) $(FAST_LIBS) $(TOP_SLICE_FAST_LIB) $(PNR_HOOKS)
 TOP_FINAL := $(TOP_DIR)/final/$(TOP)
 $(eval $(call layout_stage,$(TOP),cts,$(TOP_PLACED).odb,$(TOP_CORNER_FLOW) flow/$(TOP)/clock.tcl flow/lib/tree.tcl,$(TOP_ENV)))
 $(eval $(call layout_stage,$(TOP),route,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_CORNER_FLOW),$(TOP_ENV)))
-$(eval $(call layout_stage,$(TOP),finish,$(TOP_DIR)/route/$(TOP).odb,$(TOP_CORNER_FLOW),$(TOP_ENV),final))
+$(eval $(call layout_stage,$(TOP),route_eco,$(TOP_DIR)/route/$(TOP).odb,$(TOP_CORNER_FLOW),$(TOP_ENV)))
+$(eval $(call layout_stage,$(TOP),finish,$(TOP_DIR)/route_eco/$(TOP).odb,$(TOP_CORNER_FLOW),$(TOP_ENV),final))
 
 # The final GDS: the top's own, in which each slice is an empty cell, with
 # the slice's GDS merged in by KLayout
@@ -84,6 +85,7 @@ $(TOP_FINAL).gds: $(TOP_FINAL).odb $(SLICE_FINAL).gds scripts/top_gds_merge.py
 
 cts-top: $(TOP_DIR)/cts/$(TOP).odb
 route-top: $(TOP_DIR)/route/$(TOP).odb
+route-eco-top: $(TOP_DIR)/route_eco/$(TOP).odb
 finish-top: $(TOP_FINAL).gds
 
 runs/$(TOP)_final.png: $(TOP_FINAL).odb flow/$(TOP)/picture.tcl
