@@ -379,7 +379,10 @@ The far row's port registers (the top ends of its slice ports) are placed by
 script in the south strip directly under their slice's pins, so that their nets
 run straight down on M7 over the near slice. The row and column channels and the
 die margins beside the slices are placement blockages, so no cell pulls a far
-net sideways into a channel.
+net sideways into a channel. The far slice of column 2 takes its scan inputs
+over 290 um of row channel from the west strip, too far for one buffer, so a
+routed ECO stage puts a repeater for each such net, with a tap, in rows cut
+out of the blockage where the row channel crosses a column channel.
 
 Final outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
