@@ -37,3 +37,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0, fakeram7_256x32 = 1.2, fakeram7_256x34 = 1.2 }
+
+# Outline fixed at RTL freeze: 100.872 x 100.440 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10132

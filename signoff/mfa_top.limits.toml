@@ -1,7 +1,9 @@
 # Lydney-MFA top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 28000
+# Planned size corrected at first synthesis from 14,000 to 41,000 cells
+# (per-slice staging and the copy merge); the ceiling is twice the plan.
+cells = 82000
 
 [[corner]]
 name = "SS"
@@ -116,3 +118,8 @@ max = 10
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 12000
+
+# Outline fixed at RTL freeze: 451.872 x 268.650 um
+[[goal]]
+figure = "die_area_um2"
+max = 121396
