@@ -31,13 +31,56 @@ Levels
    * - top
      - ``mfa_top``
      - 1
-     - 14,000 cells
+     - 41,000 cells (82,000 at most)
      - none of its own
    * - partition
      - ``mfa_slice``
      - 8
-     - 24,000 cells
+     - 24,000 cells (48,000 at most)
      - 4 single-port SRAMs
+
+The first estimate of the top, 14,000 cells, left out the staging buffers
+that the dispatcher keeps for each slice and the merge of the copy ports. The
+first synthesis of the top gave 42,796 cells, and the plan was corrected to
+41,000. The size limit of each level is twice its plan. The table below shows
+where the top's cells go, from a synthesis that keeps the units apart
+(``make units-top``). That build does not optimise across unit borders, so its
+total is about a tenth above the flat netlist's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - staging buffers (``mfa_staging_buffer``, 8 entries for each of 8 slices)
+     - 19,088
+     - 42%
+   * - copy merge (``mfa_copy_merge``)
+     - 9,273
+     - 20%
+   * - frame merge (``mfa_frame_merge``)
+     - 5,501
+     - 12%
+   * - free merge (``mfa_free_merge``)
+     - 3,707
+     - 8%
+   * - dispatcher, less its staging buffers (``mfa_dispatcher``)
+     - 3,310
+     - 7%
+   * - column controls (``mfa_column_control``, 4)
+     - 1,778
+     - 4%
+   * - eligibility broadcast, registers, BIST controller, APB slave, resets
+     - 2,730
+     - 6%
+   * - total
+     - 45,387
+     - 100%
+
+The staging entries are flops in the main, 64 entries of 96 bits with their
+shift muxes, so the top's size follows from the staging depth and the copy
+ports rather than from logic.
 
 The top instantiates ``mfa_slice`` with no parameter override, so every slice
 parameter has its final value as the module default. The sizing parameter is
