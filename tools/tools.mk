@@ -25,3 +25,8 @@ pnr_run = FLOW_PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit $(1)
 # $(call equiv_run,TOP,FILE_LIST,NETLIST,SYNTH_DIR,WORK_DIR,REMOVED_OUTPUTS,CONSTANTS)
 EQUIV_SCRIPT := tools/equiv.sh
 equiv_run = EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_THREADS=$(THREADS) bash $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)"
+
+# Cells by unit, from a build that keeps the hierarchy
+# $(call synth_units_run,TOP,FILE_LIST,SDC,OUT_FILE,BLACK_BOXES)
+synth_units_run = $(SYNTH) tools/synth_units.tcl -top $(1) -files $(2) -sdc $(3) -out $(4) -blackbox "$(5)" \
+  -libs "$(SLOW_LIBS)" -lefs "$(LEFS)" -dont_use "$(SYNTH_DONT_USE)" -threads $(THREADS)
