@@ -64,6 +64,9 @@ help:
 	@echo "make check-final-slice equiv-final-slice picture-final-slice  checks and picture of the finished slice"
 	@echo "make slice-all                                             mfa_slice through GDS and views"
 	@echo "make report-slice                                          figures of the last run"
+	@echo "make top-all flat-timing port-budgets units-top            mfa_top through GDS, flat timing, budgets, cells by unit"
+	@echo "make own-final signoff                                     own checks of the final netlists; the whole sign-off"
+	@echo "make handoff handoff-faults                                hand-off views of both levels; their checks' bad inputs"
 
 # Runs a command into a log, shows the log's end on failure, and records the time
 # $(call logged,LOG,COMMAND)
@@ -241,3 +244,4 @@ ci-slice: place-slice
 
 -include flow/mfa_top/rules.mk
 include ci.mk
+include handoff.mk

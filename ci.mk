@@ -70,6 +70,7 @@ ci-own-faults:
 	      > /dev/null 2>&1; then \
 	    echo "flat timing check passed $$case"; exit 1; fi; \
 	done
+	$(MAKE) handoff-faults
 	@echo "own checks fail on their bad inputs"
 
 # The project's own checks on the final netlists: the one-gate rule at every
@@ -84,12 +85,16 @@ own-final:
 	  --top mfa_top --out $(BUILD)/scan/mfa_top --chains $(BUILD)/mfa_top/scan/chains.txt \
 	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(BUILD)/mfa_slice/scan/chains.txt,u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))
 
-# Full sign-off from a clean checkout: both levels to GDS, flat timing, the
-# own checks, the sign-off command on each level, and the port budgets
+# Full sign-off from a clean checkout: both levels to GDS with flat timing and
+# the port budgets, the own checks on the final netlists, the sign-off command
+# on each level, and the hand-off views. A release passes SIGNOFF_FLAGS with
+# --release as well.
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) slice-all
 	$(MAKE) top-all
-	$(MAKE) own-final
-	$(SIGNOFF) run signoff/mfa_slice.toml --out $(BUILD)/signoff/mfa_slice
-	$(SIGNOFF) run signoff/mfa_top.toml --out $(BUILD)/signoff/mfa_top
 	$(MAKE) port-budgets
+	$(MAKE) own-final
+	$(SIGNOFF) run signoff/mfa_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mfa_slice
+	$(SIGNOFF) run signoff/mfa_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mfa_top
+	$(MAKE) handoff
