@@ -94,13 +94,19 @@ estimate_parasitics -placement
 # The slices' registers sit their own tree's latency behind the clock pin, and
 # slice ports talk to the top's registers, so the earlier of the two sides
 # is delayed until both arrive together on average.
-clock_balance $slice_clock_latency SS
+source flow/mfa_top/budgets.tcl
+clock_balance [budget_slice_latency $::env(TOP_SLICE_FIGURES) SS] SS
 clock_match_near
 clock_hold_trunk [lmap name [clock_trunk_names] { [ord::get_db_block] findInst $name }]
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $stage/skew.txt
 report_clock_latency > $stage/latency.txt
+
+# Slice port budgets
+budget_targets $::env(TOP_SLICE_BUDGETS) $::env(TOP_SLICE_FIGURES) [get_property [get_clocks clk] period] \
+  $budget_late_margin $budget_early_margin $budget_late_reach $budget_early_reach $budget_delay_ratio \
+  $stage/budget_exceptions.txt
 
 # Repair
 # The test controls are free here, so that the shift paths get their hold

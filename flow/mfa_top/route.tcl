@@ -32,6 +32,10 @@ flow_figure $stage global_setup_tns_ps [format %.1f [sta::total_negative_slack -
 if {[info exists ::env(TOP_REPAIR_SETTINGS)] && $::env(TOP_REPAIR_SETTINGS) ne ""} {
   source $::env(TOP_REPAIR_SETTINGS)
 }
+source flow/mfa_top/budgets.tcl
+budget_targets $::env(TOP_SLICE_BUDGETS) $::env(TOP_SLICE_FIGURES) [get_property [get_clocks clk] period] \
+  $budget_late_margin $budget_early_margin $budget_late_reach $budget_early_reach $budget_delay_ratio \
+  $stage/budget_exceptions.txt
 global_route -start_incremental
 unset_case_analysis $scan_ports
 

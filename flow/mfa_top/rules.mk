@@ -71,8 +71,19 @@ place-top: $(TOP_PLACED).odb
 # Clock tree, routing and finishing, timed at the slow and fast corners
 TOP_CORNER_FLOW := $(TOP_FLOW) $(FAST_LIBS) $(TOP_SLICE_FAST_LIB) $(PNR_HOOKS)
 TOP_FINAL := $(TOP_DIR)/final/$(TOP)
-$(eval $(call layout_stage,$(TOP),cts,$(TOP_PLACED).odb,$(TOP_CORNER_FLOW) flow/$(TOP)/clock.tcl flow/lib/tree.tcl,$(TOP_ENV)))
-$(eval $(call layout_stage,$(TOP),route,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_CORNER_FLOW),$(TOP_ENV)))
+
+# Slice port budgets, which the clock tree and routing stages hold the top's
+# side of each slice pin to, and the slice's clock latency from its views
+TOP_SLICE_BUDGETS := $(TOP_DIR)/slice_budgets.txt
+TOP_BUDGET_FLOW := $(TOP_SLICE_BUDGETS) $(SLICE_VIEWS)/figures.txt flow/$(TOP)/budgets.tcl
+TOP_BUDGET_ENV := TOP_SLICE_BUDGETS=$(TOP_SLICE_BUDGETS) TOP_SLICE_FIGURES=$(SLICE_VIEWS)/figures.txt
+$(TOP_SLICE_BUDGETS): scripts/slice_budget_table.py scripts/port_budget_check.py constraints/$(SLICE).common.sdc
+	$(PYTHON) scripts/slice_budget_table.py --sdc constraints/$(SLICE).common.sdc --out $@
+$(SLICE_VIEWS)/figures.txt: $(TOP_SLICE_LIB) ;
+$(TOP_DIR)/cts/inputs.sha $(TOP_DIR)/route/inputs.sha: $(TOP_SLICE_BUDGETS)
+
+$(eval $(call layout_stage,$(TOP),cts,$(TOP_PLACED).odb,$(TOP_CORNER_FLOW) $(TOP_BUDGET_FLOW) flow/$(TOP)/clock.tcl flow/lib/tree.tcl,$(TOP_ENV) $(TOP_BUDGET_ENV)))
+$(eval $(call layout_stage,$(TOP),route,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_CORNER_FLOW) $(TOP_BUDGET_FLOW),$(TOP_ENV) $(TOP_BUDGET_ENV)))
 $(eval $(call layout_stage,$(TOP),route_eco,$(TOP_DIR)/route/$(TOP).odb,$(TOP_CORNER_FLOW),$(TOP_ENV)))
 $(eval $(call layout_stage,$(TOP),finish,$(TOP_DIR)/route_eco/$(TOP).odb,$(TOP_CORNER_FLOW),$(TOP_ENV),final))
 
@@ -94,7 +105,12 @@ runs/$(TOP)_final.png: $(TOP_FINAL).odb flow/$(TOP)/picture.tcl
 	@size=$$(stat -c %s $@); if [ $$size -gt 300000 ]; then echo "$@ is $$size bytes"; rm $@; exit 1; fi
 
 runs/$(TOP)_final.png: private export FLOW_LEFS = $(LEFS) $(TOP_SLICE_LEF)
-picture-final-top: runs/$(TOP)_final.png
+
+# The routed top from its merged GDS: slices, SRAMs, strips, channels and wires
+runs/$(TOP)_layout.png: $(TOP_FINAL).gds scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(TOP_FINAL).gds --lef $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) --out $@
+
+picture-final-top: runs/$(TOP)_final.png runs/$(TOP)_layout.png
 
 # The top through GDS, its picture, and flat timing with the slices
 top-all: finish-top picture-final-top check-final-top flat-timing
@@ -201,3 +217,17 @@ report-top:
 	done; for stage in synth final; do \
 	  [ -f $(TOP_DIR)/$$stage/cell_report.txt ] && sed "s/^/$$stage /" $(TOP_DIR)/$$stage/cell_report.txt; \
 	done; true
+
+# Cells of the top by unit, from a build that keeps the hierarchy, for the
+# specification's sizing table
+$(TOP_DIR)/units/units.txt: $(TOP_FILES) constraints/$(TOP).func.sdc $(TOP_SLICE_LIB) tools/synth_units.tcl \
+    scripts/unit_cell_table.py
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_FILES) > $(@D)/files.f
+	$(call logged,$(@D)/units.log,$(call synth_units_run,$(TOP),$(@D)/files.f,constraints/$(TOP).func.sdc,$(@D)/by_module.txt,$(SLICE)))
+	$(PYTHON) scripts/unit_cell_table.py $(@D)/by_module.txt --top $(TOP) --blackbox $(SLICE) \
+	  --expand mfa_dispatcher mfa_output_merge > $@
+	@cat $@
+$(TOP_DIR)/units/units.txt: SLOW_LIBS += $(TOP_SLICE_LIB)
+units-top: $(TOP_DIR)/units/units.txt
+.PHONY: units-top

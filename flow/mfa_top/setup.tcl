@@ -63,15 +63,26 @@ set place_adjustments {M2 0.2 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 
 # Clock tree
-# The slices' registers sit 215.5 ps behind their clock pin at the slow
-# corner, as their views time it. Buffers of the delay cell, at most
-# delay_most a column, line them up with the top's registers.
+# The slices' registers sit their views' clock latency behind the clock pin.
+# Buffers of the delay cell, at most delay_most a column, line them up with
+# the top's registers.
 set clock_max_skew 40
 set clock_max_slew 60
-set slice_clock_latency 215.5
 set delay_buffer BUFx4_ASAP7_75t_R
 set delay_most 8
 set hold_margin 15
+
+# Slice port budgets
+# Repair holds the top's side of every slice pin that comes within reach of
+# its budget to the budget less a margin. Extraction after detailed routing
+# read slice outputs up to 11 ps later than the global routes did.
+set budget_late_margin 20
+set budget_early_margin 5
+set budget_late_reach 30
+set budget_early_reach 15
+# Cell delays at the slow corner are 1.7 to 2 times those at the fast one; the
+# hold targets take the lower ratio 1.5 so that they ask a little more.
+set budget_delay_ratio 1.5
 
 # Scan
 set scan_twins {
@@ -104,8 +115,9 @@ set max_wire_length 250
 
 # Power
 # Each rail has a bump every 50 um both ways, modelled as points along the M9
-# strap under its 16 um pad. VDD bumps stand at 25 + 50i, 25 + 50j, and VSS
-# bumps 12.5 um west and 25 um north of them, each over a strap of its rail.
+# strap under its 16 um pad. VDD bumps stand on the VDD straps at x = 24 + 50i,
+# y = 25 + 50j, and VSS bumps 12.5 um east and 25 um north of them, each over
+# a strap of its rail.
 # Bumps past the north edge feed the straps' ends.
 set mesh_pitch 25.0
 set mesh_width 2.0

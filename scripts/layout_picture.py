@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+"""Draw a small picture of a finished layout from its GDS.
+
+Shows the routing layers M2 to M7, the slice outlines and the SRAMs, and
+leaves out the M8 and M9 supply mesh, which would cover the rest. The kit's
+SRAM cells are empty in GDS, so each is drawn as a box of its LEF size in the
+picture only. Runs in a Python that has the klayout module.
+"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Layers with their GDS numbers, colours and dither patterns, drawn in order
+LAYERS = [
+    ("M2", 20, 0xC8C8C8, 2),
+    ("M3", 30, 0x8FA8E0, 2),
+    ("M4", 40, 0x5CB85C, 2),
+    ("M5", 50, 0xE0A040, 2),
+    ("M6", 60, 0xB070D0, 2),
+    ("M7", 70, 0xE04040, 2),
+]
+OUTLINE = (235, 0)
+MACRO = (1000, 0)
+
+
+def macro_sizes(lefs):
+    """{macro: (width, height)} from the SIZE statements of LEF files"""
+    sizes = {}
+    for lef in lefs:
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)",
+                                               lef.read_text(), re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--gds", type=pathlib.Path, required=True)
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--lef", type=pathlib.Path, nargs="*", default=[], help="LEFs of the SRAMs")
+    parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--max-bytes", type=int, default=400000)
+    args = parser.parse_args()
+    if not args.gds.is_file():
+        sys.exit(f"layout_picture: {args.gds} is missing")
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    index = view.load_layout(str(args.gds), True)
+    layout = view.cellview(index).layout()
+    top = layout.top_cell()
+    if layout.cells() < 2:
+        sys.exit("layout_picture: the GDS holds no placed cells")
+
+    # SRAM boxes
+    sizes = macro_sizes(args.lef)
+    macro_layer = layout.layer(*MACRO)
+    drawn = 0
+    for cell in layout.each_cell():
+        if cell.name in sizes and cell.bbox().empty():
+            width, height = sizes[cell.name]
+            cell.shapes(macro_layer).insert(db.DBox(0, 0, width, height))
+            drawn += 1
+    if args.lef and not drawn:
+        sys.exit("layout_picture: no SRAM cell of the LEFs is in the GDS")
+
+    view.clear_layers()
+    for name, number, colour, dither in LAYERS + [("outline", OUTLINE[0], 0x000000, 1),
+                                                   ("SRAM", MACRO[0], 0x2040A0, 0)]:
+        if layout.find_layer(number, 0) is None:
+            sys.exit(f"layout_picture: {name} ({number}/0) is not in the GDS")
+        props = lay.LayerPropertiesNode()
+        props.source = f"{number}/0@{index + 1}"
+        props.name = name
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = dither
+        props.width = 2 if name in ("outline", "SRAM") else 0
+        view.insert_layer(view.end_layers(), props)
+
+    view.max_hier_levels = 3
+    view.min_hier_levels = 0
+    view.set_config("cell-box-visible", "false")
+    view.zoom_box(top.dbbox())
+    box = top.dbbox()
+    height = int(args.width * box.height() / box.width())
+    view.save_image(str(args.out), args.width, height)
+    size = args.out.stat().st_size
+    if size > args.max_bytes:
+        args.out.unlink()
+        sys.exit(f"layout_picture: {args.out} is {size} bytes, over {args.max_bytes}")
+    print(f"{args.out}: {args.width} x {height}, {size} bytes, {drawn} SRAM cells drawn")
+
+
+if __name__ == "__main__":
+    main()
