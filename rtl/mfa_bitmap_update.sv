@@ -115,7 +115,9 @@ module mfa_bitmap_update (
 
   // Debug requests. The SRAMs are out of reach while BIST runs, so a request
   // then is answered with zero words and never reaches the packer. A request
-  // already waiting when BIST starts is answered the same way.
+  // already waiting when BIST starts is answered the same way. During the
+  // clear the words not yet written still hold the March background, so a
+  // request is answered with zero words too, which is what the clear leaves.
   logic debug_blank;
 
   always_ff @(posedge clk) begin
@@ -126,8 +128,8 @@ module mfa_bitmap_update (
     end else begin
       debug_blank <= 1'b0;
       if (dbg_req_valid) begin
-        debug_request <= ~bist_active;
-        debug_blank <= bist_active;
+        debug_request <= ~(bist_active | init_busy);
+        debug_blank <= bist_active | init_busy;
         debug_queue <= dbg_req_queue;
       end else if (debug_request && bist_active) begin
         debug_request <= 1'b0;

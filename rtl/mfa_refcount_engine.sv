@@ -158,6 +158,7 @@ module mfa_refcount_engine #(
   logic [1:0]        queue_push;
   logic [1:0]        queue_ready;
   logic [1:0]        queue_accept;
+  logic [1:0]        queue_low;
   logic [2:0]        queue_delta [2];
   logic [7:0]        queue_addr [2];
   logic [EVENTS-1:0] join_bank [2];
@@ -195,8 +196,10 @@ module mfa_refcount_engine #(
     end
 
     // A shrink event always finds room, because shrink copies are only made
-    // while both queues have two free entries.
-    assign queue_accept[b] = (|candidate) & queue_ready[b];
+    // while both queues have two free entries. Takes alone fill a queue to two
+    // words at most. Otherwise a stream of takes of written-back frames keeps
+    // a queue at three words and holds every shrink copy back.
+    assign queue_accept[b] = (|candidate) & queue_ready[b] & (candidate[0] | queue_low[b]);
     assign queue_push[b] = queue_accept[b] && queue_delta[b] != 3'd0;
   end
 
@@ -518,6 +521,7 @@ module mfa_refcount_engine #(
     );
 
     assign queue_space[b] = update_count <= 3'd2;
+    assign queue_low[b] = update_count <= 3'd1;
 
     // Bank order: the write of a read-modify-write, queued writes, then reads.
     // A record is only read once every write queued before has been done.

@@ -4,6 +4,8 @@
 // DBG_QUEUE write completes only once the key's slice has answered with the
 // queue's state. The unit also gathers status and holds the descriptor lanes
 // from reset or a BIST start until every slice has cleared its queue state.
+// A BIST start is checked against the idle flags once the lanes have been held
+// for a few cycles, and is refused with an error while anything is held.
 module mfa_registers (
   input  logic         clk,
   input  logic         rst_n,
@@ -108,6 +110,20 @@ module mfa_registers (
     end
   end
 
+  // BIST start check. A start needs a block that holds nothing, apart from
+  // slices that are still clearing, which hold nothing after a reset or a run.
+  // The lanes are held for SETTLE_CYCLES before the check, because a cell
+  // taken just before the hold shows in the idle flags only some cycles later.
+  localparam int SETTLE_CYCLES = 8;
+
+  logic       bist_allowed;
+  logic       start_hold;
+  logic [2:0] settle_count;
+  logic       settle_end;
+
+  assign bist_allowed = (&(idle_q | init_busy_q)) & merge_idle_q & empty_q;
+  assign settle_end = settle_count == 3'(SETTLE_CYCLES - 1);
+
   // Descriptor hold. After reset or a BIST start, every slice must be seen
   // clearing and then done before the lanes open again.
   logic [7:0] clear_seen;
@@ -132,7 +148,7 @@ module mfa_registers (
       end else if (clear_done) begin
         clear_pending <= 1'b0;
       end
-      arrival_hold <= clear_pending | bist_start | bist_busy | (|init_busy_q);
+      arrival_hold <= clear_pending | bist_start | bist_busy | (|init_busy_q) | start_hold;
     end
   end
 
@@ -141,6 +157,7 @@ module mfa_registers (
     IDLE,
     ACCESS,
     DEBUG,
+    SETTLE,
     RESPOND,
     DONE
   } state_t;
@@ -197,6 +214,8 @@ module mfa_registers (
     end else if (state == ACCESS) begin
       response_data <= write ? 32'd0 : read_data;
       response_error <= ~mapped;
+    end else if (state == SETTLE && settle_end) begin
+      response_error <= ~bist_allowed;
     end
   end
 
@@ -218,6 +237,8 @@ module mfa_registers (
       dbg_req_valid <= '0;
       dbg_req_queue <= '0;
       bist_start <= 1'b0;
+      start_hold <= 1'b0;
+      settle_count <= '0;
     end else begin
       active <= 1'b1;
       dbg_req_valid <= '0;
@@ -251,7 +272,11 @@ module mfa_registers (
                 cfg_idle_limit <= wdata[9:8];
               end
               ADDRESS_BIST_CTRL: begin
-                bist_start <= wdata[0] & ~bist_busy;
+                if (wdata[0] && !bist_busy) begin
+                  start_hold <= 1'b1;
+                  settle_count <= '0;
+                  state <= SETTLE;
+                end
               end
               ADDRESS_DBG_QUEUE: begin
                 dbg_queue <= wdata[10:0];
@@ -269,6 +294,15 @@ module mfa_registers (
           if (rsp_valid) begin
             dbg_state <= rsp_state;
             dbg_residue <= rsp_residue;
+            state <= RESPOND;
+          end
+        end
+
+        SETTLE: begin
+          settle_count <= settle_count + 3'd1;
+          if (settle_end) begin
+            start_hold <= 1'b0;
+            bist_start <= bist_allowed;
             state <= RESPOND;
           end
         end

@@ -143,7 +143,12 @@ module mfa_residue_splitter #(
   logic                  set_room;
   logic [INFO_WIDTH-1:0] close_info;
 
-  assign close_ready = elig_valid & record_valid & write_room & slot_room & set_room;
+  logic close_copies;
+
+  // A close without copies needs no copy set, so a multicast frame does not
+  // wait behind other frames' copies, where it would miss a shrink.
+  assign close_copies = |(close_fanout & ~elig_vector);
+  assign close_ready = elig_valid & record_valid & write_room & slot_room & (set_room | ~close_copies);
   assign close_fire = close_valid & close_ready;
   assign record_take = close_fire;
   assign close_info = {record_index, close_sequence, close_queue, close_class, close_count, close_first};
