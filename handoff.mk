@@ -15,6 +15,11 @@ HANDOFF_PORT_SLEW_PS := 20
 HANDOFF_PORT_LOAD_FF := 4
 HANDOFF_ARC_LIMIT_PS := 8
 
+# The test controls are held by case analysis in every mode, so no mode times
+# their arcs. Their paths end inside the slices, where the slice's view and
+# netlist differed by up to 19.3 ps at SS; they are listed and not judged.
+HANDOFF_STATIC_PORTS := scan_en scan_mode
+
 .PHONY: handoff handoff-faults
 
 # Inputs
@@ -28,7 +33,7 @@ HANDOFF_FLOW := $(wildcard flow/handoff/*.tcl scripts/handoff_*.py) flow/flat/lo
   $(PLATFORM_DIR)/rcx_patterns.rules
 $(HANDOFF_WORK)/inputs.sha: FORCE
 	@$(STAMP) $@ $(HANDOFF_FROM) $(HANDOFF_FLOW) --setting "$(PNR_VERSION)" --setting "$(THREADS)" \
-	  --setting "$(HANDOFF_PORT_SLEW_PS) $(HANDOFF_PORT_LOAD_FF) $(HANDOFF_ARC_LIMIT_PS)"
+	  --setting "$(HANDOFF_PORT_SLEW_PS) $(HANDOFF_PORT_LOAD_FF) $(HANDOFF_ARC_LIMIT_PS) $(HANDOFF_STATIC_PORTS)"
 
 # The top reads the slice's views at every corner
 HANDOFF_TOP_ENV := FLOW_BUILD=$(TOP_DIR) FLOW_LEFS='$(LEFS) $(SLICE_VIEWS)/$(SLICE).lef' \
@@ -137,6 +142,7 @@ $(HANDOFF)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_ARCS) $(HANDOFF_SLACKS)
 	check() { $(HANDOFF_CHECK) "$$@" >> $@.part || failed=1; }; \
 	check arcs --sdc $(HANDOFF_WORK)/$(TOP)/func_SS.views.sdc \
 	  --slew $(HANDOFF_PORT_SLEW_PS) --load $(HANDOFF_PORT_LOAD_FF) --limit $(HANDOFF_ARC_LIMIT_PS) \
+	  --static $(HANDOFF_STATIC_PORTS) --static-sdc $(HANDOFF_MODES:%=constraints/$(TOP).%.sdc) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib $(HANDOFF_WORK)/$(TOP)/arcs_$(corner).txt); \
 	check pins --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(TOP_FINAL).def --pin-order $(HANDOFF)/$(TOP)/$(TOP).pins.txt \
 	  --covered M4 M5 --supply-layers M8 M9; \
@@ -196,6 +202,8 @@ handoff-faults:
 	  --out $(HANDOFF_WORK)/cases/blk.lef > /dev/null
 	cmp $(HANDOFF_WORK)/cases/blk.lef $(HANDOFF_CASES)/pins/blk.lef
 	$(call handoff_gds_case,good) > /dev/null
+	@if $(call handoff_arcs_case,view,flat) --static scan_mode --static-sdc $(HANDOFF_CASES)/arcs/views.sdc \
+	    > /dev/null 2>&1; then echo "arcs check set aside a port that no case analysis holds"; exit 1; fi
 	@for case in view:flat_shifted view:flat_missing view:flat_extra view:flat_unread view_unknown:flat; do \
 	  if $(call handoff_arcs_case,$${case%:*},$${case#*:}) > /dev/null 2>&1; then \
 	    echo "arcs check passed $$case"; exit 1; fi; \

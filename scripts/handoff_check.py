@@ -115,15 +115,28 @@ def check_arcs(args):
     derates = read_derates(args.sdc)
     lines.append(f"slew {args.slew:g} ps, load {args.load:g} fF, cell derate {derates['max']:g} late and "
                  f"{derates['min']:g} early on delay arcs, limit {args.limit:g} ps")
+    if args.static and not args.static_sdc:
+        faults.append("ports are set aside as held by case analysis, but no mode's constraints are given")
+    for sdc in args.static_sdc:
+        text = pathlib.Path(sdc).read_text()
+        for port in args.static:
+            if not re.search(r"^set_case_analysis\s+\S+\s+\[get_ports\s+\{?[^\]]*(?<![\w\[])" + re.escape(port)
+                             + r"(?![\w\[])", text, re.M):
+                faults.append(f"{sdc} does not hold {port} by case analysis")
     for corner, lib, flat_file in args.corner:
         model = model_arcs(lib, args.slew, args.load, derates)
         flat = read_flat(flat_file)
         worst = {}
+        static = {}
         for key, value in model.items():
             if key not in flat:
                 faults.append(f"{corner}: flat timing has no {' '.join(key)} arc, which the view gives ({value:.1f} ps)")
                 continue
             difference = flat[key][0] - value
+            if key[1] in args.static:
+                if key[1] not in static or abs(difference) > abs(static[key[1]]):
+                    static[key[1]] = difference
+                continue
             group = (key[0], key[4])
             if group not in worst or abs(difference) > abs(worst[group][0]):
                 worst[group] = (difference, key, value, flat[key])
@@ -132,7 +145,10 @@ def check_arcs(args):
                               f"{flat[key][0]:.1f} in flat timing ({flat[key][1]})")
         faults += [f"{corner}: the view lacks the {' '.join(key)} arc of flat timing ({value:.1f} ps, {detail})"
                    for key, (value, detail) in flat.items() if key not in model]
-        counts = collections.Counter((key[0], key[4]) for key in model)
+        for port, difference in sorted(static.items()):
+            lines.append(f"{corner} {port}: held by case analysis in every mode, not judged, "
+                         f"worst flat - view {difference:+.2f} ps")
+        counts = collections.Counter((key[0], key[4]) for key in model if key[1] not in args.static)
         for group in sorted(counts):
             if group in worst:
                 difference, key, value, (flat_value, _) = worst[group]
@@ -387,6 +403,9 @@ def main():
     arcs.add_argument("--slew", type=float, required=True, help="input slew of the flat session, ps")
     arcs.add_argument("--load", type=float, required=True, help="output load of the flat session, fF")
     arcs.add_argument("--limit", type=float, required=True, help="largest difference, ps")
+    arcs.add_argument("--static", nargs="*", default=[],
+                      help="ports that every mode holds by case analysis, whose arcs no mode times")
+    arcs.add_argument("--static-sdc", nargs="*", default=[], help="each mode's constraints, which must hold them")
 
     pins = commands.add_parser("pins", help="a LEF abstract's pins and blockages against the DEF and the pin order")
     pins.add_argument("--lef", required=True)
