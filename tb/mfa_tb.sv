@@ -114,6 +114,7 @@ module mfa_tb;
     `include "mfa_tb_model.svh"
     `include "mfa_tb_agents.svh"
     `include "mfa_tb_tests.svh"
+    `include "mfa_tb_review.svh"
 
     function automatic void finish_run();
       $display("run %s: %0d arrivals, %0d frame descriptors, %0d copies, %0d free words, %0d queues compared, %0d cycles",

@@ -256,12 +256,12 @@ endtask
 // Wait for the queue-state clear after a reset or BIST
 task automatic wait_init(string where);
   logic [31:0] status;
-  for (int poll = 0; poll < 100; poll++) begin
+  for (int poll = 0; poll < 200; poll++) begin
     apb_read(REG_STATUS, status);
     if (!status[3] && !status[1]) begin
       return;
     end
-    wait_cycles(64);
+    wait_cycles(16);
   end
   fail($sformatf("%s: STATUS still shows init_busy or bist_busy", where));
 endtask

@@ -268,6 +268,20 @@ task automatic test_workload();
   compare_queues("workload drained", 0, 32);
   workload_slice_zero();
 
+  // Races at slice 0's frame port and in-progress entries, each around the
+  // offset at which its two events meet. The BIST has emptied every queue,
+  // so any key may be drawn again.
+  for (int key = 0; key < 2048; key++) begin
+    key_reserved[key] = 1'b0;
+  end
+  for (int step = -1; step <= 1; step++) begin
+    port_race(0, 0, step - 4, $sformatf("workload descriptor last, offset %0d", step - 4));
+    port_race(0, 1, step - 1, $sformatf("workload shrink copy last, offset %0d", step - 1));
+    port_race(0, 2, step, $sformatf("workload shrink at the frame port, offset %0d", step));
+  end
+  slice_shed(0, 0, "workload shed");
+  settle("workload port races");
+
   print_figure("arrivals_per_cycle", arrival_hundredths);
   print_figure("copies_per_cycle", copy_hundredths);
   print_shrink_figure();
@@ -298,6 +312,7 @@ task automatic workload_slice_zero();
   logic [63:0] fanout;
   logic [63:0] park_fanout [10];
   logic [31:0] fail_bits;
+  longint      start;
 
   // The sweep is stopped, so the arrival that closes the frame is the last
   // operation through the packer and idle must not wait for another.
@@ -372,7 +387,10 @@ task automatic workload_slice_zero();
       end
     end
   end
-  wait_cycles(6000);
+  start = cycle;
+  while (cycle - last_accept_cycle < 300 && cycle - start < 6000) begin
+    @(posedge clk);
+  end
   check_idle("workload record ring full");
 
   // New frames keep taking records while the parked words trickle out. The
@@ -486,6 +504,12 @@ task automatic test_elig();
   stop_background();
   settle("elig race");
   compare_queues("elig", 8);
+
+  // Shrinks while every copy set is busy
+  for (int slice = 0; slice < 8; slice++) begin
+    shrink_behind_copies(slice, $sformatf("elig behind copies, slice %0d", slice));
+  end
+  shrink_behind_copy_sets("elig behind copy sets");
   drain_all("elig drain");
   print_shrink_figure();
 endtask
@@ -508,9 +532,9 @@ task automatic run_bist(string where, bit restart_midway, output logic [31:0] fa
   void'(send(set_in_slice(6, 3'd4, 4), 3'd4, 1));
   done = 1'b0;
   done_at = 0;
-  for (int poll = 0; poll < 200 && !done; poll++) begin
-    wait_cycles(200);
-    if (restart_midway && poll == 8) begin
+  for (int poll = 0; poll < 400 && !done; poll++) begin
+    wait_cycles(100);
+    if (restart_midway && poll == 16) begin
       apb_write(REG_BIST_CTRL, 32'h1);
     end
     read_start = cycle;
@@ -550,6 +574,8 @@ task automatic test_bist();
   int          worst;
 
   power_on(1'b1, 1'b1, UPPER_HALF);
+  bist_start_held("bist start held");
+  bist_start_race("bist start race");
   run_bist("bist", 1'b0, fail_bits);
   if (fail_bits != 0) begin
     fail($sformatf("bist: fail bits %08h on fault-free macros", fail_bits));
@@ -585,13 +611,14 @@ task automatic test_bist();
   drain_all("bist quiet drain");
   apb_write(REG_BIST_CTRL, 32'h1);
   model_reset(1'b0);
-  wait_cycles(1000);
+  wait_cycles(200);
   apb_write(REG_BIST_CTRL, 32'h1);
-  wait_cycles(bist_cycles_seen[0] + 1000);
+  wait_cycles(bist_cycles_seen[0] + 500);
   apb_read(REG_STATUS, status);
   if (status[2:1] != 2'b10 || status[3]) begin
     fail($sformatf("bist quiet: STATUS %02h well after the run, expected done with BIST and the clear over", status[4:0]));
   end
+  debug_read_in_clear("bist clear read");
 
   worst = 0;
   foreach (bist_cycles_seen[i]) begin
@@ -678,6 +705,35 @@ task automatic first_access_after_apb_reset();
   $display("resets: steady read %0d apb_pclk cycles, first read after apb_presetn %0d", steady, apb_last_cycles);
 endtask
 
+// rst_n asserted with scan_mode high, which hands every reset of the clk
+// domain to the pin at once, while both lanes stream cells to the two slices
+// of column 1. The stream keeps the column's write requests set in every
+// cycle, so the reset finds them set whenever it is asserted. After the
+// release every word must match the model, which has forgotten every cell
+// taken before the reset.
+task automatic scan_mode_reset(logic [63:0] vector, string where);
+  logic [63:0] stream [2];
+  logic [2:0]  cls [2];
+
+  stream[0] = pool_set(1, vector, 5, cls[0]);
+  stream[1] = pool_set(5, vector, 5, cls[1]);
+  for (int c = 0; c < 40; c++) begin
+    send_pair(stream[c % 2], cls[c % 2], stream[(c + 1) % 2], cls[(c + 1) % 2]);
+  end
+  wait_cycles(20);
+  #(clk_period_ns * real'(rand_below(2, 1000)) / 1000.0);
+  scan_mode = 1'b1;
+  rst_n = 1'b0;
+  clk_reset_asserted(1'b1);
+  #(clk_period_ns * CLK_RESET_CYCLES);
+  release_clk_reset();
+  wait_cycles(4);
+  scan_mode = 1'b0;
+  first_access_after_clk_reset(where);
+  wait_vector_taken(where);
+  settle(where);
+endtask
+
 task automatic test_resets();
   logic [63:0] vector;
   logic [31:0] value;
@@ -729,6 +785,7 @@ task automatic test_resets();
   stop_background();
   settle("resets traffic");
   compare_queues("resets traffic", 16);
+  scan_mode_reset(vector, "rst_n in scan_mode");
 
   // Each reset in each cycle of a transfer
   apb_read(REG_ID, value);
@@ -1293,6 +1350,10 @@ task automatic test_stress();
     slice_shed(slice, 0, $sformatf("shed slice %0d", slice));
     slice_shed(slice, 1, $sformatf("shed slice %0d again", slice));
   end
+  for (int slice = 0; slice < 8; slice++) begin
+    port_race(slice, 1, -1, $sformatf("shrink copy last, slice %0d", slice));
+  end
+  settle("last hand-off");
   drain_all("shed drain");
 endtask
 
@@ -1361,7 +1422,10 @@ task automatic test_sweep();
   for (int q = 0; q < 8; q++) begin
     sweep_may_close[queue_key(live_set[q], live_class[q])] = 1'b1;
   end
-  wait_cycles(900);
+  start = cycle;
+  while (model_partial_frames() != 0 && cycle - start < 900) begin
+    @(posedge clk);
+  end
   settle("sweep idle");
   if (model_partial_frames() != 0) begin
     fail($sformatf("sweep: %0d partial frames left after the sweep", model_partial_frames()));
@@ -1716,6 +1780,165 @@ task automatic slice_shed(int slice, int extra, string where);
     void'(send(c % 2 ? fanout[10] ^ null_fanout(25 + c % 7) : fanout[10], cls[10], c & 1));
   end
   wait_cycles(40);
+  settle(where);
+endtask
+
+// A set drawn from the pool, of any class, with a queue of its own in the slice
+function automatic logic [63:0] pool_set(int slice, logic [63:0] pool, int ones, output logic [2:0] cls);
+  logic [63:0] fanout;
+  logic [10:0] key;
+  for (int guard = 0; guard < 100000; guard++) begin
+    cls = 3'(rand32(0));
+    fanout = random_bits(0, pool, ones);
+    key = queue_key(fanout, cls);
+    if (int'(key[2:0]) == slice && !key_reserved[key] && fanout != '0) begin
+      key_reserved[key] = 1'b1;
+      return fanout;
+    end
+  end
+  fail($sformatf("no set of %0d destinations from %h in slice %0d", ones, pool, slice));
+  return pool;
+endfunction
+
+// Races at the slice's frame port and in-progress entries. Five one-cell
+// frames fill the top's frame merge and the slice's frame port, so later
+// descriptors wait in frame slots. Two of them wait in slots and a frame of
+// copies alone streams, so that every in-progress entry is in use. Then, by
+// mode:
+//   0  the frame port opens, and the fifth frame's descriptor is its last
+//      hand-off; the last frame closes offset cycles later
+//   1  a frame that loses its whole multicast set closes, writing the fifth
+//      one back to its record and taking entry 0, and the shrink reaches the
+//      slice just after that close, so that its last hand-off is a shrink
+//      copy; the last frame closes offset cycles after the shrink
+//   2  the first waiting descriptor also names a destination that a shrink
+//      removes offset cycles after the frame port opens
+// In modes 0 and 1 the last frame's close and the take meet when offset is
+// right, in mode 2 the shrink and the descriptor's move into the port.
+task automatic port_race(int slice, int mode, int offset, string where);
+  localparam logic [63:0] KEEP = 64'h0000_0000_FFFF_FFFF;
+  localparam logic [63:0] LOST = 64'h0000_00FF_0000_0000;
+  localparam logic [63:0] COPY = 64'hFFFF_FF00_0000_0000;
+  logic [63:0] fanout [6];
+  logic [2:0]  cls [6];
+  logic [19:0] pointer;
+  logic [19:0] dropped;
+  longint      start;
+
+  for (int f = 0; f < 5; f++) begin
+    if (f == 1 && mode == 2) begin
+      cls[f] = 3'(rand32(0));
+      fanout[f] = set_with_bits(slice, cls[f], random_bits(0, LOST, 1), KEEP, 4);
+    end else begin
+      fanout[f] = pool_set(slice, f == 3 ? COPY : KEEP, f == 3 ? 20 : 4, cls[f]);
+    end
+  end
+  if (mode == 1) begin
+    fanout[5] = pool_set(slice, LOST, 1, cls[5]);
+  end
+  present_vector(KEEP | LOST);
+  wait_vector_taken(where);
+  frame_hold_low = 1'b1;
+  dropped = '0;
+  if (mode == 1) begin
+    dropped = send(fanout[5], cls[5], 1);
+    for (int c = 1; c < 7; c++) begin
+      void'(send(fanout[5], cls[5], 1));
+    end
+  end
+  void'(send(fanout[4], cls[4], 0));
+
+  // Blockers, a chain of one-cell frames in one queue
+  for (int c = 0; c < 6; c++) begin
+    void'(send(c % 2 ? fanout[0] ^ null_fanout(slice) : fanout[0], cls[0], 0));
+    send_gap(6);
+  end
+  wait_sent(10);
+
+  // Two waiting descriptors and the copy stream
+  for (int f = 1; f < 4; f++) begin
+    void'(send(fanout[f], cls[f], 0));
+    pointer = send(fanout[f] ^ null_fanout(f + 8), cls[f], 1);
+  end
+  if (mode == 1) begin
+    send_gap(3);
+    pointer = send(fanout[5], cls[5], 1);
+  end
+  while (last_accepted_cell != pointer) begin
+    @(posedge clk);
+  end
+  for (int c = 0; c < 24; c++) begin
+    if (c == 8) begin
+      if (mode == 1) begin
+        present_vector(KEEP);
+      end else begin
+        frame_hold_low = 1'b0;
+      end
+    end
+    if (c == 8 + offset) begin
+      if (mode == 2) begin
+        present_vector(KEEP);
+      end else begin
+        void'(send(fanout[4] ^ null_fanout(4), cls[4], 0));
+      end
+    end
+    @(posedge clk);
+  end
+
+  frame_hold_low = 1'b0;
+  start = cycle;
+  while (frames_open != 0 && cycle - start < 400) begin
+    @(posedge clk);
+  end
+  if (mode == 1 && !frame_freed(dropped)) begin
+    fail($sformatf("%s: frame %05h, whose descriptor the shrink dropped, was never freed", where, dropped));
+  end
+endtask
+
+// A shrink while every copy set of one slice is busy. Five one-cell frames
+// fill the top's frame merge and the slice's frame port, four frames of copies
+// alone take the four copy sets, and a frame with a multicast set closes
+// behind them. It needs no copy set, so its descriptor waits in a frame slot
+// and loses its destination to the shrink like any other.
+task automatic shrink_behind_copies(int slice, string where);
+  localparam logic [63:0] KEEP = 64'h0000_0000_00FF_FFFF;
+  localparam logic [63:0] COPY = 64'hFFFF_FFFF_FF00_0000;
+  logic [63:0] blocker;
+  logic [2:0]  blocker_class;
+  logic [63:0] stream [4];
+  logic [2:0]  stream_class [4];
+  logic [63:0] waiting;
+  logic [2:0]  waiting_class;
+  logic [19:0] pointer;
+  int          destination;
+
+  destination = 22 + rand_below(0, 2);
+  blocker = pool_set(slice, KEEP & ~(64'h1 << destination), 4, blocker_class);
+  for (int k = 0; k < 4; k++) begin
+    stream[k] = pool_set(slice, COPY, 38, stream_class[k]);
+  end
+  waiting_class = 3'(rand32(0));
+  waiting = set_with_bits(slice, waiting_class, 64'h1 << destination, KEEP & ~(64'h1 << destination), 3);
+  present_vector(KEEP);
+  wait_vector_taken(where);
+  frame_hold_low = 1'b1;
+  for (int c = 0; c < 6; c++) begin
+    void'(send(c % 2 ? blocker ^ null_fanout(slice) : blocker, blocker_class, 0));
+    send_gap(6);
+  end
+  wait_sent(10);
+  for (int k = 0; k < 4; k++) begin
+    void'(send(stream[k], stream_class[k], 0));
+    void'(send(stream[k] ^ null_fanout(k), stream_class[k], 1));
+  end
+  void'(send(waiting, waiting_class, 0));
+  pointer = send(waiting ^ null_fanout(4), waiting_class, 1);
+  while (last_accepted_cell != pointer) begin
+    @(posedge clk);
+  end
+  wait_cycles(24);
+  measure_shrink(KEEP & ~(64'h1 << destination), destination, where, 1'b1);
+  frame_hold_low = 1'b0;
   settle(where);
 endtask
 
