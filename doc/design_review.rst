@@ -149,3 +149,155 @@ case; its state is in the runs table.
      - The top has 36 chains and ``scan_in``/``scan_out`` grow to 164 bits;
        the slices' chains move to bits 36 and up.
      - placed-top chain check; scan shift simulation of the top netlist
+
+Review of the architecture changes
+----------------------------------
+
+The architecture changes made after the first full pass (the shrink-copy port
+of each slice and its merge priority, the epoch fence on free words, the clear
+of the queue state after reset and BIST, staging depth 8 and the 36 top chains)
+were reviewed in the same way, from the requirements and the specification.
+The cases that could fail were then run on the RTL in simulation. T1, T5 and T8
+were faults in the RTL (T8 in two parts) and are fixed. T4, T10 and T12 were
+gaps in the specification, which now states the behaviour. The other eight
+cases are sound, and their entries give the reason that no fix is needed. A
+case shown only in review simulation is not part of any bench run, and its
+entry says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - BIST started while six frames wait with ``frame_ready`` low. March C-
+       overwrites the record banks under the hand-off's live counts, and the
+       end of the run frees their records. A free word then names cell
+       ``0xaaaaa`` from the March background, and a frame is never freed.
+       Checking the idle flags in the cycle of the write is not enough, because
+       two cells taken two cycles before it close a frame into a record as
+       BIST reaches the slice.
+     - high
+     - A start is taken only while the block holds nothing, or while the
+       slices clear their queue state. The descriptor lanes are held for 8
+       cycles before the check. Any other start ends with ``apb_pslverr`` and
+       changes nothing.
+     - bench run ``bist`` (sequences ``bist_start_held``, a start with frames
+       waiting, and ``bist_start_race``, six starts with two cells taken from
+       two cycles before the write to three after)
+   * - T2
+     - BIST started 113 cycles after ``rst_n``, while the clear runs. The
+       clear could stop half done and leave March data as queue state.
+     - none
+     - None needed. ``bist_active`` holds ``init_busy`` and sets the clear
+       back to word 0, and the lanes stay held until every slice has been
+       seen clearing and done.
+     - review simulation (traffic after the run compared with the model). No
+       bench run starts BIST during the clear.
+   * - T3
+     - ``STATUS.idle`` read while cells sit in the staging, the hash stage or
+       a slice's arrival skid buffer.
+     - none
+     - None needed for the flag. The dispatcher's empty flag covers its input
+       registers and staging through the credits, and a slice's idle covers
+       its skid buffer. A cell taken in the three cycles before a read is not
+       yet seen, which matters only to a BIST start (T1).
+     - bench run ``regs`` (``STATUS`` read while an empty cell crosses a
+       slice)
+   * - T4
+     - ``CTRL.drain`` promised one visit a cycle, but a visit of a queue not
+       held takes the SRAM port in stage two, and visits take turns with
+       arrivals. With ``SWEEP.interval`` 0 the outcome was not given.
+     - low
+     - Specification only. The drain runs whatever the interval holds, at up
+       to one visit a cycle, in turn with arrivals.
+     - review simulation (a drain with interval 0 leaves the block idle)
+   * - T5
+     - ``DBG_QUEUE`` written while the slices clear their queue state after a
+       BIST run. The queue's word still holds the March background, and
+       ``DBG_STATE`` reads ``0x55555555``.
+     - medium
+     - A debug request during the clear is answered with zero words, as
+       during BIST, which is the state that the clear leaves.
+     - bench run ``bist`` (sequence ``debug_read_in_clear``, ``rst_n`` during
+       the March test, then a read of the queue that the clear reaches last)
+   * - T6
+     - A reset or BIST run leaves the two epoch counters of a slice and its
+       epoch bit out of step, and a flip waits forever.
+     - none
+     - None needed. ``rst_n`` resets the merge with the slices, BIST touches
+       neither the merge nor the fence, and after T1 a run starts only with
+       every counter at zero.
+     - bench runs ``resets`` and ``bist``
+   * - T7
+     - ``frame_ready`` low and the credits at zero for a long time, so that
+       the fence counters could overflow.
+     - none
+     - None needed. At most 13 hand-offs of one slice are inside the merge
+       (port, column and lane registers), and each counter holds 31.
+     - bench run ``stress``
+   * - T8
+     - Five frames with 31 copies each fill a slice's four copy sets with the
+       credits at zero, and two multicast frames naming destination 63 reach
+       eight cells behind them. With the credits back the vector drops 63,
+       and the first copy to 63 leaves after 116 cycles, because every close
+       waited for a copy set. With that fixed it takes 48 cycles, because
+       takes of frames whose counts were written back keep the record update
+       queues at three words, which holds every shrink copy back.
+     - high
+     - A close without copies does not wait for a copy set. Takes fill a
+       record bank's update queue to two words at most, which keeps room for
+       the count updates of shrink copies. The latency is then 8 cycles.
+     - bench run ``elig`` (sequences ``shrink_behind_copy_sets``, a shrink
+       behind five frames of copies with the credits held, and
+       ``shrink_behind_copies``, a shrink behind four copy streams in every
+       slice)
+   * - T9
+     - Every cell goes to one slice whose arrivals are blocked, and the
+       staging overflows.
+     - none
+     - None needed. Each slice's credits keep four places for cells whose
+       slice is not yet known, so the 8 entries never overflow.
+     - bench run ``stress`` (one slice stops taking arrivals)
+   * - T10
+     - One cycle of ``scan_en`` in func mode during traffic. Every clock gate
+       opens and 327 scoreboard errors follow. In the netlist the same cycle
+       shifts every chain.
+     - medium
+     - Specification only. ``scan_en`` and ``scan_mode`` are low in func and
+       bist, modes change only around a reset, and ``rst_n`` must follow any
+       use of them. No design change can make a shift harmless.
+     - bench run ``resets`` (sequence ``scan_mode_reset``, ``rst_n`` with
+       ``scan_mode`` high in traffic)
+   * - T11
+     - ``SWEEP`` written in traffic with an interval or idle limit below the
+       running count, and ``CTRL.drain`` toggled.
+     - none
+     - None needed. The sweep timer and the idle age are compared with
+       greater or equal, so the next visit acts on the new value.
+     - bench runs ``sweep`` and ``regs``
+   * - T12
+     - The clear writes zero to the residue words as well as to the queue
+       state, which the specification did not say.
+     - low
+     - Specification only. The residue is defined only while the count is
+       not 0, so nothing outside the slice changes.
+     - bench run ``bist`` (traffic after each run compared with the model)
+   * - T13
+     - After a BIST run the count of queues with a partial frame must start
+       at zero, or ``STATUS.idle`` never reads 1 again.
+     - none
+     - None needed. The frame packer is held in reset while BIST runs.
+     - bench run ``bist`` (drain and ``STATUS.idle`` after the traffic that
+       follows each run)
+   * - T14
+     - ``apb_presetn`` alone in mid-transfer, with the acknowledge still high
+       in ``clk``.
+     - none
+     - None needed. A new request waits until the last acknowledge has
+       fallen.
+     - bench run ``resets`` (each reset in each cycle of a transfer)

@@ -410,7 +410,9 @@ Rates and latency
 With fanout sets spread evenly over the slices, the block takes two descriptors
 a cycle and sends four copies a cycle. A shrinking eligibility vector reaches the
 first shrink copy at the ``ucast`` edge in at most 10 cycles, counted from the
-cycle in which the vector is taken, when the lane has credit.
+cycle in which the vector is taken, when the lane has credit and the slice holds
+no shrink copy of an earlier shrink. Ordinary copies, frame descriptors and the
+record updates of takes do not hold a shrink copy back.
 
 Order
 ~~~~~
@@ -443,6 +445,12 @@ Where requests meet
      - the partial frame closes first, then the cell is handled
    * - A frame reaching 8 cells and an eligibility change in one cycle
      - the frame closes with the vector that the slice held before the change
+   * - A closing frame (at 8 cells or on another cell) that waits for a frame
+       record, a frame slot or a copy set, and an eligibility change during the
+       wait
+     - the frame is split with the vector held in the cycle in which it leaves
+       the wait, and destinations missing from that vector get ordinary copies,
+       not shrink copies. A frame with no copies does not wait for a copy set
    * - An eligibility shrink and a frame descriptor being taken by the top in one
        cycle
      - the taken descriptor keeps its multicast set; only descriptors still in the
@@ -450,6 +458,11 @@ Where requests meet
    * - Two shrinks of one waiting frame
      - each lost destination gets one copy; a destination lost, regained and lost
        again gets one copy in all
+   * - A shrink while shrink copies of an earlier shrink still wait in the
+       slice
+     - each slice sends at most one shrink copy a cycle, oldest frame first
+       and, within a frame, lowest destination first. The new shrink's copies
+       join that order, so they can leave ahead of copies of the earlier shrink
    * - Close with no free frame record
      - the close waits, and the slice stops taking arrivals until a record is freed
    * - A free word and a hand-off of the same slice taken in one cycle
@@ -461,6 +474,28 @@ Where requests meet
        its slice, so one slice's free words leave in release order
    * - ``BIST_CTRL.start`` while BIST runs
      - ignored
+   * - ``BIST_CTRL.start`` while a frame, record, hand-off or descriptor is
+       held in the block
+     - refused with ``apb_pslverr`` (see `BIST`_). No run starts, and the held
+       work carries on unchanged
+   * - ``BIST_CTRL.start`` while the slices clear their queue state after a
+       reset or a run
+     - the run starts, and the clear starts again from the first word once
+       the run is over
+   * - ``BIST_CTRL.start`` and descriptors offered around the same cycle
+     - a descriptor taken before the lanes close for the check is seen by it,
+       and the start is refused. A later one waits until the run and its clear
+       are over
+   * - ``DBG_QUEUE`` write while BIST runs or the slices clear their queue
+       state
+     - ``DBG_STATE``, ``DBG_RESIDUE_LO`` and ``DBG_RESIDUE_HI`` read zero,
+       which is the state that the clear leaves
+   * - ``rst_n`` while BIST runs
+     - the run is abandoned and its results are cleared. The slices then clear
+       their queue state as after any reset
+   * - ``CTRL.drain`` set while ``SWEEP.interval`` is 0
+     - the sweep runs for the drain and stops again when ``CTRL.drain`` is
+       cleared
 
 Registers
 ---------
@@ -490,14 +525,15 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - 0
      - RW
      - 0
-     - drain: the sweep closes every partial frame that it visits, one visit a
-       cycle
+     - drain: the sweep closes every partial frame that it visits. It runs
+       whatever ``SWEEP.interval`` holds, at up to one visit a cycle, and
+       takes turns with arriving cells
    * - 0x008
      - SWEEP
      - 7:0
      - RW
      - 16
-     - interval: cycles between sweep steps; 0 stops the sweep
+     - interval: cycles between sweep steps; 0 stops the sweep outside a drain
    * - 
      - 
      - 9:8
@@ -541,7 +577,9 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - 0
      - W
      - 0
-     - start: writing 1 starts a BIST run; reads as bist_busy
+     - start: writing 1 starts a BIST run if the block is empty and otherwise
+       ends with ``apb_pslverr`` (see `BIST`_). A write while BIST runs is
+       ignored. Reads as bist_busy
    * - 0x014
      - BIST_FAIL
      - 31:0
@@ -593,10 +631,25 @@ A write of 1 to ``BIST_CTRL.start`` runs March C- (up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; down r0) on all 32 macros at once, first with a solid
 background and then with a checkerboard, one operation a cycle. A run takes
 about 5,200 cycles and sets one sticky fail bit per macro, readable in
-``BIST_FAIL``. A run discards every frame held in the block: it is started
-right after reset, or once ``STATUS.idle`` reads 1 after a drain. While BIST
-runs and until every slice has cleared its queue state after it, the descriptor
-``ready`` outputs are low and no frame closes.
+``BIST_FAIL``. While BIST runs and until every slice has cleared its queue
+state after it, the descriptor ``ready`` outputs are low and no frame closes.
+
+March C- overwrites the frame records, so a run needs an empty block. The start
+is taken only while no partial or closed frame, record, hand-off or descriptor
+is held anywhere in the block. A slice that is clearing its queue state after a
+reset or an earlier run holds nothing and counts as empty. In practice software
+starts BIST right after reset, or drains the block and waits for
+``STATUS.idle`` to read 1. Any other start is refused. The write then ends with
+``apb_pslverr`` and no run starts, so ``bist_busy`` stays 0 and ``bist_done``,
+``BIST_FAIL`` and ``BIST_CYCLES`` keep the results of the last run.
+``STATUS.idle`` reads 0 at that point, which tells software why.
+
+The check is made 8 ``clk`` cycles after the write reaches the register file.
+The descriptor lanes are held during those cycles, so a descriptor taken just
+before the write has reached the idle flags by the time of the check, and the
+start is refused. If the run starts, the lanes stay held until the clear after
+it is done. Descriptors offered meanwhile wait at the ports and are handled
+normally afterwards. A refused start holds the lanes for the 8 cycles only.
 
 Resets
 ------
@@ -627,9 +680,10 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain. After ``rst_n`` is released, each slice
-writes zero to all 256 queue-state words (``init_busy``), which takes 256
-cycles; the same clear follows every BIST run. Descriptor ready stays low until
-the clear is done. An APB transfer in progress when ``apb_presetn`` is asserted
+writes zero to all 256 queue-state and residue words (``init_busy``), which
+takes 256 cycles. The same clear follows every BIST run. Descriptor ready stays
+low until the clear is done, and a debug read during the clear returns zero
+words. An APB transfer in progress when ``apb_presetn`` is asserted
 is abandoned: a write either takes effect or not, and the order is free. An APB
 transfer in progress when ``rst_n`` is asserted ends with ``apb_pslverr``,
 unless its acknowledge had already crossed into ``apb_pclk`` (a window of about
@@ -740,7 +794,9 @@ on both sides, so each slice input has a two-entry skid buffer.
    * - ``dbg_rsp_valid``
      - out
      - 1
-     - one-cycle response, at most 16 cycles after the request
+     - one-cycle response, at most 16 cycles after the request. While
+       ``bist_active`` is high or the slice clears its queue state, the
+       response carries zero words
    * - ``dbg_rsp_state``
      - out
      - 32

@@ -234,13 +234,14 @@ The staging depth is 8 entries, counting the output register that drives the
 slice's ``arr_`` port. Each entry stores its data inverted, because the kit's
 scan flops have a QN output only and the complement then reads out true with no
 inverter. The first whole sign-off run of the top counted 42,389 cells against
-the 42,000 that its size check allows; the inverted entries took the synthesized
-top from 42,557 to 40,973 cells. The dispatcher's unit testbench measured 1.997 arrivals a
-cycle with ready low in 0.16% of cycles. The four unicast lanes carry four
-copies a cycle, and each lane needs a credit back every cycle to sustain it. At
-two arrivals a cycle, frames of eight cells close at 0.25 a cycle, and a copy set
-of 16 destinations per frame gives the four copies a cycle. The frame port
-carries 0.25 frames a cycle against its capacity of one.
+the 42,000 that its size check allowed at the time, and the inverted entries
+took the synthesized top from 42,557 to 40,973 cells. The dispatcher's unit
+testbench measured 1.997 arrivals a cycle with ready low in 0.16% of cycles.
+The four unicast lanes carry four copies a cycle, and each lane needs a credit
+back every cycle to sustain it. At two arrivals a cycle, frames of eight cells
+close at 0.25 a cycle, and a copy set of 16 destinations per frame gives the
+four copies a cycle. The frame port carries 0.25 frames a cycle against its
+capacity of one.
 
 Each slice sends ordinary copies on ``copy0_`` and shrink copies on ``copy1_``,
 one of each a cycle. Shrink copies have their own buffers and ready signals at
@@ -269,6 +270,19 @@ every stage of the merge, so ordinary copies never block them.
 The planned latency is 7 cycles against the limit of 10, when the lane has a
 credit. The three spare cycles cover a shrink copy that meets another shrink
 copy at a merge stage.
+
+Two more rules keep shrink copies ahead inside the slice. A frame that makes no
+copies does not wait for a copy set when it closes, so a multicast frame is
+split as soon as it reaches 8 cells even while the copy sets are full of other
+frames' copies. And a take of a frame whose count has been written back to its
+record is a read-modify-write, queued per record bank. Takes fill a bank's
+queue to two words at most, which leaves two places for the count updates of
+shrink copies. Before these rules, a slice whose four copy sets were full held
+its first shrink copy back for 116 cycles, and with the first rule alone a
+stream of copy takes that kept the queues at three words still held it for 48.
+With both rules it leaves after 8 cycles. The cost is that ordinary takes wait
+while a burst of shrink copies updates its records, for at most about two
+cycles per shrink copy.
 
 One-cycle update loop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -338,6 +352,16 @@ Clocks, resets and modes
      - 1
      - 0
      - both 10 ns
+
+The mode is changed only while the block is held in reset, or with a reset
+after the change. ``scan_en`` and ``scan_mode`` are low whenever the block runs
+in func or bist. A single cycle with ``scan_en`` high opens every clock gate
+and, in the netlist, makes every flop shift its chain, so the ``clk`` domain
+loses its state. In simulation one such cycle in traffic makes the block send
+frames and free words that no arrival made. ``scan_mode`` high replaces the
+SRAM read data and hands the resets to the pins. After any use of ``scan_en``
+or ``scan_mode``, ``rst_n`` must be asserted before traffic, and the frames
+that were in the block are lost as with any reset.
 
 ``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the APB slave. Each is
 asserted asynchronously and released through a two-flop synchronizer in its own
@@ -473,6 +497,35 @@ slices, the die is 15.984 + 3 x 111.024 + 100.872 + 2 = 451.872 um wide (after
 snapping) and 55.890 + 110.430 + 100.440 + 2 = 268.650 um tall (after snapping).
 The top's core is the die less one 0.432 um step in x and two rows in y on each
 side. Both channels are under the 12 um that the floorplan allows.
+
+The RTL changes below were made after the freeze. T1, T5 and T8 are entries of
+the design review, section "Review of the architecture changes".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Module
+     - Reason
+   * - Staging entries store their data inverted.
+     - ``mfa_staging_buffer``
+     - The top's size check counted 42,389 cells against the 42,000 that it
+       allowed at the time (see `Rates and latency`_).
+   * - A BIST start is checked after the descriptor lanes have been held for 8
+       cycles, and is refused with ``apb_pslverr`` unless the block is empty.
+     - ``mfa_registers``
+     - T1, a start with frames in the block lost frames, and a free word named
+       a cell of the March background.
+   * - A debug read during the clear of the queue state answers zero words.
+     - ``mfa_bitmap_update``
+     - T5, a read after a BIST run returned the March background.
+   * - A close without copies does not wait for a copy set.
+     - ``mfa_residue_splitter``
+     - T8, shrink copies were held back behind full copy sets.
+   * - Takes fill a record bank's update queue to two words at most.
+     - ``mfa_refcount_engine``
+     - T8, takes kept the queues too full for the count updates of shrink
+       copies.
 
 Slice port budgets
 ------------------
