@@ -90,11 +90,21 @@ own-final:
 # on each level, and the hand-off views. A release passes SIGNOFF_FLAGS with
 # --release as well.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS_mfa_slice ?= 4
+SIGNOFF_JOBS_mfa_top ?= 6
 signoff:
 	$(MAKE) slice-all
 	$(MAKE) top-all
 	$(MAKE) port-budgets
 	$(MAKE) own-final
-	$(SIGNOFF) run signoff/mfa_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mfa_slice
-	$(SIGNOFF) run signoff/mfa_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mfa_top
+	$(MAKE) -j 2 signoff-mfa_slice signoff-mfa_top
 	$(MAKE) handoff
+
+# The sign-off command on one level, side by side with the other; its verdict
+# is the last line of build/signoff/LEVEL.txt
+.PHONY: signoff-mfa_slice signoff-mfa_top
+signoff-mfa_slice signoff-mfa_top: signoff-%:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$* \
+	  > $(BUILD)/signoff/$*.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +fail' $(BUILD)/signoff/$*.txt; exit $$status

@@ -54,9 +54,17 @@ set side [expr {sqrt($cell_area / $target_utilization + $blocked)}]
 # Rows: the core's north edge lies on a multiple of 2.16 um, where the rows
 # (0.27 um) meet the M4 tracks (0.048 um), so that SRAMs flush with it have
 # their pins on track.
-set sites [expr {round($side / $site_width)}]
-set period_rows [expr {round($track_period / $row_height)}]
-set rows [expr {round(($side + $core_margin) / $track_period) * $period_rows - round($core_margin / $row_height)}]
+#
+# The outline was frozen with the RTL at 1,828 sites by 364 rows. The side
+# that the netlist asks for is reported against it, and a netlist that would
+# need more than 2% more core stops the flow.
+set sites $frozen_sites
+set rows $frozen_rows
+set frozen_side [expr {$sites * $site_width}]
+flow_figure $stage asked_side_um [format %.3f $side]
+if {$side > 1.01 * $frozen_side} {
+  error "floorplan: the netlist asks for a core of [format %.3f $side] um, over the frozen [format %.3f $frozen_side] um"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set core_x1 [expr {$core_margin + $core_width}]

@@ -17,6 +17,8 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set track_period 2.16
+set frozen_sites 1828
+set frozen_rows 364
 
 # Rows and taps
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -51,6 +51,16 @@ foreach port [get_ports {scan_in[*]}] {
   }
 }
 set_input_delay {*}[at_mean_arrival clk] -min -40 $chain_inputs
+
+# Data inputs of clk
+# The same earlier mean moves every data input of clk earlier in flat timing.
+# With the slice outline frozen, desc0_data[36] failed flat hold by 4.3 ps at
+# FF, where the mean came 35 ps before the top's registers' own. The repair
+# takes these inputs 20 ps early. At 35 ps early it put 170 ps of hold
+# buffers on free0_ready and took flat setup from +107 to +37 ps.
+set data_inputs [get_ports {desc0_valid desc0_data[*] desc1_valid desc1_data[*] elig_valid elig_vector[*]
+  ucast*_credit frame_ready free0_ready free1_ready}]
+set_input_delay {*}[at_mean_arrival clk] -min -20 $data_inputs
 # The slews are repaired with a fifth of each limit in hand. Without it
 # eleven pins on the long nets over the slices came out of extraction over
 # the limit at the slow corner, by up to 137 ps.

@@ -20,15 +20,15 @@ write_spef $stage/$top.before.spef
 read_spef $stage/$top.before.spef
 
 # Nets to repeat
-# The far slices' scan, configuration and debug inputs run along the row
-# channel, where no cell stands, from their drivers in the west strip. On
-# the longest of them sign-off's extraction reads the slew at the slice pin
-# up to 8% above this extraction's, and one pin came out at 320.3 ps against
-# its limit of 319.9. Every slice input over 80% of its limit here gets a
-# repeater where the row channel crosses the column channel short of it.
-# The library's slew limit at a slice pin is 320 ps.
+# The far slices' scan, configuration and debug inputs, and a few nets to the
+# south strip, run along the row channel, where no cell stands. On the longest of them sign-off's extraction read
+# the slew at the load up to 37% above this extraction's after the ECO's own
+# routes had moved them. Every input pin over 60% of its limit here, on a
+# slice's row channel edge or on a net from the west strip, gets a repeater
+# where the row channel crosses a column channel between driver and load. The library's slew limit
+# at these pins is 320 ps.
 set slew_limit 320.0
-set limit_fraction 0.8
+set limit_fraction 0.6
 set slice_boxes {}
 foreach number {0 1 2 3 4} {
   set box [[$block findInst u_slice$number] getBBox]
@@ -40,28 +40,29 @@ foreach {west east} {0 1 1 2 2 3} {
 }
 set channel_y0 [lindex [dict get $slice_boxes 0] 3]
 set channel_y1 [lindex [dict get $slice_boxes 4] 1]
+set west_edge [lindex [dict get $slice_boxes 0] 0]
 set candidates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mfa_slice"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set driver_x [flow_microns $driver_x]
+  set driver_y [flow_microns $driver_y]
+  set from_west [expr {$driver_x < $west_edge && $driver_y >= $channel_y0 - 1.0}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set slew [get_property $pin slew_max]
     if {$slew < $limit_fraction * $slew_limit} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
-    lassign [$driver getAvgXY] found driver_x driver_y
     set pin_x [flow_microns $pin_x]
-    set driver_x [flow_microns $driver_x]
-    set driver_y [flow_microns $driver_y]
-    # Pins on the row channel's edges: the near row's north and the far row's
-    # south edges
-    if {[flow_microns $pin_y] < $channel_y0 - 1.0 || [flow_microns $pin_y] > $channel_y1 + 1.0} {
-      puts "route_eco: [get_full_name $pin] ([format %.1f $slew] ps) does not face the row channel"
-      continue
-    }
+    set pin_y [flow_microns $pin_y]
+    # Slice pins on the row channel's edges, or loads of a net that enters
+    # the row channel from the west strip
+    set on_channel [expr {[[$iterm getInst] getMaster] eq [[$block findInst u_slice0] getMaster]
+      && $pin_y >= $channel_y0 - 1.0 && $pin_y <= $channel_y1 + 1.0}]
+    if {!$on_channel && !$from_west} continue
     set best ""
     foreach x $crossing_x {
       if {($x - $driver_x) * ($pin_x - $x) <= 0} continue
@@ -93,16 +94,19 @@ foreach row [$block getRows] {
 }
 set channel_rows [lsort -real -index 0 $channel_rows]
 set tap_master [[ord::get_db] findMaster $tap_cell]
-set row_index 0
+set rows_used {}
 set touched {}
 set new_cells {}
+set tap_count 0
 foreach candidate [lsort -index 2 -real $candidates] {
   lassign $candidate pin_name slew x
+  set row_index [expr {[dict exists $rows_used $x] ? [dict get $rows_used $x] : 0}]
   if {$row_index >= [llength $channel_rows]} {
-    error "route_eco: the crossings have no row left for $pin_name"
+    error "route_eco: the crossing at $x um has no row left for $pin_name"
   }
   lassign [lindex $channel_rows $row_index] y row_x orient
-  incr row_index
+  dict set rows_used $x [expr {$row_index + 1}]
+  incr tap_count
   set buffer_x [expr {$row_x + round(($x - 2.0 - $row_x) / $site_width) * $site_width}]
   set pin [get_pins $pin_name]
   set old_net [get_full_name [get_nets -of_objects $pin]]
@@ -112,25 +116,25 @@ foreach candidate [lsort -index 2 -real $candidates] {
   $buffer_inst setOrient $orient
   $buffer_inst setLocation [flow_dbu $buffer_x] [flow_dbu $y]
   $buffer_inst setPlacementStatus FIRM
-  set tap [odb::dbInst_create $block $tap_master eco_tap_$row_index]
+  set tap [odb::dbInst_create $block $tap_master eco_tap_$tap_count]
   $tap setOrient $orient
   $tap setLocation [flow_dbu [expr {$buffer_x + 40 * $site_width}]] [flow_dbu $y]
   $tap setPlacementStatus FIRM
   lappend touched $old_net [get_full_name [get_nets -of_objects $pin]]
-  lappend new_cells [$buffer_inst getName] [$tap getName]
+  dict lappend new_cells $x [$buffer_inst getName] [$tap getName]
   puts "route_eco: $pin_name [format %.1f $slew] ps, repeater [get_full_name $buffer] at [format %.3f $buffer_x] [format %.3f $y]"
 }
 
 # The repeaters' rows come out of the channels' placement blockages: each
-# blockage that covers them is cut into the pieces around them.
-set new_cells [lmap name $new_cells { $block findInst $name }]
-if {[llength $new_cells]} {
+# blockage that covers a crossing's repeaters is cut into the pieces around
+# them.
+dict for {x names} $new_cells {
   set island_x0 1e9
   set island_y0 1e9
   set island_x1 -1e9
   set island_y1 -1e9
-  foreach inst $new_cells {
-    set box [$inst getBBox]
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
     set island_x0 [expr {min($island_x0, [$box xMin])}]
     set island_y0 [expr {min($island_y0, [$box yMin])}]
     set island_x1 [expr {max($island_x1, [$box xMax])}]
@@ -185,6 +189,19 @@ if {[llength $touched]} {
 } else {
   flow_figure $stage drc_markers 0
 }
+
+# Slews after the ECO, at every input pin
+set worst 0.0
+set worst_pin ""
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+flow_figure $stage worst_input_slew_ps "[format %.1f $worst] $worst_pin"
 set_case_analysis 0 $scan_ports
 flow_figure $stage wiring_faults [pnr_wiring_faults]
 flow_figure $stage cells [top_cell_count]

@@ -73,12 +73,15 @@ set delay_most 8
 set hold_margin 15
 
 # Slice port budgets
-# Repair holds the top's side of every slice pin that comes within reach of
-# its budget to the budget less a margin. Extraction after detailed routing
-# read slice outputs up to 11 ps later than the global routes did.
+# Repair holds the top's side of every slice pin to its late budget less a
+# margin, and of every pin within reach of its early budget to that budget
+# less a margin. Extraction after detailed routing read slice outputs up to
+# 11 ps later than the global routes did. With late targets only on pins
+# within 30 ps of their budget, hold buffers on the inputs pushed
+# elig_vector[30] 79 ps past its budget.
 set budget_late_margin 20
 set budget_early_margin 5
-set budget_late_reach 30
+set budget_late_reach 1000
 set budget_early_reach 15
 # Cell delays at the slow corner are 1.7 to 2 times those at the fast one; the
 # hold targets take the lower ratio 1.5 so that they ask a little more.
