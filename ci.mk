@@ -87,8 +87,8 @@ own-final:
 
 # Full sign-off from a clean checkout: both levels to GDS with flat timing and
 # the port budgets, the own checks on the final netlists, the sign-off command
-# on each level, and the hand-off views. A release passes SIGNOFF_FLAGS with
-# --release as well.
+# on each level, and the hand-off views. The command writes the record only in
+# a run of its own, so a release is a second call with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS_mfa_slice ?= 4
 SIGNOFF_JOBS_mfa_top ?= 6
@@ -97,11 +97,14 @@ signoff:
 	$(MAKE) top-all
 	$(MAKE) port-budgets
 	$(MAKE) own-final
-	$(MAKE) -j 2 signoff-mfa_slice signoff-mfa_top
+	$(MAKE) signoff-mfa_slice
+	$(MAKE) signoff-mfa_top
 	$(MAKE) handoff
 
-# The sign-off command on one level, side by side with the other; its verdict
-# is the last line of build/signoff/LEVEL.txt
+# The sign-off command on one level; its verdict is the last line of
+# build/signoff/LEVEL.txt. The slice goes first, because the top's levels
+# check needs the slice's own passing run, and a top run started beside it
+# failed there.
 .PHONY: signoff-mfa_slice signoff-mfa_top
 signoff-mfa_slice signoff-mfa_top: signoff-%:
 	@mkdir -p $(BUILD)/signoff
