@@ -188,3 +188,93 @@ worst of SS and FF.
      - 0
      - 9,838 (69,203 top cells), 75.4% utilization
      - ``top_whole_signoff``
+   * - top held to the slice port budgets, early targets from the worse corner
+     - top
+     - GDS, flat timing; 1 pin out of budget
+     - +65.8 (flat)
+     - 0
+     - +9.7 (flat)
+     - 0
+     - 0
+     - 71,856 top cells
+     - ``top_port_budgets``
+   * - early targets exact at the fast corner
+     - top
+     - GDS, flat timing; 1 pin out of budget
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - ``top_port_budgets``
+   * - late margin 20 ps, port budgets pass
+     - top
+     - GDS, flat timing, port budgets
+     - +75.8 (flat)
+     - 0
+     - +8.7 (flat)
+     - 0
+     - 0
+     - 71,856 top cells
+     - ``top_port_budgets``
+   * - RTL of the design review, both levels rebuilt
+     - both
+     - GDS, flat timing, port budgets
+     - +74.2 (flat)
+     - 0
+     - +10.3 (flat)
+     - 0
+     - 0
+     - slice 22,840 synthesized
+     - ``clean_rebuild``
+   * - rehearsal in a clean clone, whole sign-off runs
+     - both
+     - slice FAIL goals (die 10,137 um2); top FAIL electrical (447 ps scan input), levels
+     - +85.2 slice, +96.1 top (views)
+     - 0
+     - +13.7 slice, +9.3 top
+     - 0
+     - 0
+     - 
+     - ``clean_rebuild``
+   * - frozen slice outline, ECO on every long row-channel input
+     - top
+     - GDS, flat timing; flat hold -4.3 (desc0_data[36], func FF)
+     - +106.7 (flat)
+     - 0
+     - -4.3 (flat)
+     - 0
+     - 0
+     - 
+     - ``clean_rebuild``
+   * - data inputs repaired 35 ps early
+     - top
+     - GDS, flat timing; elig_vector[30] 79 ps over its late budget
+     - +37.2 (flat)
+     - 0
+     - +5.4 (flat)
+     - 0
+     - 0
+     - 
+     - ``clean_rebuild``
+   * - data inputs 20 ps early, late budget targets on every pin
+     - top
+     - GDS, flat timing, port budgets, electrical
+     - +41.4 (flat)
+     - 0
+     - +9.2 (flat)
+     - 0
+     - 0
+     - 70,795 top cells
+     - ``clean_rebuild``
+   * - clean rebuild of the release commit
+     - both
+     - SIGNOFF PASS both levels, release runs
+     - +103.7 slice, +16.1 top (views); flat +41.4
+     - 0
+     - +12.5 slice, +10.6 top; flat +9.2
+     - 0
+     - 0
+     - slice 27,020, top 70,795 placed cells
+     - ``clean_rebuild``
