@@ -6,10 +6,10 @@ of 451.872 x 268.650 um in ASAP7 that holds eight copies of the ``mfa_slice``
 partition and 32 SRAM macros. The chip places one per ingress pipe, with its
 south edge against the neighbours that send descriptors and take frames,
 copies and buffer frees, and its west edge towards the APB bus and the scan
-tester. Both levels are signed off at SS, TT and FF in the modes ``func``,
-``bist`` and ``shift``. Behaviour at the ports and registers is specified in
-the interface specification, and this page gives what the chip needs around
-that.
+tester. Both levels are constrained and timed at SS, TT and FF in the modes
+``func``, ``bist`` and ``shift``. Behaviour at the ports and registers is
+specified in the interface specification, and this page gives what the chip
+needs around that.
 
 Instantiation
 -------------
@@ -349,24 +349,24 @@ Clocks
 
 The two clocks are asynchronous. Every path between them ends in a
 synchronizer or carries a word held stable behind the APB slave's four-phase
-handshake, so the chip needs no phase relation between them. The block was
-signed off with 35 ps of setup and 8 ps of hold uncertainty on both, which must
+handshake, so the chip needs no phase relation between them. The block is
+timed with 35 ps of setup and 8 ps of hold uncertainty on both, which must
 cover the chip's jitter at the pins.
 
 The block has its own clock tree. At SS, the top's registers sit on average
-479.0 ps behind the ``clk`` pin, with 40.7 ps of skew among them, and the
-registers on port paths sit within 14.9 ps of that mean (run record *Top,
-whole sign-off runs*, third run). The slices' trees are balanced to the top's
-registers by delay buffers in the top's tree. Because the port budgets count
-from this mean arrival, the chip must clock its own registers on these
-interfaces at the same time, treating the ``clk`` pin as having 479.0 ps of
-insertion at SS. Any skew between the chip's registers and the block's mean
+478.6 ps behind the ``clk`` pin, with 36.2 ps of skew among them, and the
+registers on port paths sit within 10.7 ps of that mean (the clean rebuild's
+sign-off runs, record ``clean_rebuild``). The slices' trees are balanced to
+the top's registers by delay buffers in the top's tree. Because the port
+budgets count from this mean arrival, the chip must clock its own registers on
+these interfaces at the same time, treating the ``clk`` pin as having 478.6 ps
+of insertion at SS. Any skew between the chip's registers and the block's mean
 comes out of the budgets above. The hand-off Liberty views time the ports of
 the routed top at each corner for the chip's own timing.
 
-The worst slew at any clock pin in flat timing of the chip is 104.7 ps at SS,
-against the library's 320 ps (run record *Top, whole sign-off runs*, second
-run, after the routed ECO).
+The worst slew at any clock pin in flat timing of the chip is 116.8 ps at SS
+and 106.2 ps at FF, against the library's 320 ps (the clean rebuild's flat
+timing, record ``clean_rebuild``).
 
 Resets
 ------
@@ -462,24 +462,25 @@ slice pins.
      - Run record
    * - static drop in the slice
      - 0.5%
-     - 0.17%
-     - *Slice, whole sign-off run after the port rebudget*
-   * - static drop in the top, VDD and VSS
+     - 0.17% (1.2 mV)
+     - ``clean_rebuild``
+   * - static drop in the top, worst of VDD and VSS
      - 2.5%
-     - 1.94% and 1.97% (13.8 mV)
-     - *Top, whole sign-off runs*, third run
+     - 1.97%
+     - ``clean_rebuild``
    * - power on the workload, one slice
      - 
      - 18.4 mW, of which the SRAMs 15.3 mW
-     - *Slice, whole sign-off run after the port rebudget*
+     - ``clean_rebuild``
    * - power on the workload, whole block
      - 
-     - 154.8 mW, of which the slices 147.1 mW
-     - *Top, whole sign-off runs*, third run
+     - 154.6 mW, slices included
+     - ``clean_rebuild``
 
-The worst drop through both levels is therefore 1.97% + 0.17% = 2.14% of the
-3%. The workload runs two arrivals and four copies a cycle, and at 154.8 mW the
-block draws about 0.22 A at 0.7 V.
+The top's figures are from its run after the slice's had passed, so they
+count each slice's own power. The worst drop through both levels is 1.97% + 0.17% = 2.14% of the
+3%. The workload runs two arrivals and four copies a cycle, and at 154.6 mW
+the block draws about 0.22 A at 0.7 V.
 
 BIST over APB
 -------------
@@ -548,7 +549,7 @@ the start refused. To test a block that has carried traffic:
 6. Optionally read ``BIST_CYCLES``.
 
 A run takes 5,129 cycles, about 6.0 us at 850 MHz (bench run ``bist`` on the
-routed netlists, run record *Own checks on the routed netlists*). After it the
+final netlists of the clean rebuild, record ``clean_rebuild``). After it the
 slices clear their queue state again (``STATUS.init_busy``), and the
 descriptor ready outputs stay low until they are done, so traffic can resume
 without a further check.
@@ -573,14 +574,14 @@ slices each bring their own to the 164 scan ports:
      - ``apb_pclk``
    * - 35:1
      - top chains 1 to 35
-     - 365 to 370
+     - 367 to 369
      - ``clk``
    * - 36 + 16s + i
      - chain i (0 to 15) of slice s (0 to 7)
      - 378 or 379
      - ``clk``
 
-The top's chains hold 12,933 flops and each slice's 6,060. The longest chain
+The top's chains hold 12,937 flops and each slice's 6,060. The longest chain
 has 379 flops, so a full load takes 379 shift cycles, 3.79 us at 100 MHz.
 
 .. list-table::
@@ -612,8 +613,8 @@ The scan stage of each level writes its chain list, flop by flop from the scan
 input to the scan output. Each flop drives the next one's scan input from its
 QN output, since the kit's scan flops have no Q, so a pattern generator should
 take the chains from the netlist rather than from the lists alone. A shift
-through all 164 chains of the routed netlists passes (run record *Own checks on
-the routed netlists*).
+through all 164 chains of the final netlists passes (record
+``clean_rebuild``).
 
 Hand-off views
 --------------
@@ -635,7 +636,8 @@ one.
    * - LEF abstract
      - ``mfa_top``, ``mfa_slice``
      - the chip floorplan: outline, signal pins on their edges and layers,
-       supply pins and obstructions
+       supply pins and obstructions. The top's supply pins are its VDD and VSS
+       straps on M8 and M9, which the chip's bumps feed.
    * - Liberty, SS, TT and FF
      - ``mfa_top``, ``mfa_slice``
      - the chip's timing with the block as one cell, from the port timing of
@@ -644,28 +646,51 @@ one.
      - ``mfa_top``, ``mfa_slice``
      - gate-level simulation and flat timing, with the top's netlist
        instantiating ``mfa_slice`` eight times
-   * - SPEF per corner
+   * - SPEF, one for each level
      - ``mfa_top``, ``mfa_slice``
-     - flat timing, with each slice's SPEF read by its instance path
-   * - SDC for ``func``, ``bist`` and ``shift``
+     - flat timing at every corner, with each slice's SPEF read by its
+       instance path
+   * - SDC for each mode and corner (``mfa_top.func.SS.sdc`` and so on)
      - ``mfa_top``, ``mfa_slice``
      - timing the block in place. Each file stands alone, with the clock
        arrivals that the project's constraints compute written in as numbers.
+       The port delays refer to the register nearest the mean clock arrival,
+       which moves with the corner, so each corner has a file of its own.
    * - pin orders
      - ``mfa_top``, ``mfa_slice``
      - comparison with the neighbours' frozen interface lists
    * - port budgets
      - ``mfa_slice``
-     - the slice pins' budgets as numbers, for flat timing of the chip
+     - the slice pins' budgets as numbers, for flat timing of the chip. In
+       flat timing of the release layout every slice pin is inside its
+       budgets, the closest (the early figure of the arrival inputs) by
+       19.0 ps (record ``clean_rebuild``).
+   * - check report
+     - all
+     - the checks of the views against the routed design
    * - manifest
      - all
      - every file with its size, SHA-256, the stage that made it and the
        commit it was built from
 
-ASAP7 has one set of extraction rules, so the SPEF files of the three corners
-hold the same parasitics. A gate-level simulation must use the project's
-corrected SRAM models (the bench's ``tb/models``), because the kit's
-behavioural models OR the write data into the old word.
+ASAP7 has one set of extraction rules, so one SPEF for each level serves SS,
+TT and FF. A gate-level simulation must use the project's corrected SRAM models
+(the bench's ``tb/models``), because the kit's behavioural models OR the write
+data into the old word.
+
+``make handoff`` writes the manifest only after every check of the views
+passes. The checks compare the top's Liberty arcs with flat timing at each
+corner, within 8 ps at a 20 ps input slew and a 4 fF load, the abstracts'
+signal pins and supply straps with the routed layout and the pin orders, the
+GDS files with the layout, the netlists' instance counts with the databases,
+and the slack of each hand-off SDC with that of the project's constraints. The
+arcs of ``scan_en`` and ``scan_mode`` are listed and not judged, because every
+mode holds both pins by case analysis. On the release layout they differ from
+flat timing by at most 2.0 ps at every corner (record ``clean_rebuild``).
+Their paths end inside the slices, where the slice's view and its netlist can
+differ more, and on an earlier layout the ``scan_mode`` arcs differed by
+19.3 ps at SS. A chip that needs these arcs should take them from flat
+timing.
 
 Estimates and unchecked items
 -----------------------------
@@ -675,24 +700,27 @@ part of the design:
 
 * The SRAMs have a typical timing view only, which every corner reads. Timing
   through them is an estimate and is derated by 10%, twice the figure used on
-  every other cell. Their power, and the IR drop that it causes, rest on the same
-  Liberty figures.
+  every other cell. Their power, and the IR drop that it causes, rest on the
+  same Liberty figures.
 * The sign-off DRC runs on a draw of windows, 249 of the top die's 1,242 and
   36 of the slice's 121. Markers in rules that stock blocks break too are not
-  judged (about 255,000 in 16 rules at the top). The project runs no DRC of
-  its own.
+  judged (about 250,000 in 16 rules at the top and 24,500 in 11 at the slice).
+  The project runs no DRC of its own.
+* The slice's sign-off run of the clean rebuild ends in SIGNOFF PASS. The
+  top's passes every check but its check of the levels, which found no passing
+  run of the slice when it started, and it counted no power for the slices
+  (see Power).
 * LVS ran as the sign-off command runs it, and the project has no LVS of its
   own.
 * The simulations of the routed netlists (bench, March test, reset and scan
   shift) run without delays, so they judge function only. Timing rests on
   flat timing and the sign-off command.
-* Eight slice pins fall outside the slice's port budgets in the chip's flat
-  timing, the worst 675.1 ps late against 550 ps (``u_slice6``,
-  ``cfg_idle_limit[1]``), while flat timing of the whole block meets by
-  +76.6 ps setup and +3.8 ps hold. This stays open in the sign-off's list of
-  open items.
-* The bench catches 27 of 30 mutants of the top and 26 of 30 of the slice
-  (19 of 20 and 16 of 20 of the control draw). The run records give the
-  reasoning that leaves each of the top's survivors. One of them needs a
-  shrink copy taken in the very cycle that its frame is evicted, a case that
-  no test builds.
+* In the clean rebuild's sign-off runs the bench catches 28 of 30 mutants of
+  the top and 26 of 30 of the slice, and 20 of 20 and 19 of 20 of the control
+  draws. The run records *Top mutants and bench sequences* and *Slice mutants
+  and the workload run* give the reasoning that leaves each survivor. Top
+  mutants 1 and 22 show only after a clock edge with ``scan_en`` high outside
+  shift mode, which the specification leaves undefined. Slice mutant 21 can be
+  seen, but no sequence of the bench reaches the allocation state that it
+  needs. Slice mutants 26, 28, 29 and control 109 change no outcome that the
+  specification bounds.

@@ -6,12 +6,22 @@ Release 1.0
 
 Release 1.0 is the first release of Lydney-MFA, the multicast frame aggregator
 of one fabric ingress pipe, built in ASAP7 at 850 MHz as ``mfa_top`` with eight
-copies of the hardened partition ``mfa_slice`` and 32 SRAM macros. Both levels
-are signed off. The whole sign-off run of each ends in SIGNOFF PASS in the
-modes ``func``, ``bist`` and ``shift`` at SS, TT and FF, flat timing of the
-chip meets in every mode, and the project's own checks pass on the final
-netlists. ``make ci`` from a clean clone passed in 17.6 minutes on commit
-0e0e26e.
+copies of the hardened partition ``mfa_slice`` and 32 SRAM macros. The slice
+is 100.872 x 100.440 um and the top 451.872 x 268.650 um.
+
+The release was rebuilt from a clean clone of its commit, both levels from RTL
+to GDS, and the sign-off command ran on both (the clean rebuild's sign-off
+runs, record ``clean_rebuild``). Flat timing of the chip meets in every mode,
+every slice pin holds its port budget, and the project's own checks pass on
+the final netlists. The slice's sign-off run ends in SIGNOFF PASS in the modes
+``func``, ``bist`` and ``shift`` at SS, TT and FF.
+
+The top's run passes every check but one and ends in SIGNOFF FAIL. Its check
+of the levels needs a passing run of the slice on the same GDS, and the two
+runs were started side by side, so the slice's had not yet passed when the
+top's began. The top's run then counts no power for the eight slices, so the
+top's power and IR drop are left open below until its run is repeated after
+the slice's.
 
 Contents
 ~~~~~~~~
@@ -23,20 +33,37 @@ Contents
      - Contents
    * - RTL
      - The SystemVerilog of both levels, one module per file, frozen with the
-       final outline. One change went in after the freeze, for the top's size
-       check, so that the dispatcher's staging entries store their data
-       inverted.
+       final outline. Five changes went in after the freeze, each with its
+       reason in the specification's section "Final outline and RTL freeze":
+
+       * the dispatcher's staging entries store their data inverted, for the
+         top's size check
+       * a BIST start is taken only when the block is empty and is refused
+         with ``apb_pslverr`` otherwise (review case T1)
+       * a debug read during the clear of the queue state answers zero words
+         (T5)
+       * a close without copies does not wait for a copy set (T8)
+       * takes fill a record bank's update queue to two words at most (T8)
+
+       The review cases are those of the design review, section "Review of
+       the architecture changes".
    * - Testbench
-     - the self-checking top-level testbench with its twelve runs (among them
+     - The self-checking top-level testbench with its twelve runs (among them
        ``workload``, ``elig``, ``bist``, ``resets``, ``collisions`` and
        ``stress``), its scoreboard and sequential reference model, the unit
-       testbenches, and SRAM models in which a write replaces the word
+       testbenches, and SRAM models in which a write replaces the word. The
+       runs carry directed sequences for the review's cases
+       (``bist_start_held``, ``bist_start_race``, ``debug_read_in_clear``,
+       ``shrink_behind_copy_sets``, ``shrink_behind_copies`` and
+       ``scan_mode_reset``) and for mutants that earlier draws left
+       (``slice_shed``, ``slice_stream``, ``credit_edge``, ``idle_probe`` and
+       the three modes of ``port_race``).
    * - Reference model
-     - a sequential model of the block in Python
+     - A sequential model of the block in Python.
    * - Constraints
-     - for each level, the clocks, derates and exceptions shared by every mode
+     - For each level, the clocks, derates and exceptions shared by every mode
        and one file for each of ``func``, ``bist`` and ``shift``, with the
-       top's port budgets in a file of their own
+       top's port budgets in a file of their own.
    * - Flow
      - Make rules and layout scripts for synthesis, scan, floorplan, power
        grid, placement, clock tree, routing, ECO, fill, GDS and the slice's
@@ -46,22 +73,34 @@ Contents
        threshold-voltage share) come with their bad inputs. The tool-specific
        parts stand in ``tools/``.
    * - Sign-off configuration
-     - a configuration for each level, its limits and the list of open items
+     - A configuration for each level, its limits and the list of open items.
    * - Documents
-     - the specification, the interface specification, the unit boundaries,
+     - The specification, the interface specification, the unit boundaries,
        the design review, the integration notes, and the table of runs with a
-       record of each run and the layout pictures
+       record of each run and the layout pictures.
    * - Hand-off views
-     - built by ``make handoff`` from the routed databases: GDS (the top's with
-       the slices merged in), LEF abstracts, Liberty at SS, TT and FF, final
-       netlists, SPEF, stand-alone SDC for each mode, pin orders, the slice's
-       port budgets and a manifest with the size, SHA-256, stage and commit of
-       every file
+     - Built by ``make handoff`` from the routed databases: GDS (the top's with
+       the slices merged in), LEF abstracts (the top's with its M8 and M9
+       supply pins), Liberty at SS, TT and FF, final netlists, one SPEF for
+       each level, stand-alone SDC for each mode and corner, pin orders, the
+       slice's port budgets and a manifest with the size, SHA-256, stage and
+       commit of every file. The manifest is written only after the checks of
+       the views pass. These compare the top view's port arcs with flat
+       timing at each corner, the abstracts' pins and supply straps with the
+       routed layout and the pin orders, the GDS top cells and slice
+       instances with the layout, the netlists' instance counts with the
+       databases, and the slack of each hand-off SDC with that of the
+       project's constraints. Each check fails on its bad inputs
+       (``make handoff-faults``).
 
 Large binaries (GDS, netlists, SPEF, databases) are built and never committed.
 
 Results
 ~~~~~~~
+
+Every figure is from the clean rebuild. The rates and cycle counts come from
+its bench runs on the final netlists, flat timing and the port budgets from
+its flat timing of the chip, and the rest from its sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -81,30 +120,60 @@ Results
    * - test gates on each functional SRAM path and the update loop
      - 1
      - 1 on every path of all 32 macros
+   * - bench runs on the final netlists
+     - 12 of 12
+     - 12 of 12 pass
+   * - unknown control outputs after reset, final netlists
+     - 0
+     - 0 in 3,000 cycles
    * - slice setup and hold, every mode and corner
      - 0 ps
-     - +68.9 ps, +12.7 ps
-   * - top setup and hold by the slice views
+     - +103.7 ps, +12.5 ps
+   * - top setup and hold by the slice views, every mode and corner
      - 0 ps
-     - +156.8 ps, +7.9 ps
+     - +16.1 ps, +10.6 ps
    * - flat setup and hold of the chip
      - 0 ps
-     - +76.6 ps (func SS), +3.8 ps (func FF)
+     - +41.4 ps (func SS), +9.2 ps (func FF)
+   * - clock pin slew in flat timing
+     - at most 320 ps
+     - 116.8 ps at SS, 106.2 ps at FF
+   * - slice port budgets in flat timing, func at SS and FF
+     - every pin inside
+     - every pin inside, the closest group (arrival inputs, early) by 19.0 ps
+   * - clock insertion, skew and port-path spread at SS
+     - 
+     - slice 195.3, 18.2 and 8.4 ps, top 478.6, 36.2 and 10.7 ps
    * - static IR drop
      - 0.5% slice, 2.5% top
-     - 0.17% slice, 1.97% top
+     - 0.17% slice, top open
    * - power on the workload
      - 
-     - 18.4 mW a slice, 154.8 mW in all
+     - 18.4 mW a slice (SRAMs 15.3 mW), whole block open
+   * - synthesized cells
+     - plan 24,000 slice and 41,000 top, at most twice that
+     - 22,840 slice, 40,903 top
+   * - placed standard cells
+     - 
+     - 27,020 slice, 70,795 top
+   * - SLVT share of the final netlists
+     - at most 35%
+     - 0.2% slice, 3.9% top
    * - scan chains
      - at most 400 flops
-     - slice 16 chains of 378 or 379 flops, top 36 of at most 370
+     - slice 16 chains of 378 or 379 flops, top 36 of at most 369
+   * - scan shift through every chain, final netlists
+     - 164 of 164
+     - 164 of 164
    * - mutants caught (all, control)
      - 26 of 30, 14 of 20
-     - top 27 and 19, slice 26 and 16
+     - top 28 and 20, slice 26 and 19
    * - coverage, lines and branches
      - 90%
-     - top 99.0% and 98.6%, slice 97.9% and 97.8%
+     - top 99.2% and 98.6%, slice 98.3% and 98.5%
+   * - bench time of the twelve runs (``rtl_simulation_s``)
+     - at most 40 s
+     - 32.6 s
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -114,19 +183,28 @@ Known limitations
   their power and the IR drop that it causes are estimates.
 * The sign-off DRC runs on a draw of windows (36 of 121 for the slice, 249 of
   1,242 for the top), and markers in rules that stock blocks break too are not
-  judged. The project runs no DRC of its own, and LVS ran as the sign-off
-  command runs it.
-* Eight slice pins fall outside the slice's port budgets in flat timing of the
-  chip, the configuration and debug inputs up to 675.1 ps late against 550 ps,
-  one BIST address bit at 601.4 ps against 600 ps, and ``bist_fail`` asking
-  7.3 ps of hold against 0. The top's layout holds each whole path to the slice
-  view's timing rather than its side of the pin to the budget, and flat timing
-  meets. The item stays open, and ``make signoff`` ends failing on it.
-* The top has 40,913 cells as the sign-off counts them, 2.9 times the
-  requirements' 14,000, because the planned count left out the staging buffers
-  and the output merge. The locked cell limits of both levels are twice the
-  requirements' figures.
-* Mutants left uncaught, with the reasoning from the run records:
+  judged (about 24,500 in 11 rules at the slice and 250,000 in 16 at the top).
+  The project runs no DRC of its own, and LVS ran as the sign-off command runs
+  it.
+* The top's Liberty views leave the arcs of ``scan_en`` and ``scan_mode``
+  unjudged. Every mode holds both pins by case analysis, so no mode times
+  their arcs, and the hand-off check lists them as held by case analysis. On
+  the release layout they differ from flat timing by at most 2.0 ps at every
+  corner. Their paths end inside the slices, where the slice's view and its
+  netlist can differ more, and on an earlier layout the ``scan_mode`` arcs
+  differed by 19.3 ps at SS. A chip that needs these arcs should take them
+  from flat timing.
+* The simulations of the routed netlists run without delays and judge function
+  only.
+* The twelve bench runs of the top took 32.6 s in the top's sign-off run,
+  against the 40 s that the sign-off asks for. The runs were not made faster,
+  and the figure moves with the machine's load. Versions of this bench within
+  1% of each other in cycles have taken 25.9 to 42.6 s in sign-off runs (run
+  record *Top mutants and bench sequences*), so the margin rests on a lightly
+  loaded machine.
+* Mutants left uncaught in the sign-off runs, with the reasoning from the run
+  records *Top mutants and bench sequences* and *Slice mutants and the
+  workload run*:
 
   .. list-table::
      :header-rows: 1
@@ -135,30 +213,45 @@ Known limitations
        - Mutant
        - Reason
      * - top
-       - 1, a sequence bit of the frame packer under ``s2_slot``
-       - The slot select is one-hot, so the forced bit is already 0 whenever
-         slot 7 is picked. Only a forced ``scan_en`` breaks that.
+       - 1, bit 2 of the frame packer's sequence value under ``s2_slot``
+       - The slot select is one-hot, because no two valid slots ever hold one
+         queue. When slot 7 is selected, the bits that the mutant drops are
+         already 0. Only an edge with ``scan_en`` high out of reset loads two
+         slots with one queue.
      * - top
-       - 22, the eligibility replica's clock enable of column 1 inverted in
-         reset
-       - The replica still updates one cycle after each new vector, and the
-         slices hold their own copy in reset one edge longer.
-     * - top
-       - 30, an address bit of the dispatcher's column write
-       - The wrongly cleared entry belongs to column 0, which is in reset at
-         the same time.
-     * - top
-       - control 109, the eviction victim's safety check in the reference-count
-         engine
-       - It is reachable only when a frame whose last hand-off is a shrink copy
-         is evicted in the cycle that copy is taken, a case that no test
-         builds.
+       - 22, the reset term of column 1's eligibility replica clock enable
+         inverted
+       - Both replicas hold the last vector taken out of reset, and the
+         slices take the replica only after the column leaves reset, when both
+         are zero. Only an edge with ``scan_en`` high out of reset loads the
+         port register without a take.
      * - slice
-       - a debug residue bit under ``rsp_valid``, one term of the
-         reference-count engine's entry release, the splitter's slot retire
-         condition
-       - These survive the ``all`` draw, which still catches 26 of 30.
-* The simulations of the routed netlists run without delays and judge
-  function only.
-* The twelve bench runs of the top take 39.1 s together, close to the 40 s that
-  the sign-off asks for.
+       - 21, the free bitmap's clear of record 342 on the return of any record
+         of its group
+       - The mutant can be seen, but only when a record of the group returns
+         while 342, still held from the previous lap, lies ahead of the
+         allocation pointer. No sequence of the bench reaches that, and
+         neither did a trial that parks all 512 records.
+     * - slice
+       - 26, bit 30 of the held ``dbg_rsp_residue`` cleared one cycle after
+         the response
+       - The top's column register takes the response only in cycles with
+         ``dbg_rsp_valid`` high, so no top output sees the held word.
+     * - slice
+       - 28, entry 0 of the reference-count engine's in-progress set taken as
+         free only while it is done
+       - The engine works with three entries and counts the rest in the
+         record banks. Only the cycle in which some words leave moves.
+     * - slice
+       - 29, the take limit of an update queue lowered from two words to one
+       - The queue still empties at the bank's rate, so only the cycles of
+         some takes move.
+     * - slice
+       - control 109, the packer's round-robin pointer never steps
+       - Every displaced frame is written back and read again, so every cell
+         joins the same frame. Only the cycle of later takes moves.
+
+  The specification sets no bound that the moved cycles of slice mutants 28,
+  29 and 109 break. The sign-off holds ``scan_en`` at 0 in its gate-level runs,
+  and the specification gives no outcome for an edge with it high outside
+  shift mode, so no test was written for top mutants 1 and 22.
