@@ -16,12 +16,11 @@ every slice pin holds its port budget, and the project's own checks pass on
 the final netlists. The slice's sign-off run ends in SIGNOFF PASS in the modes
 ``func``, ``bist`` and ``shift`` at SS, TT and FF.
 
-The top's run passes every check but one and ends in SIGNOFF FAIL. Its check
-of the levels needs a passing run of the slice on the same GDS, and the two
-runs were started side by side, so the slice's had not yet passed when the
-top's began. The top's run then counts no power for the eight slices, so the
-top's power and IR drop are left open below until its run is repeated after
-the slice's.
+The top's first run passed every check but one: its check of the levels needs
+a passing run of the slice on the same GDS, and the two runs had been started
+side by side. Run again after the slice's had passed, it ends in SIGNOFF PASS,
+with the slices' power in its figures. ``signoff run --release`` passed on the
+slice; the top's release run had not ended when these notes were written.
 
 Contents
 ~~~~~~~~
@@ -146,10 +145,10 @@ its flat timing of the chip, and the rest from its sign-off runs.
      - slice 195.3, 18.2 and 8.4 ps, top 478.6, 36.2 and 10.7 ps
    * - static IR drop
      - 0.5% slice, 2.5% top
-     - 0.17% slice, top open
+     - 0.17% slice, 1.97% top
    * - power on the workload
      - 
-     - 18.4 mW a slice (SRAMs 15.3 mW), whole block open
+     - 18.4 mW a slice (SRAMs 15.3 mW), 154.6 mW the whole block
    * - synthesized cells
      - plan 24,000 slice and 41,000 top, at most twice that
      - 22,840 slice, 40,903 top
@@ -173,7 +172,7 @@ its flat timing of the chip, and the rest from its sign-off runs.
      - top 99.2% and 98.6%, slice 98.3% and 98.5%
    * - bench time of the twelve runs (``rtl_simulation_s``)
      - at most 40 s
-     - 32.6 s
+     - 26.8 s
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -196,12 +195,13 @@ Known limitations
   from flat timing.
 * The simulations of the routed netlists run without delays and judge function
   only.
-* The twelve bench runs of the top took 32.6 s in the top's sign-off run,
-  against the 40 s that the sign-off asks for. The runs were not made faster,
-  and the figure moves with the machine's load. Versions of this bench within
-  1% of each other in cycles have taken 25.9 to 42.6 s in sign-off runs (run
-  record *Top mutants and bench sequences*), so the margin rests on a lightly
-  loaded machine.
+* The twelve bench runs of the top took 26.8 s in the top's passing sign-off
+  run, against the 40 s that the sign-off asks for. The runs were not made
+  faster, and the figure moves with the machine's load. The top's first run on
+  the same bench took 32.6 s, and versions of this bench within 1% of each
+  other in cycles have taken 25.9 to 42.6 s in sign-off runs (run record *Top
+  mutants and bench sequences*), so the margin rests on a lightly loaded
+  machine.
 * Mutants left uncaught in the sign-off runs, with the reasoning from the run
   records *Top mutants and bench sequences* and *Slice mutants and the
   workload run*:
