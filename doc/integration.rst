@@ -6,10 +6,10 @@ of 451.872 x 268.650 um in ASAP7 that holds eight copies of the ``mfa_slice``
 partition and 32 SRAM macros. The chip places one per ingress pipe, with its
 south edge against the neighbours that send descriptors and take frames,
 copies and buffer frees, and its west edge towards the APB bus and the scan
-tester. Both levels are constrained and timed at SS, TT and FF in the modes
-``func``, ``bist`` and ``shift``. Behaviour at the ports and registers is
-specified in the interface specification, and this page gives what the chip
-needs around that.
+tester. Both levels are signed off at SS, TT and FF in the modes ``func``,
+``bist`` and ``shift``. Behaviour at the ports and registers is specified in
+the interface specification, and this page gives what the chip needs around
+that.
 
 Instantiation
 -------------
@@ -478,9 +478,9 @@ slice pins.
      - ``clean_rebuild``
 
 The top's figures are from its run after the slice's had passed, so they
-count each slice's own power. The worst drop through both levels is 1.97% + 0.17% = 2.14% of the
-3%. The workload runs two arrivals and four copies a cycle, and at 154.6 mW
-the block draws about 0.22 A at 0.7 V.
+count each slice's own power. The worst drop through both levels is
+1.97% + 0.17% = 2.14% of the 3%. The workload runs two arrivals and four
+copies a cycle, and at 154.6 mW the block draws about 0.22 A at 0.7 V.
 
 BIST over APB
 -------------
