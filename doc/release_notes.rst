@@ -19,8 +19,8 @@ the final netlists. The slice's sign-off run ends in SIGNOFF PASS in the modes
 The top's first run passed every check but one: its check of the levels needs
 a passing run of the slice on the same GDS, and the two runs had been started
 side by side. Run again after the slice's had passed, it ends in SIGNOFF PASS,
-with the slices' power in its figures. ``signoff run --release`` passed on the
-slice; the top's release run had not ended when these notes were written.
+with the slices' power in its figures. ``signoff run --release`` then passed on
+both levels.
 
 Contents
 ~~~~~~~~

@@ -32,8 +32,11 @@ and ``signoff run --release`` on each level::
     SIGNOFF PASS mfa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS mfa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
 
-The top's release run was started after its passing run had written the
-record; it had not ended when this record was written.
+The top's release run, started after its passing run had written the
+record, ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mfa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
 
 Figures
 -------
