@@ -1,10 +1,13 @@
 #!/bin/sh
 # Top-level testbench on the final netlists in Poppy, four-state, from the project root:
-#   tools/netlist_bench.sh FOLDER TOP_NETLIST SLICE_NETLIST
+#   tools/netlist_bench.sh FOLDER TOP_NETLIST SLICE_NETLIST [DESIGN]
+# The bench's files, include folders and runs come from the design
+# description, design.json unless DESIGN names another.
 set -eu
 folder=$1
 top=$2
 slice=$3
+design=${4:-design.json}
 mkdir -p "$folder"
 
 # Fill, tap and decap cells have no simulation model
@@ -14,12 +17,13 @@ done
 top_copy="$folder/$(basename "$top")"
 slice_copy="$folder/$(basename "$slice")"
 python3 scripts/scan_shift_check.py --models-only --top mfa_top --out "$folder" "$top_copy" "$slice_copy"
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$folder/runs.txt"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design" > "$folder/runs.txt"
+bench=$(python3 -c 'import json, sys; b = json.load(open(sys.argv[1]))["bench"]; print(" ".join(b["files"] + ["-I" + i for i in b["inc"]]))' "$design")
 
 status=0
 while read -r plusargs; do
   log="$folder/$(echo "$plusargs" | tr -c 'A-Za-z0-9\n' '_').log"
-  if poppy sim -f "$folder/models.f" "$top_copy" "$slice_copy" tb/mfa_tb.sv -Itb --top mfa_tb --seed 1 -nospecify \
+  if poppy sim -f "$folder/models.f" "$top_copy" "$slice_copy" $bench --top mfa_tb --seed 1 -nospecify \
        --threads 4 --build-threads 4 $plusargs +period_ns=1.176 > "$log" 2>&1 && [ "$(tail -1 "$log")" = "BENCH PASS" ]; then
     echo "pass  $plusargs"
   else
