@@ -243,5 +243,6 @@ ci-slice: place-slice
 	$(MAKE) check-slice early-slice equiv-slice
 
 -include flow/mfa_top/rules.mk
+-include flow/mfa_top/eco1.mk
 include ci.mk
 include handoff.mk

@@ -10,7 +10,8 @@ CI_DIR := $(BUILD)/ci
 ci: ci-function ci-flow ci-own ci-own-faults
 	@echo "CI PASS"
 
-# Function: lock, design description, bench, coverage and mutants
+# Function: lock, design description, bench, coverage and mutants of 1.0,
+# and the bench of the release 1.1 ECO on its patched copy
 ci-function:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/mfa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function/mfa_top \
@@ -19,6 +20,10 @@ ci-function:
 	$(SIGNOFF) run signoff/mfa_slice.toml --only lock,design,bench --out $(CI_DIR)/function/mfa_slice \
 	  | tee $(CI_DIR)/function_slice.txt
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_slice.txt
+	$(MAKE) eco1-src
+	$(SIGNOFF) run signoff/mfa_top_eco1.toml --only lock,design,bench --out $(CI_DIR)/function/mfa_top_eco1 \
+	  | tee $(CI_DIR)/function_eco1.txt
+	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_eco1.txt
 
 # Slice flow through global placement, with its equivalence proof and early
 # sign-off; the top's early sign-off on its synthesized netlist, which reads the
@@ -75,38 +80,52 @@ ci-own-faults:
 
 # The project's own checks on the final netlists: the one-gate rule at every
 # macro, the testbench on the routed netlists (the march test among its runs),
-# no unknown control output after reset, and a shift through every chain
+# no unknown control output after reset, and a shift through every chain.
+# OWN_TOP and OWN_DESIGN name another finished top and its design
+# description, such as an ECO's, and OWN_DIR its folder.
 .PHONY: own-final signoff
+OWN_TOP ?= $(BUILD)/mfa_top/final/mfa_top.v
+OWN_DESIGN ?= design.json
+OWN_DIR ?= $(BUILD)
 own-final:
-	$(PYTHON) scripts/one_gate_check.py $(BUILD)/mfa_top/final/mfa_top.v $(BUILD)/mfa_slice/final/mfa_slice.v
-	bash tools/netlist_bench.sh $(BUILD)/netsim $(BUILD)/mfa_top/final/mfa_top.v $(BUILD)/mfa_slice/final/mfa_slice.v
-	bash tools/xcheck.sh netlist $(BUILD)/xcheck $(BUILD)/netsim/mfa_top.v $(BUILD)/netsim/mfa_slice.v
-	$(PYTHON) scripts/scan_shift_check.py $(BUILD)/mfa_top/final/mfa_top.v $(BUILD)/mfa_slice/final/mfa_slice.v \
-	  --top mfa_top --out $(BUILD)/scan/mfa_top --chains $(BUILD)/mfa_top/scan/chains.txt \
+	$(PYTHON) scripts/one_gate_check.py $(OWN_TOP) $(BUILD)/mfa_slice/final/mfa_slice.v
+	bash tools/netlist_bench.sh $(OWN_DIR)/netsim $(OWN_TOP) $(BUILD)/mfa_slice/final/mfa_slice.v $(OWN_DESIGN)
+	bash tools/xcheck.sh netlist $(OWN_DIR)/xcheck $(OWN_DIR)/netsim/$(notdir $(OWN_TOP)) $(OWN_DIR)/netsim/mfa_slice.v
+	$(PYTHON) scripts/scan_shift_check.py $(OWN_TOP) $(BUILD)/mfa_slice/final/mfa_slice.v \
+	  --top mfa_top --out $(OWN_DIR)/scan/mfa_top --chains $(BUILD)/mfa_top/scan/chains.txt \
 	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(BUILD)/mfa_slice/scan/chains.txt,u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))
 
-# Full sign-off from a clean checkout: both levels to GDS with flat timing and
-# the port budgets, the own checks on the final netlists, the sign-off command
-# on each level, and the hand-off views. The command writes the record only in
-# a run of its own, so a release is a second call with SIGNOFF_FLAGS=--release.
+# Full sign-off from a clean checkout: the slice to GDS, then its sign-off run
+# beside the top's build (the routed 1.0 top, flat timing, port budgets, own
+# checks) and the release 1.1 ECO on it with the same checks, then the
+# sign-off command on the ECO's top, which needs the slice's passing run, and
+# the hand-off views of release 1.1. The command writes the record only in a
+# run of its own, so a release is a second call with SIGNOFF_FLAGS=--release.
+# Release 1.0's top keeps its own target, signoff-mfa_top.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS_mfa_slice ?= 4
 SIGNOFF_JOBS_mfa_top ?= 6
+SIGNOFF_JOBS_mfa_top_eco1 ?= 6
+.PHONY: signoff-builds
 signoff:
 	$(MAKE) slice-all
+	$(MAKE) -j2 signoff-mfa_slice signoff-builds
+	$(MAKE) signoff-mfa_top_eco1
+	$(MAKE) handoff
+
+signoff-builds:
 	$(MAKE) top-all
 	$(MAKE) port-budgets
 	$(MAKE) own-final
-	$(MAKE) signoff-mfa_slice
-	$(MAKE) signoff-mfa_top
-	$(MAKE) handoff
+	$(MAKE) eco1-all
+	$(MAKE) own-final-eco1
 
 # The sign-off command on one level; its verdict is the last line of
 # build/signoff/LEVEL.txt. The slice goes first, because the top's levels
 # check needs the slice's own passing run, and a top run started beside it
 # failed there.
-.PHONY: signoff-mfa_slice signoff-mfa_top
-signoff-mfa_slice signoff-mfa_top: signoff-%:
+.PHONY: signoff-mfa_slice signoff-mfa_top signoff-mfa_top_eco1
+signoff-mfa_slice signoff-mfa_top signoff-mfa_top_eco1: signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$* \
 	  > $(BUILD)/signoff/$*.txt 2>&1; \

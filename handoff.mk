@@ -1,7 +1,16 @@
 # ---------------------------------------------------------------------------
-# Hand-off of both signed-off levels to the chip, in build/handoff/
+# Hand-off of both signed-off levels to the chip, in build/handoff/. The top
+# is release 1.1, the ECO's database; HANDOFF_RELEASE=1.0 builds release
+# 1.0's views from the routed 1.0 top into build/handoff-1.0/ instead.
 
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF := $(BUILD)/handoff-1.0
+HANDOFF_TOP_FINAL := $(TOP_FINAL)
+else
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP_FINAL := $(ECO1_FINAL)
+endif
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func bist shift
@@ -26,7 +35,7 @@ HANDOFF_STATIC_PORTS := scan_en scan_mode
 # The hand-off reads the signed-off databases as they stand. They are listed
 # in its stamp rather than as prerequisites, since make would otherwise
 # remake them through the layout rules.
-HANDOFF_FROM := $(foreach final,$(TOP_FINAL) $(SLICE_FINAL),$(addprefix $(final),.odb .def .v .spef .gds)) \
+HANDOFF_FROM := $(foreach final,$(HANDOFF_TOP_FINAL) $(SLICE_FINAL),$(addprefix $(final),.odb .def .v .spef .gds)) \
   $(SLICE_VIEWS)/$(SLICE).lef $(HANDOFF_CORNERS:%=$(SLICE_VIEWS)/$(SLICE)_%.lib)
 HANDOFF_FLOW := $(wildcard flow/handoff/*.tcl scripts/handoff_*.py) flow/flat/load.tcl flow/mfa_top/setup.tcl \
   $(FLOW_LIB) scripts/top_pin_order.py scripts/port_budget_check.py doc/interface.rst $(TOP_SDCS) $(SLICE_SDCS) \
@@ -68,7 +77,7 @@ $(HANDOFF_WORK)/$(1)/$(2)_$(3)_handoff.txt: $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc,$(TOP),$(mode),$(corner),$(TOP_FINAL),$(HANDOFF_TOP_ENV)))\
+  $(eval $(call handoff_sdc,$(TOP),$(mode),$(corner),$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_ENV)))\
   $(eval $(call handoff_sdc,$(SLICE),$(mode),$(corner),$(SLICE_FINAL),$(HANDOFF_SLICE_ENV)))))
 HANDOFF_SDCS := $(foreach level,$(TOP) $(SLICE),$(foreach mode,$(HANDOFF_MODES),\
   $(HANDOFF_CORNERS:%=$(HANDOFF)/$(level)/$(level).$(mode).%.sdc)))
@@ -82,6 +91,7 @@ HANDOFF_SLACKS := $(foreach level,$(TOP) $(SLICE),$(foreach mode,$(HANDOFF_MODES
 define handoff_view
 $(HANDOFF)/$(TOP)/$(TOP)_$(1).lib: $(HANDOFF)/$(TOP)/$(TOP).func.$(1).sdc
 	$$(call logged,$(HANDOFF_WORK)/$(TOP)/views_$(1).log,$(HANDOFF_TOP_ENV) HANDOFF_CORNER=$(1) \
+	  HANDOFF_DB=$(HANDOFF_TOP_FINAL).odb HANDOFF_SPEF=$(HANDOFF_TOP_FINAL).spef \
 	  HANDOFF_WORK=$(HANDOFF_WORK)/$(TOP) HANDOFF_VIEWS_SDC=$(HANDOFF_WORK)/$(TOP)/func_$(1).views.sdc HANDOFF_LIB=$$@ \
 	  $$(call pnr_run,flow/handoff/views.tcl))
 	@$$(PYTHON) scripts/flow_log_check.py $(HANDOFF_WORK)/$(TOP)/views_$(1).log
@@ -91,7 +101,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
 $(HANDOFF_WORK)/$(TOP)/$(TOP).raw.lef: $(HANDOFF)/$(TOP)/$(TOP)_SS.lib ;
 
 $(HANDOFF)/$(TOP)/$(TOP).lef: $(HANDOFF_WORK)/$(TOP)/$(TOP).raw.lef
-	$(PYTHON) scripts/handoff_lef.py $< --def $(TOP_FINAL).def --out $@
+	$(PYTHON) scripts/handoff_lef.py $< --def $(HANDOFF_TOP_FINAL).def --out $@
 
 # Port arcs of the chip in flat timing at each corner, from the same
 # constraints less the port delays
@@ -100,8 +110,8 @@ define handoff_arcs
 $(HANDOFF_WORK)/$(TOP)/arcs_$(1).txt: $(HANDOFF)/$(TOP)/$(TOP).func.$(1).sdc
 	$$(call logged,$(HANDOFF_WORK)/$(TOP)/arcs_$(1).log,FLAT_MODE=func FLAT_CORNER=$(1) \
 	  FLAT_LIBS='$(call handoff_libs,$(1))' FLAT_SDC=$(HANDOFF_WORK)/$(TOP)/func_$(1).bare.sdc \
-	  FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
-	  FLAT_TOP_SPEF=$(TOP_FINAL).spef FLAT_SLICE_SPEF=$(SLICE_FINAL).spef FLAT_OUT=$(HANDOFF_WORK)/$(TOP) \
+	  FLAT_TOP_NETLIST=$(HANDOFF_TOP_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
+	  FLAT_TOP_SPEF=$(HANDOFF_TOP_FINAL).spef FLAT_SLICE_SPEF=$(SLICE_FINAL).spef FLAT_OUT=$(HANDOFF_WORK)/$(TOP) \
 	  HANDOFF_PORT_SLEW=$(HANDOFF_PORT_SLEW_PS) HANDOFF_ARCS_OUT=$$@ $$(call pnr_run,flow/handoff/port_arcs.tcl))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_arcs,$(corner))))
@@ -113,13 +123,13 @@ $(1): $(HANDOFF_WORK)/inputs.sha
 	@mkdir -p $$(@D)
 	cp $(2) $$@
 endef
-$(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(TOP)/$(TOP).$(suffix),$(TOP_FINAL).$(suffix))))
+$(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(TOP)/$(TOP).$(suffix),$(HANDOFF_TOP_FINAL).$(suffix))))
 $(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(SLICE).$(suffix),$(SLICE_FINAL).$(suffix))))
 $(foreach view,$(SLICE).lef $(HANDOFF_CORNERS:%=$(SLICE)_%.lib),$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(view),$(SLICE_VIEWS)/$(view))))
 
 # Pin orders and the slice's budgets
 $(HANDOFF)/$(TOP)/$(TOP).pins.txt: $(HANDOFF_WORK)/inputs.sha
-	$(PYTHON) scripts/handoff_pins.py --level $(TOP) --def $(TOP_FINAL).def --interface doc/interface.rst --out $@
+	$(PYTHON) scripts/handoff_pins.py --level $(TOP) --def $(HANDOFF_TOP_FINAL).def --interface doc/interface.rst --out $@
 
 $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt: $(HANDOFF_WORK)/inputs.sha
 	$(PYTHON) scripts/handoff_pins.py --level $(SLICE) --def $(SLICE_FINAL).def --out $@
@@ -144,10 +154,10 @@ $(HANDOFF)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_ARCS) $(HANDOFF_SLACKS)
 	  --slew $(HANDOFF_PORT_SLEW_PS) --load $(HANDOFF_PORT_LOAD_FF) --limit $(HANDOFF_ARC_LIMIT_PS) \
 	  --static $(HANDOFF_STATIC_PORTS) --static-sdc $(HANDOFF_MODES:%=constraints/$(TOP).%.sdc) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib $(HANDOFF_WORK)/$(TOP)/arcs_$(corner).txt); \
-	check pins --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(TOP_FINAL).def --pin-order $(HANDOFF)/$(TOP)/$(TOP).pins.txt \
+	check pins --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(HANDOFF_TOP_FINAL).def --pin-order $(HANDOFF)/$(TOP)/$(TOP).pins.txt \
 	  --covered M4 M5 --supply-layers M8 M9; \
 	check pins --lef $(HANDOFF)/$(SLICE)/$(SLICE).lef --def $(SLICE_FINAL).def --pin-order $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt; \
-	check gds --gds $(HANDOFF)/$(TOP)/$(TOP).gds --top $(TOP) --def $(TOP_FINAL).def --cell $(SLICE); \
+	check gds --gds $(HANDOFF)/$(TOP)/$(TOP).gds --top $(TOP) --def $(HANDOFF_TOP_FINAL).def --cell $(SLICE); \
 	check gds --gds $(HANDOFF)/$(SLICE)/$(SLICE).gds --top $(SLICE) --def $(SLICE_FINAL).def; \
 	$(foreach level,$(TOP) $(SLICE),check count --netlist $(HANDOFF)/$(level)/$(level).v --module $(level) \
 	  --database $(HANDOFF_WORK)/$(level)/func_SS_project.txt; \
@@ -161,9 +171,9 @@ $(HANDOFF)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_ARCS) $(HANDOFF_SLACKS)
 # Manifest of every file, with the stage that made it
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF)/check.txt scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --skip work --rules $(PLATFORM_DIR)/rcx_patterns.rules \
-	  --stage '$(TOP)/$(TOP).gds' '$(TOP) finish with the slice GDS merged ($(TOP_DIR)/final)' \
-	  --stage '$(TOP)/$(TOP).v' '$(TOP) finish ($(TOP_DIR)/final)' \
-	  --stage '$(TOP)/$(TOP).spef' '$(TOP) finish, extraction ($(TOP_DIR)/final)' \
+	  --stage '$(TOP)/$(TOP).gds' '$(TOP) finish with the slice GDS merged ($(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))))' \
+	  --stage '$(TOP)/$(TOP).v' '$(TOP) finish ($(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))))' \
+	  --stage '$(TOP)/$(TOP).spef' '$(TOP) finish, extraction ($(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))))' \
 	  --stage '$(SLICE)/$(SLICE).gds' '$(SLICE) finish ($(SLICE_DIR)/final)' \
 	  --stage '$(SLICE)/$(SLICE).v' '$(SLICE) finish ($(SLICE_DIR)/final)' \
 	  --stage '$(SLICE)/$(SLICE).spef' '$(SLICE) finish, extraction ($(SLICE_DIR)/final)' \

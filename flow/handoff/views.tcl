@@ -9,8 +9,8 @@ file mkdir $work
 # One corner a session, since with several the fast view would take the slow
 # corner's clock to output. The slices are read as their views at the same
 # corner.
-flow_read_stage_at $build_root/final/$top.odb [list $corner]
-read_spef $build_root/final/$top.spef
+flow_read_stage_at $::env(HANDOFF_DB) [list $corner]
+read_spef $::env(HANDOFF_SPEF)
 
 # Constraints
 # The SDC has no driving cells, which the model would count into every arc.

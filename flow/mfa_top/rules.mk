@@ -116,41 +116,43 @@ picture-final-top: runs/$(TOP)_final.png runs/$(TOP)_layout.png
 top-all: finish-top picture-final-top check-final-top flat-timing
 
 # Flat timing of the finished chip: the top's netlist with each slice's, and
-# each one's parasitics, one session a mode and corner, into build/flat/
+# each one's parasitics, one session a mode and corner, into build/flat/.
+# FLAT_FINAL names another finished top, such as an ECO's.
 FLAT_DIR := $(BUILD)/flat
+FLAT_FINAL ?= $(TOP_FINAL)
 FLAT_CORNERS := SS FF
-FLAT_REPORTS := $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
-FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
+FLAT_REPORTS = $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+FLAT_TOP_SPEF ?= $(FLAT_FINAL).spef
 FLAT_SLICE_SPEF ?= $(SLICE_FINAL).spef
 flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
-$(FLAT_DIR)/%.txt: $(TOP_FINAL).odb $(SLICE_FINAL).odb flow/flat/timing.tcl flow/flat/load.tcl $(TOP_SDCS) \
+$(FLAT_DIR)/%.txt: $(FLAT_FINAL).odb $(SLICE_FINAL).odb flow/flat/timing.tcl flow/flat/load.tcl $(TOP_SDCS) \
     $(wildcard $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
 	@mkdir -p $(@D)
 	$(call logged,$(FLAT_DIR)/$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_LIBS='$(call flat_libs,$(word 2,$(subst _, ,$*)))' FLAT_SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc \
-	  FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
+	  FLAT_TOP_NETLIST=$(FLAT_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_OUT=$(FLAT_DIR) \
 	  $(call pnr_run,flow/flat/timing.tcl))
 
 # Slice port budgets against the chip: what each slice port sees in flat
-# timing of the functional mode, held to the slice SDC's budgets. The top's
-# layout does not hold its side of a slice pin to the slice's budget, only the
-# whole path to the slice view's setup time, so this check reports on the
-# budgets and stays out of top-all.
-FLAT_BUDGETS := $(FLAT_DIR)/budget_func_SS.txt $(FLAT_DIR)/budget_func_FF.txt
-$(FLAT_DIR)/budget_func_%.txt: $(TOP_FINAL).odb $(SLICE_FINAL).odb flow/flat/budget.tcl flow/flat/load.tcl $(TOP_SDCS) \
+# timing of the functional and BIST modes, held to the slice SDC's budgets.
+# The BIST mode's SDC times the same ports at the same clock with the BIST
+# controller's paths into the slices, so it is judged too.
+FLAT_BUDGET_MODES := func bist
+FLAT_BUDGETS = $(foreach mode,$(FLAT_BUDGET_MODES),$(FLAT_DIR)/budget_$(mode)_SS.txt $(FLAT_DIR)/budget_$(mode)_FF.txt)
+$(FLAT_DIR)/budget_%.txt: $(FLAT_FINAL).odb $(SLICE_FINAL).odb flow/flat/budget.tcl flow/flat/load.tcl $(TOP_SDCS) \
     $(wildcard $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
 	@mkdir -p $(@D)
-	$(call logged,$(FLAT_DIR)/budget_func_$*.log,FLAT_MODE=func FLAT_CORNER=$* \
-	  FLAT_LIBS='$(call flat_libs,$*)' FLAT_SDC=constraints/$(TOP).func.sdc \
-	  FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
+	$(call logged,$(FLAT_DIR)/budget_$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_LIBS='$(call flat_libs,$(word 2,$(subst _, ,$*)))' FLAT_SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_OUT=$(FLAT_DIR) \
 	  $(call pnr_run,flow/flat/budget.tcl))
 
 port-budgets: $(FLAT_BUDGETS)
-	$(PYTHON) scripts/port_budget_check.py --sdc constraints/$(SLICE).common.sdc \
-	  --slow $(FLAT_DIR)/budget_func_SS.txt --fast $(FLAT_DIR)/budget_func_FF.txt
+	$(foreach mode,$(FLAT_BUDGET_MODES),$(PYTHON) scripts/port_budget_check.py --sdc constraints/$(SLICE).common.sdc \
+	  --slow $(FLAT_DIR)/budget_$(mode)_SS.txt --fast $(FLAT_DIR)/budget_$(mode)_FF.txt &&) true
 
 # The SDC sets no clock slew limit, so clock pins are held to the library's
 # 320 ps.
