@@ -26,6 +26,8 @@ LAYERS = [
 ]
 OUTLINE = (235, 0)
 MACRO = (1000, 0)
+MARK = (1001, 0)
+MARK_SIZE_UM = 2.5
 
 
 def macro_sizes(lefs):
@@ -38,6 +40,22 @@ def macro_sizes(lefs):
     return sizes
 
 
+def cell_places(def_path, names):
+    """Lower-left corners in um of the named components of a DEF"""
+    text = def_path.read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    wanted = set(names)
+    places = {}
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text, re.M):
+        plain = name.replace("\\", "")
+        if plain in wanted:
+            places[plain] = (int(x) / units, int(y) / units)
+    missing = wanted - set(places)
+    if missing:
+        sys.exit(f"layout_picture: {len(missing)} marked cells are not placed in {def_path}, such as {sorted(missing)[0]}")
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", type=pathlib.Path, required=True)
@@ -45,6 +63,8 @@ def main():
     parser.add_argument("--lef", type=pathlib.Path, nargs="*", default=[], help="LEFs of the SRAMs")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--max-bytes", type=int, default=400000)
+    parser.add_argument("--mark-def", type=pathlib.Path, help="DEF that places the marked cells")
+    parser.add_argument("--mark-cells", type=pathlib.Path, help="file of cell names to mark, one a line")
     args = parser.parse_args()
     if not args.gds.is_file():
         sys.exit(f"layout_picture: {args.gds} is missing")
@@ -71,9 +91,18 @@ def main():
     if args.lef and not drawn:
         sys.exit("layout_picture: no SRAM cell of the LEFs is in the GDS")
 
+    # Marked cells, such as an ECO's, as boxes large enough to see
+    extra = []
+    if args.mark_cells:
+        names = [line.strip() for line in args.mark_cells.read_text().splitlines() if line.strip()]
+        mark_layer = layout.layer(*MARK)
+        for x, y in cell_places(args.mark_def, names).values():
+            top.shapes(mark_layer).insert(db.DBox(x, y, x + MARK_SIZE_UM, y + MARK_SIZE_UM))
+        extra = [("marked", MARK[0], 0x000000, 0)]
+
     view.clear_layers()
     for name, number, colour, dither in LAYERS + [("outline", OUTLINE[0], 0x000000, 1),
-                                                   ("SRAM", MACRO[0], 0x2040A0, 0)]:
+                                                   ("SRAM", MACRO[0], 0x2040A0, 0)] + extra:
         if layout.find_layer(number, 0) is None:
             sys.exit(f"layout_picture: {name} ({number}/0) is not in the GDS")
         props = lay.LayerPropertiesNode()

@@ -82,3 +82,11 @@ own-final-eco1: $(ECO1_FINAL).gds
 
 # The ECO's layout through its checks
 eco1-all: $(ECO1_FINAL).gds flat-timing-eco1 port-budgets-eco1
+
+# The routed 1.1 top from its merged GDS, with the cells that the ECO added
+# marked in black
+runs/$(ECO1)_layout.png: $(ECO1_FINAL).gds scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(ECO1_FINAL).gds --lef $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) \
+	  --mark-def $(ECO1_FINAL).def --mark-cells $(ECO1_DIR)/patch/added.txt --out $@
+
+picture-final-eco1: runs/$(ECO1)_layout.png
