@@ -58,7 +58,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=records"
     ],
     "instance": "dut.u_slice0"
   },

@@ -148,6 +148,7 @@ module mfa_tb;
         "sweep":      test_sweep();
         "random":     test_random();
         "regs":       test_regs();
+        "records":    test_records();
         default:      fail($sformatf("unknown test %s", name));
       endcase
       finish_run();

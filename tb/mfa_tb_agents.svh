@@ -129,6 +129,9 @@ task automatic apb_access(input bit write, input logic [11:0] address, input log
   end
   apb_psel = 1'b1;
   apb_setup_cycle = cycle;
+  if (write) begin
+    apb_writes++;
+  end
   apb_penable = 1'b0;
   apb_pwrite = write;
   apb_paddr = address;
@@ -287,11 +290,35 @@ task automatic wait_vector_taken(string where);
   wait_cycles(6);
 endtask
 
+// Activity up to the end of the last settle's quiet window
+longint apb_writes = 0;
+longint settled_arrivals = -1;
+longint settled_outputs = -1;
+longint settled_writes = -1;
+longint settled_vectors = -1;
+longint settled_release = -1;
+
+function automatic bit settled_already();
+  return stim_q.size() == 0 && lane_pending == 2'b00 && elig_q.size() == 0 && !elig_pending
+      && frames_open == 0 && empties_open == 0
+      && settled_arrivals == arrivals_total && settled_outputs == frames_total + copies_total + frees_total
+      && settled_writes == apb_writes && settled_vectors == vectors_taken && settled_release == release_cycle;
+endfunction
+
 // Every hand-off and free word owed by the model has left, and the ports are quiet
 task automatic settle(string where, int limit = 40000);
   longint start;
   int     quiet;
   start = cycle;
+
+  // Nothing sent, taken, written or reset since the last settle, whose quiet
+  // window still holds, so it is not waited out again
+  if (settled_already()) begin
+    receivers_open();
+    report_open(where);
+    return;
+  end
+
   while (stim_q.size() != 0 || lane_pending != 2'b00) begin
     @(negedge clk);
     if (cycle - start > limit) begin
@@ -310,6 +337,11 @@ task automatic settle(string where, int limit = 40000);
       quiet++;
     end
     if (quiet >= 64 && frames_open == 0 && empties_open == 0) begin
+      settled_arrivals = arrivals_total;
+      settled_outputs = frames_total + copies_total + frees_total;
+      settled_writes = apb_writes;
+      settled_vectors = vectors_taken;
+      settled_release = release_cycle;
       break;
     end
     if (quiet >= 600 || cycle - start > limit) begin

@@ -75,7 +75,10 @@ function automatic void model_forget_eligibility();
   end
 endfunction
 
+longint vectors_taken = 0;
+
 function automatic void model_take_eligibility(logic [63:0] vector);
+  vectors_taken++;
   for (int d = 0; d < 64; d++) begin
     if (held_known && held_vector[d] && !vector[d]) begin
       last_one[d] = cycle - 1;

@@ -2004,3 +2004,82 @@ task automatic credit_edge(int slice, int other, logic [63:0] vector, string whe
   wait_vector_taken(where);
   settle(where);
 endtask
+
+// Record 342 of slice 0 held for a whole lap of the allocation pointer. From
+// reset the pointer takes records in order, so a chain of one-cell frames
+// takes records 0 to 340 and three frames of copies alone take 341 to 343.
+// Their copies wait for credits, so the three keep their records while the
+// chain's frames take and return the rest of the ring, 344 to 383 of 342's
+// group first, and the pointer comes round again. Three held frames rather
+// than one keep 342 held if a change ever moves the count by one. The chain's
+// frames have no copies, so they need no copy set and leave at the frame port.
+task automatic test_records();
+  localparam logic [63:0] VECTOR = 64'hFFFF_0000_0000_0000;
+  localparam logic [63:0] SWAP = (64'h1 << 49) | (64'h1 << 59);
+  logic [63:0] chain;
+  logic [2:0]  chain_class;
+  logic [63:0] held [3];
+  logic [2:0]  held_class [3];
+  logic [19:0] held_first [3];
+  longint      stalled_since;
+  longint      last_arrivals;
+  int          sent;
+
+  power_on(1'b1, 1'b1, VECTOR);
+  chain_class = 3'd5;
+  chain = set_with_bits(0, chain_class, '0, VECTOR & ~SWAP, 5);
+  if (queue_key(chain ^ SWAP, chain_class) != queue_key(chain, chain_class)) begin
+    fail("records: the swapped chain set is in another queue");
+    return;
+  end
+  for (int f = 0; f < 3; f++) begin
+    held_class[f] = 3'(f);
+    held[f] = set_with_bits(0, held_class[f], '0, ~VECTOR, 40);
+  end
+
+  // Records 0 to 340, the chain's last frame left open
+  sent = 0;
+  for (int c = 0; c < 342; c++) begin
+    void'(send(sent % 2 ? chain ^ SWAP : chain, chain_class, 0));
+    sent++;
+  end
+  wait_sent(10);
+
+  // Records 341 to 343, held by copies without credits
+  for (int lane = 0; lane < 4; lane++) begin
+    credit_percent[lane] = 0;
+  end
+  for (int f = 0; f < 3; f++) begin
+    held_first[f] = send(held[f], held_class[f], 0);
+    for (int c = 1; c < 8; c++) begin
+      void'(send(held[f], held_class[f], c & 1));
+    end
+  end
+
+  // One lap more
+  for (int c = 0; c < 540; c++) begin
+    void'(send(sent % 2 ? chain ^ SWAP : chain, chain_class, 0));
+    sent++;
+  end
+  stalled_since = cycle;
+  last_arrivals = arrivals_total;
+  while (cycle - stalled_since < 300 && stim_q.size() != 0) begin
+    @(posedge clk);
+    if (arrivals_total != last_arrivals) begin
+      last_arrivals = arrivals_total;
+      stalled_since = cycle;
+    end
+  end
+  $display("records: %0d chain cells waiting when the credits came back", stim_q.size());
+  for (int f = 0; f < 3; f++) begin
+    if (frame_freed(held_first[f])) begin
+      fail($sformatf("records: frame %05h freed before the credits came back, so its record was not held for the lap",
+                     held_first[f]));
+    end
+  end
+  for (int lane = 0; lane < 4; lane++) begin
+    credit_percent[lane] = 100;
+  end
+  settle("records");
+  drain_all("records drain");
+endtask

@@ -141,14 +141,44 @@ copies a cycle and a worst shrink latency of 8 cycles, and a check written
 from the specification cannot catch them, so we added none.
 
 21, the clear of record 342's bit in the free bitmap whenever any record of
-its group of 64 (320 to 383) returns, can be seen. Record 342 is then taken as
-free while its frame still holds it, and the next close overwrites its record
-word. That needs the allocation pointer to reach 342 before it comes back, so
-342 must be ahead of the pointer, held from the previous lap, when a record of
-its group returns. The workload run's stall with all 512 records parked comes
-close: a trace shows records 320 to 337 returning while 342 is still parked,
-but with the pointer already past it at 354 to 407, so it would need another
-lap. We also tried a sequence that parks all 512 records with one-cell frames
-and fetches them back while closes wait, about 3,000 cycles. Its trace shows
-the pointer still ahead of the fetches while 342 waits, so it would not catch
-21 either. It is not in the bench, and 21 stays open.
+its group of 64 (320 to 383) returns, is now caught by a run of its own,
+``records``, which the slice's design description lists after ``workload``.
+The mutant only shows when 342 is still held as the allocation pointer comes
+round to it. The workload run's stall with all 512 records parked came close:
+a trace showed records 320 to 337 returning while 342 was still parked, but
+with the pointer already past it at 354 to 407. A sequence that parks all 512
+records with one-cell frames and fetches them back while closes wait (about
+3,000 cycles) left the pointer ahead of the fetches as well.
+
+``records`` does not rely on parking. From reset the pointer takes records in
+order, so a chain of one-cell frames in one queue of slice 0, each closed by
+the next cell of a set with the same key, takes records 0 to 340. Three frames
+of 40 copies alone then take 341 to 343 with the lane credits withheld, so
+their copies stay in the slice and the three keep their records. The chain
+goes on with 540 frames that have no copies. They leave at the frame port and
+return their records, 344 to 383 first, while the pointer laps the ring. With
+the mutant, the first of those returns clears 342's bit, and the chain frame
+that closes when the pointer reaches 342 again takes it. That close writes
+the chain frame's first cell and count over the held frame's record, so when
+the held frame's copies leave, its free word names the chain frame a second
+time. The chain frame is freed twice and the held frame never is. The run also
+fails if any of the three held frames is freed before the credits come back,
+so that a change that lets their copies out early cannot leave the lap
+unchecked. It takes 4,429 cycles (0.3 s).
+
+The mutant check's run of 21 on the slice's sign-off configuration::
+
+    21,all,caught,test=records,"rtl/mfa_refcount_engine.sv:100: 'return_record[5:0] == 6'(b)' stuck at 1, ..."
+    ERROR cycle 3153 (3707340): free1: frame 102f4 freed twice
+    ERROR cycle 4450 (5233200): records: 1 frames or empty cells still owed hand-offs or a free word
+
+``signoff run signoff/mfa_slice.toml --only lock,design,bench,coverage,mutants
+-j 4`` with the new run::
+
+    PASS  bench        5 of 5 items passed, 72 s
+    PASS  coverage     3 of 3 items passed, 74 s
+    PASS  mutants      2 of 2 items passed, 292 s
+    all: 27 of 30 caught (90%), control: 19 of 20 caught (95%)
+
+Survivors 26, 28, 29 and control 109 are as above. Lines are covered at 98.7%
+and branches at 98.9%.
