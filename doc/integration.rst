@@ -706,10 +706,12 @@ part of the design:
   36 of the slice's 121. Markers in rules that stock blocks break too are not
   judged (about 250,000 in 16 rules at the top and 24,500 in 11 at the slice).
   The project runs no DRC of its own.
-* The slice's sign-off run of the clean rebuild ends in SIGNOFF PASS. The
-  top's passes every check but its check of the levels, which found no passing
-  run of the slice when it started, and it counted no power for the slices
-  (see Power).
+* The clean rebuild of release 1.0 ended in SIGNOFF PASS on both levels. The
+  top's first run there, started beside the slice's, failed only its check of
+  the levels, because the slice had no passing run yet. The top's run made
+  after the slice's had passed is the one that counts, and it took in the
+  slices' power (see Power). ``make signoff`` has run the slice's sign-off
+  before the top's since then.
 * LVS ran as the sign-off command runs it, and the project has no LVS of its
   own.
 * The simulations of the routed netlists (bench, March test, reset and scan
@@ -720,7 +722,6 @@ part of the design:
   draws. The run records *Top mutants and bench sequences* and *Slice mutants
   and the workload run* give the reasoning that leaves each survivor. Top
   mutants 1 and 22 show only after a clock edge with ``scan_en`` high outside
-  shift mode, which the specification leaves undefined. Slice mutant 21 can be
-  seen, but no sequence of the bench reaches the allocation state that it
-  needs. Slice mutants 26, 28, 29 and control 109 change no outcome that the
-  specification bounds.
+  shift mode, which the specification leaves undefined. Slice mutant 21 is
+  caught since by the slice's run ``records`` (27 of 30). Slice mutants 26, 28,
+  29 and control 109 change no outcome that the specification bounds.

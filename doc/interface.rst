@@ -493,6 +493,11 @@ Where requests meet
    * - ``rst_n`` while BIST runs
      - the run is abandoned and its results are cleared. The slices then clear
        their queue state as after any reset
+   * - ``UCAST_CREDITS`` read while copies leave or credits return on a lane
+     - the counts of one ``clk`` cycle R of the access: a copy shown on
+       ``ucastN_valid`` in cycle R is counted, a credit returned in cycle R is
+       not (see `Registers`_). R can be any cycle between the access's setup
+       phase and ``apb_pready``
    * - ``CTRL.drain`` set while ``SWEEP.interval`` is 0
      - the sweep runs for the drain and stops again when ``CTRL.drain`` is
        cleared
@@ -518,8 +523,8 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - ID
      - 31:0
      - RO
-     - 0x4D46_4101
-     - block identifier and revision
+     - 0x4D46_4102
+     - block identifier and revision (0x4D46_4101 in release 1.0)
    * - 0x004
      - CTRL
      - 0
@@ -593,6 +598,31 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - RO
      - 0
      - ``clk`` cycles of the last run, from start to done
+   * - 0x01C
+     - UCAST_CREDITS
+     - 3:0
+     - RO
+     - 8
+     - credits of unicast lane 0, 0 to 8 (see `Credits`_). Release 1.0 has no
+       register here and answers with ``apb_pslverr``
+   * - 
+     - 
+     - 11:8
+     - RO
+     - 8
+     - credits of lane 1
+   * - 
+     - 
+     - 19:16
+     - RO
+     - 8
+     - credits of lane 2
+   * - 
+     - 
+     - 27:24
+     - RO
+     - 8
+     - credits of lane 3
    * - 0x020
      - DBG_QUEUE
      - 10:0
@@ -619,6 +649,15 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - RO
      - 0
      - residue bits 63:32
+
+``UCAST_CREDITS`` reads 0x0808_0808 after ``rst_n`` and lets bring-up software
+see why a lane has stopped. All four counts are taken in one ``clk`` cycle R of
+the access, between its setup phase and ``apb_pready``; which cycle that is
+depends on the synchronizers and is not visible at the ports. A lane's count is
+8, less its cycles with ``ucastN_valid`` high up to and including R, plus its
+cycles with ``ucastN_credit`` high before R, held at 8 as `Credits`_ says. For
+example, a lane at 5 credits that shows a copy and returns a credit in cycle R
+reads 4, and 5 from the next access on.
 
 The debug window returns the live partial frame: a frame held in the frame
 packer's flops is read from there, any other from the SRAMs. The ``age`` field
@@ -689,6 +728,9 @@ transfer in progress when ``rst_n`` is asserted ends with ``apb_pslverr``,
 unless its acknowledge had already crossed into ``apb_pclk`` (a window of about
 three ``apb_pclk`` cycles), in which case it completes normally. ``CTRL.drain``
 is a plain read-write bit; software clears it once ``STATUS.idle`` reads 1.
+A scan shift (``scan_en`` high) loads every register with test data, so the
+block's state, the lane credit counts in ``UCAST_CREDITS`` among it, is defined
+again only after an ``rst_n`` that follows the last shift.
 
 The 64-cycle minimum of ``rst_n`` covers the reset synchronizer (2 cycles), the
 reset pipeline to the slices (3 cycles) and the 4-phase APB handshake, whose

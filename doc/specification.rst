@@ -527,6 +527,33 @@ the design review, section "Review of the architecture changes".
      - T8, takes kept the queues too full for the count updates of shrink
        copies.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds the read-only register ``UCAST_CREDITS`` (0x01C), so that
+bring-up software can see why a unicast lane has stopped, and moves the ``ID``
+revision from 01 to 02. Nothing else changes: no port, no slice, no SRAM path
+and no other register. The change goes in as an ECO on the routed top of
+release 1.0. The RTL and testbench changes stand as one patch in ``eco/``,
+which the make flow applies to a copy of the frozen sources, and the release
+1.0 sources and flow are unchanged, so make still rebuilds release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Module
+     - Reason
+   * - Each lane's thermometer credit code is also decoded into a count of 0
+       to 8 (``lane_credit_count``).
+     - ``mfa_copy_merge``, ``mfa_output_merge``, ``mfa_top``
+     - The counts reach the register file without a new register, so the ECO
+       adds no flop.
+   * - Word 7 decodes ``UCAST_CREDITS``; ``ID`` reads 0x4D46_4102.
+     - ``mfa_registers``
+     - The read data and the error of the register file are the only
+       registers whose inputs change.
+
 Slice port budgets
 ------------------
 
