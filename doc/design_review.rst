@@ -301,3 +301,100 @@ entry says so.
      - None needed. A new request waits until the last acknowledge has
        fallen.
      - bench run ``resets`` (each reset in each cycle of a transfer)
+
+Review of the release 1.1 change
+--------------------------------
+
+The change of release 1.1 (``UCAST_CREDITS`` and ``ID`` revision 02, see the
+specification, section "Release 1.1") was reviewed from the requirements, the
+specification and the change alone, by a reader who had no part in it. The
+reader hunted for faults at limits, errors and mode changes, and for the timing
+of the new path from the lanes to the register file, and ran the cases that
+could fail on the patched RTL. No fault in the RTL was found. U1 to U3 and U5
+were gaps in the specification or the testbench, which now state and test the
+behaviour, and U4 is how the change is built. U9 is a limit of the testbench
+that stays. The other cases are sound, and their rows give the reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The release 1.0 testbenches expect ``ID`` 0x4D46_4101 and
+       ``apb_pslverr`` at 0x01C, so they fail on the patched RTL, and no test
+       reads a count other than 8.
+     - medium
+     - The patch changes both benches and adds sequences that read each lane
+       at counts other than 8.
+     - bench runs ``regs`` (sequence ``credit_counts``) and ``bist``
+       (``credits_in_bist``), unit testbench ``apb``
+   * - U2
+     - The interface specification still gave ``ID`` 0x4D46_4101 and left
+       0x01C unlisted, so it asked for ``apb_pslverr`` there.
+     - medium
+     - Specification only. The register table gives ``UCAST_CREDITS`` and the
+       new ``ID``, with release 1.0's values named.
+     - bench run ``regs``
+   * - U3
+     - The first wording said that a copy loaded in the read's cycle is not
+       counted. A copy is loaded a cycle before ``ucastN_valid`` shows it, so
+       at the ports a copy shown in the read's cycle is counted, while a credit
+       returned in it is not, and the read's cycle itself cannot be seen.
+     - medium
+     - Specification only. The rule is given in port terms, with the read's
+       cycle free between the setup phase and ``apb_pready``, in the register
+       table and in "Where requests meet".
+     - bench run ``regs`` (sequences ``credit_counts``, with returns stepped
+       across the access, and ``credit_reads_moving``), each read held to the
+       counts of its access
+   * - U4
+     - The change was first written into the frozen RTL, so make would have
+       built release 1.1 from a new synthesis rather than as an ECO on the
+       routed release 1.0 top.
+     - medium
+     - The change stands as a patch in ``eco/``, applied by make to a copy,
+       with its own layout stage and sign-off configuration.
+     - ``make signoff`` (stage ``mfa_top_eco1``)
+   * - U5
+     - A scan shift can leave a credit register holding a code that is not a
+       thermometer code, which reads 9 to 11.
+     - low
+     - Specification only. The block's state, the credit counts among it, is
+       defined again only after an ``rst_n`` that follows the last shift.
+     - bench run ``regs`` (sequence ``credit_resets``, reads in ``scan_mode``
+       and after ``rst_n``). No run shifts a random state in
+   * - U6
+     - A read while a lane saturates at 8, or while a copy leaves and a credit
+       returns in one cycle.
+     - none
+     - None needed. The decode of the nine thermometer codes was checked
+       exhaustively, and a return at 8 is lost before the copy spends one.
+     - bench run ``regs`` (sequence ``credit_counts``: counts down to 0, back
+       to 8, and returns at 8 during a read)
+   * - U7
+     - Reads during ``rst_n`` alone, ``apb_presetn`` alone, in the first
+       access after either, and during a BIST run.
+     - none
+     - None needed. The credit registers and the register file leave reset on
+       the same edge, and a read during ``rst_n`` ends with ``apb_pslverr``.
+     - bench runs ``regs`` (sequence ``credit_resets``) and ``bist``
+       (``credits_in_bist``)
+   * - U8
+     - Setup and hold of the new path, about 310 um from the credit registers
+       in the south strip to the register file in the west strip's foot.
+     - none
+     - None needed. The ECO buffers the new nets and holds the new paths to
+       a setup margin, and flat timing and sign-off time them.
+     - flat timing and sign-off of ``mfa_top_eco1`` (record ``eco1_ucast_credits``)
+   * - U9
+     - A register file that took the counts one cycle late passes every bench
+       run, since the read's cycle cannot be seen at the ports.
+     - low
+     - None in the RTL, which reads the live counts in the access cycle. The
+       specification leaves the read's cycle free within the access, so such
+       a design would also meet it. The bench cannot look inside the block.
+     - not covered (shown on a modified copy of the RTL in review simulation)

@@ -402,7 +402,9 @@ Credits
 Each unicast lane has 8 credits after reset. A cycle with ``ucastN_valid`` high
 spends one, and each cycle with ``ucastN_credit`` high returns one. The block
 never presents a copy on a lane with no credit. Returning more than 8 credits is
-a protocol error of the receiver, and the count saturates at 8.
+a protocol error of the receiver, and the count saturates at 8. A return that
+finds the count at 8 is lost, even when a copy shows on the lane in the next
+cycle, which then leaves 7.
 
 Rates and latency
 ~~~~~~~~~~~~~~~~~
