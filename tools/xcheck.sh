@@ -2,7 +2,9 @@
 # Four-state reset check in Poppy, from the project root:
 #   tools/xcheck.sh rtl [+xcheck_inject]
 #   tools/xcheck.sh netlist FOLDER NETLIST... [+xcheck_inject]
+# XCHECK_BENCH names another copy of the check's bench, such as an ECO's.
 set -eu
+bench=${XCHECK_BENCH:-tests/xcheck/xcheck_tb.sv}
 threads="--threads 4 --build-threads 4"
 mode=$1
 shift
@@ -22,7 +24,7 @@ case $mode in
       esac
     done
     python3 scripts/scan_shift_check.py --models-only --top mfa_top --out "$folder" $netlists
-    exec poppy sim -f "$folder/models.f" $netlists tests/xcheck/xcheck_tb.sv --top xcheck_tb --seed 1 \
+    exec poppy sim -f "$folder/models.f" $netlists "$bench" --top xcheck_tb --seed 1 \
       -nospecify $threads $plusargs
     ;;
   *)
