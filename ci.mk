@@ -81,16 +81,17 @@ ci-own-faults:
 # The project's own checks on the final netlists: the one-gate rule at every
 # macro, the testbench on the routed netlists (the march test among its runs),
 # no unknown control output after reset, and a shift through every chain.
-# OWN_TOP and OWN_DESIGN name another finished top and its design
-# description, such as an ECO's, and OWN_DIR its folder.
+# OWN_TOP, OWN_DESIGN and OWN_XCHECK name another finished top, its design
+# description and reset check, such as an ECO's, and OWN_DIR its folder.
 .PHONY: own-final signoff
 OWN_TOP ?= $(BUILD)/mfa_top/final/mfa_top.v
 OWN_DESIGN ?= design.json
 OWN_DIR ?= $(BUILD)
+OWN_XCHECK ?= tests/xcheck/xcheck_tb.sv
 own-final:
 	$(PYTHON) scripts/one_gate_check.py $(OWN_TOP) $(BUILD)/mfa_slice/final/mfa_slice.v
 	bash tools/netlist_bench.sh $(OWN_DIR)/netsim $(OWN_TOP) $(BUILD)/mfa_slice/final/mfa_slice.v $(OWN_DESIGN)
-	bash tools/xcheck.sh netlist $(OWN_DIR)/xcheck $(OWN_DIR)/netsim/$(notdir $(OWN_TOP)) $(OWN_DIR)/netsim/mfa_slice.v
+	XCHECK_BENCH=$(OWN_XCHECK) bash tools/xcheck.sh netlist $(OWN_DIR)/xcheck $(OWN_DIR)/netsim/$(notdir $(OWN_TOP)) $(OWN_DIR)/netsim/mfa_slice.v
 	$(PYTHON) scripts/scan_shift_check.py $(OWN_TOP) $(BUILD)/mfa_slice/final/mfa_slice.v \
 	  --top mfa_top --out $(OWN_DIR)/scan/mfa_top --chains $(BUILD)/mfa_top/scan/chains.txt \
 	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(BUILD)/mfa_slice/scan/chains.txt,u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))

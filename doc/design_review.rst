@@ -377,10 +377,15 @@ that stays. The other cases are sound, and their rows give the reason.
        to 8, and returns at 8 during a read)
    * - U7
      - Reads during ``rst_n`` alone, ``apb_presetn`` alone, in the first
-       access after either, and during a BIST run.
+       access after either, in ``scan_mode`` and during a BIST run.
      - none
      - None needed. The credit registers and the register file leave reset on
        the same edge, and a read during ``rst_n`` ends with ``apb_pslverr``.
+       The block runs only with ``scan_mode`` low, and the mode changes only
+       with a reset, so ``scan_mode`` is tested raised with ``rst_n``. A first
+       version of that sequence read the counts with ``scan_mode`` raised in
+       mid-traffic, which the specification does not allow. It passed in the
+       RTL, and the routed netlist's four-state run showed unknown outputs.
      - bench runs ``regs`` (sequence ``credit_resets``) and ``bist``
        (``credits_in_bist``)
    * - U8

@@ -1,5 +1,5 @@
 Release 1.1: the UCAST_CREDITS register (0x01C) and ID revision 02.
-Applied by make (eco1-src) with patch -p1 to a copy of rtl/, tb/ and tests/unit/.
+Applied by make (eco1-src) with patch -p1 to a copy of rtl/, tb/ and tests/.
 
 diff --git a/rtl/mfa_copy_merge.sv b/rtl/mfa_copy_merge.sv
 index 596a0dd..fd9319a 100644
@@ -137,10 +137,10 @@ index 4610413..69c6d9a 100644
        $display("run %s: %0d arrivals, %0d frame descriptors, %0d copies, %0d free words, %0d queues compared, %0d cycles",
 diff --git a/tb/mfa_tb_credit_tests.svh b/tb/mfa_tb_credit_tests.svh
 new file mode 100644
-index 0000000..839f45c
+index 0000000..6c8f926
 --- /dev/null
 +++ b/tb/mfa_tb_credit_tests.svh
-@@ -0,0 +1,440 @@
+@@ -0,0 +1,439 @@
 +// UCAST_CREDITS sequences of the regs and bist runs
 +
 +function automatic string count_list(bit [8:0] seen);
@@ -508,18 +508,17 @@ index 0000000..839f45c
 +  wait_init(where);
 +  wait_vector_taken(where);
 +
-+  // scan_mode with the lanes part spent, then rst_n in it. The resets come
-+  // straight from the pins, and scan_mode falls after the first read.
++  // scan_mode rises with rst_n, as the block may change mode only in reset.
++  // The resets then come straight from the pins, a read during the reset
++  // ends with an error, and scan_mode falls a few cycles after the release.
 +  spend_credits($sformatf("%s, before scan_mode", where), 4, 10);
-+  @(negedge clk);
-+  scan_mode = 1'b1;
-+  read_counts($sformatf("%s, scan_mode", where), 4'hF, value);
-+  return_half();
-+  wait_forced_returns();
-+  read_counts($sformatf("%s, scan_mode returns", where), 4'hF, value);
-+  read_across_return($sformatf("%s, scan_mode return in the read", where), lowest_lane(), 20, value);
++  read_counts($sformatf("%s, before scan_mode", where), 4'hF, value);
 +  fork
-+    reset_clk(1'b1);
++    begin
++      @(negedge clk);
++      scan_mode = 1'b1;
++      reset_clk(1'b1);
++    end
 +    begin
 +      #(apb_period_ns * 2.5);
 +      apb_access(1'b0, REG_UCAST_CREDITS, '0, rdata, slverr, completed);
@@ -529,9 +528,9 @@ index 0000000..839f45c
 +      end
 +    end
 +  join
-+  first_count_read($sformatf("%s, after rst_n in scan_mode", where));
-+  @(negedge clk);
++  wait_cycles(4);
 +  scan_mode = 1'b0;
++  first_count_read($sformatf("%s, after rst_n in scan_mode", where));
 +  wait_init(where);
 +  wait_vector_taken(where);
 +  receivers_open();
@@ -854,3 +853,16 @@ index 1c2a87e..da80f03 100644
      expect_read(DBG_QUEUE, 32'h0);
  
      if (errors == 0) begin
+diff --git a/tests/xcheck/xcheck_tb.sv b/tests/xcheck/xcheck_tb.sv
+index af3af29..e1c85dd 100644
+--- a/tests/xcheck/xcheck_tb.sv
++++ b/tests/xcheck/xcheck_tb.sv
+@@ -233,7 +233,7 @@ module xcheck_tb;
+       apb_read(12'h000, data, error);
+       attempts++;
+     end while (error === 1'b1 && attempts < 16);
+-    if (error !== 1'b0 || data !== 32'h4D46_4101) begin
++    if (error !== 1'b0 || data !== 32'h4D46_4102) begin
+       read_errors++;
+       $error("ID reads %h with pslverr %b after %0d attempts", data, error, attempts);
+     end

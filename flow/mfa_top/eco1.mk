@@ -23,10 +23,10 @@ ECO1_REGISTERS := u_registers.response_data* u_registers.response_error*
 # The copy keeps the project's layout under $(ECO1_SRC), and its design
 # description names the copied files.
 $(ECO1_SRC)/design.json: $(ECO1_PATCH) design.json scripts/eco_design.py $(TOP_FILES) \
-    $(wildcard tb/*.sv tb/*.svh tb/models/*.sv tests/unit/*)
+    $(wildcard tb/*.sv tb/*.svh tb/models/*.sv tests/unit/* tests/xcheck/*)
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
-	cp -r --parents rtl tb tests/unit $(ECO1_SRC)/
+	cp -r --parents rtl tb tests/unit tests/xcheck $(ECO1_SRC)/
 	cp design.json $(ECO1_SRC)/design.json.base
 	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_PATCH)
 	$(PYTHON) scripts/eco_design.py $(ECO1_SRC)/design.json.base --prefix $(ECO1_SRC) --out $@
@@ -78,7 +78,8 @@ port-budgets-eco1: $(ECO1_FINAL).gds
 	$(MAKE) port-budgets FLAT_FINAL=$(ECO1_FINAL) FLAT_DIR=$(ECO1_DIR)/flat
 
 own-final-eco1: $(ECO1_FINAL).gds
-	$(MAKE) own-final OWN_TOP=$(ECO1_FINAL).v OWN_DESIGN=$(ECO1_SRC)/design.json OWN_DIR=$(ECO1_DIR)
+	$(MAKE) own-final OWN_TOP=$(ECO1_FINAL).v OWN_DESIGN=$(ECO1_SRC)/design.json \
+	  OWN_XCHECK=$(ECO1_SRC)/tests/xcheck/xcheck_tb.sv OWN_DIR=$(ECO1_DIR)
 
 # The ECO's layout through its checks
 eco1-all: $(ECO1_FINAL).gds flat-timing-eco1 port-budgets-eco1
