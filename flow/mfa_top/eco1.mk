@@ -60,6 +60,7 @@ ECO1_ENV := $(TOP_ENV) FLOW_ECO_START=$(TOP_FINAL).odb FLOW_ECO_CONES=$(ECO1_DIR
 ECO1_FLOW := $(TOP_CORNER_FLOW) flow/$(TOP)/setup.tcl
 $(eval $(call layout_stage,$(ECO1),patch,$(TOP_FINAL).odb,$(ECO1_FLOW) $(ECO1_DIR)/cones/cones.tcl,$(ECO1_ENV)))
 $(eval $(call layout_stage,$(ECO1),finish,$(ECO1_DIR)/patch/$(ECO1).odb,$(ECO1_FLOW),$(ECO1_ENV),final))
+$(ECO1_DIR)/patch/inputs.sha: $(ECO1_DIR)/cones/cones.tcl
 
 $(ECO1_FINAL).gds: $(ECO1_FINAL).odb $(SLICE_FINAL).gds scripts/top_gds_merge.py
 	$(KLAYOUT_PYTHON) scripts/top_gds_merge.py --top $(ECO1_FINAL).top.gds --slice $(SLICE_FINAL).gds \
