@@ -11,6 +11,16 @@ tester. Both levels are signed off at SS, TT and FF in the modes ``func``,
 the interface specification, and this page gives what the chip needs around
 that.
 
+These notes describe release 1.1, which adds the read-only register
+``UCAST_CREDITS`` (0x01C) and moves the ``ID`` revision to 02. It went in as
+an ECO on the routed top of release 1.0, so the outline, ports, pins, pin
+order, the clock tree and the M8 and M9 supply mesh are those of release 1.0,
+and a chip floorplanned around release 1.0 takes release 1.1 unchanged. Its
+hand-off views (``make handoff``) come from the ECO's database, and the figures
+below are from its clean run (record ``eco1_ucast_credits``) unless a section
+names release 1.0. While bring-up software looks for a stopped unicast lane,
+``UCAST_CREDITS`` shows each lane's credit count as the block holds it.
+
 Instantiation
 -------------
 
@@ -354,19 +364,21 @@ timed with 35 ps of setup and 8 ps of hold uncertainty on both, which must
 cover the chip's jitter at the pins.
 
 The block has its own clock tree. At SS, the top's registers sit on average
-478.6 ps behind the ``clk`` pin, with 36.2 ps of skew among them, and the
-registers on port paths sit within 10.7 ps of that mean (the clean rebuild's
-sign-off runs, record ``clean_rebuild``). The slices' trees are balanced to
-the top's registers by delay buffers in the top's tree. Because the port
+483.9 ps behind the ``clk`` pin, with 36.3 ps of skew among them, and the
+registers on port paths sit within 10.7 ps of that mean (release 1.1's clean
+run, record ``eco1_ucast_credits``; release 1.0 read 478.6, 36.2 and 10.7 ps).
+The ECO kept every cell of the tree. The mean still moved by 5.3 ps, because
+the incremental route reroutes nets beside the tree and can touch its wires
+(1,488 nets were rerouted in all). The slices' trees are balanced to the top's
+registers by delay buffers in the top's tree. Because the port
 budgets count from this mean arrival, the chip must clock its own registers on
-these interfaces at the same time, treating the ``clk`` pin as having 478.6 ps
+these interfaces at the same time, treating the ``clk`` pin as having 483.9 ps
 of insertion at SS. Any skew between the chip's registers and the block's mean
 comes out of the budgets above. The hand-off Liberty views time the ports of
 the routed top at each corner for the chip's own timing.
 
-The worst slew at any clock pin in flat timing of the chip is 116.8 ps at SS
-and 106.2 ps at FF, against the library's 320 ps (the clean rebuild's flat
-timing, record ``clean_rebuild``).
+The worst slew at any clock pin in flat timing of the chip is 117.0 ps at SS
+and 106.2 ps at FF, against the library's 320 ps (release 1.1's clean run).
 
 Resets
 ------

@@ -278,3 +278,23 @@ worst of SS and FF.
      - 0
      - slice 27,020, top 70,795 placed cells
      - ``clean_rebuild``
+   * - release 1.1 ECO, first trial (setup margin 20 ps)
+     - top
+     - GDS, flat timing, sign-off subset
+     - +17.7 (flat, new path)
+     - 0
+     - +9.2 (flat)
+     - 
+     - 0
+     - 70,973 top cells
+     - ``eco1_ucast_credits``
+   * - release 1.1 ECO, clean make signoff of 5d8ceb0 (margin 150 ps)
+     - both
+     - SIGNOFF PASS slice and ``mfa_top_eco1``, hand-off
+     - +19.4 top (views); flat +40.6; new path +113.2
+     - 0
+     - +10.6 top; flat +9.2
+     - 
+     - 0
+     - slice 27,020, top 71,013 placed cells
+     - ``eco1_ucast_credits``

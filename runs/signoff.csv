@@ -9,7 +9,7 @@ mfa_slice,excepted_endpoints,0
 mfa_slice,exceptions,2
 mfa_slice,hold_slack_ns,0.012463
 mfa_slice,period_ns,1.176
-mfa_slice,power_mw,18.3721
+mfa_slice,power_mw,18.3729
 mfa_slice,setup_slack_ns,0.10374
 mfa_slice,synth_cells,22836
 mfa_slice,timed_endpoints,37445
@@ -31,3 +31,20 @@ mfa_top,setup_slack_ns,0.016093
 mfa_top,synth_cells,40895
 mfa_top,timed_endpoints,82196
 mfa_top,wire_length_um,1.19973e+06
+mfa_top_eco1,bench_arrivals_per_cycle,2
+mfa_top_eco1,bench_bist_cycles,5129
+mfa_top_eco1,bench_copies_per_cycle,4
+mfa_top_eco1,bench_elig_to_copy_cycles,8
+mfa_top_eco1,cell_area_um2,10013.1
+mfa_top_eco1,core_area_um2,120676
+mfa_top_eco1,die_area_um2,121395
+mfa_top_eco1,excepted_endpoints,372
+mfa_top_eco1,exceptions,16
+mfa_top_eco1,hold_slack_ns,0.010589
+mfa_top_eco1,max_delays_ns,1.176
+mfa_top_eco1,period_ns,1.176
+mfa_top_eco1,power_mw,154.645
+mfa_top_eco1,setup_slack_ns,0.019363
+mfa_top_eco1,synth_cells,40814
+mfa_top_eco1,timed_endpoints,82196
+mfa_top_eco1,wire_length_um,1.21708e+06
