@@ -1,6 +1,110 @@
 Lydney-MFA release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``UCAST_CREDITS`` at 0x01C, which
+shows the credit count of each of the four unicast lanes (0 to 8, 0x0808_0808
+after ``rst_n``), so that bring-up software can see why a lane has stopped.
+``ID`` reads 0x4D46_4102 (0x4D46_4101 in release 1.0), and 0x01C no longer
+answers with ``apb_pslverr``. Nothing else changes: no port, no slice, no SRAM
+path and no other register. The interface specification gives the read's rule
+in port terms (section Registers, and "Where requests meet").
+
+The change went in as an ECO on the routed top of release 1.0, as a block gets
+a change after hand-off. Its RTL and testbench changes stand as one patch in
+``eco/``, which make applies to a copy of the frozen sources. The patched top
+is synthesized, the changed cones of the register file's read data and error
+(255 cells) are copied into the routed 1.0 database by query, the 164 cells of
+the old cones are swept, the new cells are placed with every other cell held,
+repaired on the new nets only, and routed incrementally. The ECO adds no flop,
+so the scan chains and the clock tree are unchanged. The slices are not
+touched. Release 1.0 stays buildable: its sources, flow and constraints are
+unchanged, and its top keeps its own sign-off target.
+
+Release 1.1 was built by one uninterrupted ``make signoff`` of commit 5d8ceb0
+from an empty build folder (record ``eco1_ucast_credits``): the slice and the
+1.0 top from RTL to GDS, then the ECO. Flat timing of the chip meets in every
+mode, every slice pin holds its port budget in ``func`` and ``bist``, and the
+project's own checks pass on the ECO's netlists. The sign-off command ended in
+SIGNOFF PASS on ``mfa_slice`` (28 passed) and on ``mfa_top_eco1`` (30 passed),
+whose ``frozen`` check holds the ports, pins, pin order, outline, placement,
+clock tree and the M8 and M9 layers of the routed 1.0 top. ``make handoff``
+built the 1.1 views from the ECO's database, and their checks pass. ``signoff
+run --release`` then passed in the same build folder on ``mfa_slice`` (29
+passed) and ``mfa_top_eco1`` (31 passed, its figures within the record, 19 of
+19).
+
+The change was reviewed from the requirements, the specification and the
+change alone (design review, section "Review of the release 1.1 change",
+U1 to U9). No fault was found in the RTL; the review's gaps in the
+specification and the testbench are closed.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from the clean run of commit 5d8ceb0. Where release 1.0's
+differs, it is given after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - arrivals and copies a cycle, eligibility change to first copy, March
+       C- on all 32 macros
+     - as release 1.0
+     - 2.00 and 4.00, 8 cycles, 5,129 cycles (unchanged)
+   * - cells added, removed, moved and resized by the ECO, nets rerouted
+     - goals 400, 230, 0, 0 and 1,700
+     - 382 (255 in the cones), 164, 0, 0 and 1,488
+   * - worst path that the ECO added, SS
+     - 0 ps
+     - -512.7 ps before repair, +113.2 ps routed and extracted
+   * - top setup and hold by the slice views
+     - 0 ps
+     - +19.4 ps, +10.6 ps (1.0: +16.1 ps, +10.6 ps)
+   * - flat setup and hold of the chip
+     - 0 ps
+     - +40.6 ps (func SS), +9.2 ps (func FF) (1.0: +41.4 ps, +9.2 ps)
+   * - clock pin slew in flat timing
+     - at most 320 ps
+     - 117.0 ps at SS, 106.2 ps at FF
+   * - slice port budgets in flat timing, func and bist at SS and FF
+     - every pin inside
+     - every pin inside, the closest group (arrival inputs, early) by 19.1 ps
+   * - bench runs, reset check and scan shift on the final netlists
+     - 12 of 12, 0 unknown, 164 of 164
+     - 12 of 12, 0 in 3,000 cycles, 164 of 164
+   * - static IR drop, power on the workload
+     - 2.5% top
+     - 1.97%, 154.6 mW (unchanged)
+   * - top cells
+     - at most 82,000
+     - 40,754 counted by sign-off, 71,013 placed (1.0: 70,795)
+   * - mutants caught (all, control), coverage
+     - 26 of 30, 14 of 20, 90%
+     - top 28 and 20, 99.2% and 98.6%; slice 27 and 19, 98.7% and 98.9%
+   * - bench time of the twelve runs (``rtl_simulation_s``)
+     - at most 40 s
+     - 26.8 s (385,157 cycles)
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below stand, apart from slice mutant 21, which the
+slice's run ``records`` now catches, and the port budgets, which are now
+judged in ``bist`` as well as ``func``. In addition:
+
+* A register file that took the lane counts one cycle late would pass the
+  testbench, because the read's ``clk`` cycle cannot be seen at the ports
+  (design review, U9).
+* The block's state, the credit counts among it, is defined only after an
+  ``rst_n`` that follows the last scan shift (design review, U5); no run
+  shifts a random state in.
+
 Release 1.0
 -----------
 
