@@ -172,6 +172,12 @@ folder.
     PASS  goals        10 of 10 items passed, 0 s
     SIGNOFF PASS mfa_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+In the same build folder, ``signoff run --release`` then passed on
+``mfa_slice`` (29 passed) and ``mfa_top_eco1`` (31 passed, record 19 of 19),
+and release 1.0's own top configuration (``make signoff-mfa_top``, on the
+routed 1.0 top that the run had rebuilt) still ended in SIGNOFF PASS with 29
+passed, its figures as in ``clean_rebuild``.
+
 Not run: the ECO adds no flop, so no chain or tree sink changed, and
 ``make check-final-top`` was not repeated on the ECO's layout; the SLVT share
 of its final netlist (4.0%) was read by hand with
