@@ -101,3 +101,14 @@ than the 69,203 before; which exceptions those buffers serve was not
 counted. Only the functional mode is judged against the budgets,
 at SS and FF; these runs were made before the RTL changes of the design
 review, and the clean rebuild repeats the check.
+
+BIST mode
+---------
+
+``make port-budgets`` now judges ``bist`` as well as ``func``, at SS and FF.
+On the routed 1.0 top of the clean rebuild every slice pin held its budget in
+``bist`` with the same figures as in ``func`` (closest group again the arrival
+inputs' early side, 19.0 ps inside), since the BIST SDC times the same clock
+and ports and the BIST controller's paths into the slices are among the
+``func`` paths too. The release 1.1 clean run gave the same in both modes on
+the ECO's layout (19.1 ps).
