@@ -244,5 +244,6 @@ ci-slice: place-slice
 
 -include flow/mfa_top/rules.mk
 -include flow/mfa_top/eco1.mk
+-include flow/spares.mk
 include ci.mk
 include handoff.mk

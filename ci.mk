@@ -5,13 +5,15 @@
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-own ci-own-faults
+.PHONY: ci ci-function ci-flow ci-own ci-own-faults ci-spare-faults
 
 ci: ci-function ci-flow ci-own ci-own-faults
 	@echo "CI PASS"
 
 # Function: lock, design description, bench, coverage and mutants of 1.0,
-# and the bench of the release 1.1 ECO on its patched copy
+# the bench of the release 1.1 ECO on its patched copy, and the lock and
+# design description of the release 1.2 configurations, whose function and
+# bench are 1.0's slice and 1.1's top
 ci-function:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/mfa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function/mfa_top \
@@ -24,6 +26,9 @@ ci-function:
 	$(SIGNOFF) run signoff/mfa_top_eco1.toml --only lock,design,bench --out $(CI_DIR)/function/mfa_top_eco1 \
 	  | tee $(CI_DIR)/function_eco1.txt
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_eco1.txt
+	$(foreach level,mfa_slice_eco2 mfa_top_eco2,$(SIGNOFF) run signoff/$(level).toml --only lock,design \
+	  --out $(CI_DIR)/function/$(level) | tee $(CI_DIR)/function_$(level).txt && \
+	  ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_$(level).txt &&) true
 
 # Slice flow through global placement, with its equivalence proof and early
 # sign-off; the top's early sign-off on its synthesized netlist, which reads the
@@ -76,7 +81,19 @@ ci-own-faults:
 	    echo "flat timing check passed $$case"; exit 1; fi; \
 	done
 	$(MAKE) handoff-faults
+	$(MAKE) ci-spare-faults
 	@echo "own checks fail on their bad inputs"
+
+# The spare check passes its good test layout and fails each bad one
+SPARE_CASE_ARGS = --lef $(LEFS) --cluster tests/cases/spares/cluster.txt --clusters 2 --reach-um 20
+ci-spare-faults:
+	$(PYTHON) scripts/spare_check.py --def tests/cases/spares/good.def $(SPARE_CASE_ARGS) > /dev/null
+	@for case in missing_spare floating_input input_on_vdd output_on_net out_of_reach tie_second_driver \
+	    tie_logic_load cluster_count unparsed; do \
+	  if $(PYTHON) scripts/spare_check.py --def tests/cases/spares/$$case.def $(SPARE_CASE_ARGS) > /dev/null 2>&1; then \
+	    echo "spare check passed the bad layout $$case"; exit 1; fi; \
+	done
+	@echo "spare check fails on its bad layouts"
 
 # The project's own checks on the final netlists: the one-gate rule at every
 # macro, the testbench on the routed netlists (the march test among its runs),
@@ -85,33 +102,40 @@ ci-own-faults:
 # description and reset check, such as an ECO's, and OWN_DIR its folder.
 .PHONY: own-final signoff
 OWN_TOP ?= $(BUILD)/mfa_top/final/mfa_top.v
+OWN_SLICE ?= $(BUILD)/mfa_slice/final/mfa_slice.v
 OWN_DESIGN ?= design.json
 OWN_DIR ?= $(BUILD)
 OWN_XCHECK ?= tests/xcheck/xcheck_tb.sv
 own-final:
-	$(PYTHON) scripts/one_gate_check.py $(OWN_TOP) $(BUILD)/mfa_slice/final/mfa_slice.v
-	bash tools/netlist_bench.sh $(OWN_DIR)/netsim $(OWN_TOP) $(BUILD)/mfa_slice/final/mfa_slice.v $(OWN_DESIGN)
-	XCHECK_BENCH=$(OWN_XCHECK) bash tools/xcheck.sh netlist $(OWN_DIR)/xcheck $(OWN_DIR)/netsim/$(notdir $(OWN_TOP)) $(OWN_DIR)/netsim/mfa_slice.v
-	$(PYTHON) scripts/scan_shift_check.py $(OWN_TOP) $(BUILD)/mfa_slice/final/mfa_slice.v \
+	$(PYTHON) scripts/one_gate_check.py $(OWN_TOP) $(OWN_SLICE)
+	bash tools/netlist_bench.sh $(OWN_DIR)/netsim $(OWN_TOP) $(OWN_SLICE) $(OWN_DESIGN)
+	XCHECK_BENCH=$(OWN_XCHECK) bash tools/xcheck.sh netlist $(OWN_DIR)/xcheck $(OWN_DIR)/netsim/$(notdir $(OWN_TOP)) \
+	  $(OWN_DIR)/netsim/$(notdir $(OWN_SLICE))
+	$(PYTHON) scripts/scan_shift_check.py $(OWN_TOP) $(OWN_SLICE) \
 	  --top mfa_top --out $(OWN_DIR)/scan/mfa_top --chains $(BUILD)/mfa_top/scan/chains.txt \
 	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(BUILD)/mfa_slice/scan/chains.txt,u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))
 
-# Full sign-off from a clean checkout: the slice to GDS, then its sign-off run
-# beside the top's build (the routed 1.0 top, flat timing, port budgets, own
-# checks) and the release 1.1 ECO on it with the same checks, then the
-# sign-off command on the ECO's top, which needs the slice's passing run, and
-# the hand-off views of release 1.1. The command writes the record only in a
-# run of its own, so a release is a second call with SIGNOFF_FLAGS=--release.
-# Release 1.0's top keeps its own target, signoff-mfa_top.
+# Full sign-off from a clean checkout: the 1.0 slice to GDS and the 1.2 spare
+# ECO on it; then side by side the sign-off runs of both slices and the top's
+# builds (the routed 1.0 top, the 1.1 ECO on it and the 1.2 spare ECO on that,
+# each with flat timing, port budgets, the placed-design check and the own
+# netlist checks); then the sign-off command on the 1.1 and 1.2 tops, which
+# need their slice's passing run, and the hand-off views of release 1.2. The
+# command writes the record only in a run of its own, so a release is a second
+# call with SIGNOFF_FLAGS=--release. Release 1.0's top keeps its own target,
+# signoff-mfa_top.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS_mfa_slice ?= 4
+SIGNOFF_JOBS_mfa_slice_eco2 ?= 4
 SIGNOFF_JOBS_mfa_top ?= 6
 SIGNOFF_JOBS_mfa_top_eco1 ?= 6
+SIGNOFF_JOBS_mfa_top_eco2 ?= 6
 .PHONY: signoff-builds
 signoff:
 	$(MAKE) slice-all
-	$(MAKE) -j2 signoff-mfa_slice signoff-builds
-	$(MAKE) signoff-mfa_top_eco1
+	$(MAKE) slice-eco2-all
+	$(MAKE) -j3 signoff-mfa_slice signoff-mfa_slice_eco2 signoff-builds
+	$(MAKE) -j2 signoff-mfa_top_eco2 signoff-mfa_top_eco1
 	$(MAKE) handoff
 
 signoff-builds:
@@ -119,14 +143,17 @@ signoff-builds:
 	$(MAKE) port-budgets
 	$(MAKE) own-final
 	$(MAKE) eco1-all
-	$(MAKE) own-final-eco1
+	$(MAKE) own-final-eco1 check-final-eco1
+	$(MAKE) top-eco2-all
+	$(MAKE) own-final-eco2 picture-final-eco2
 
 # The sign-off command on one level; its verdict is the last line of
 # build/signoff/LEVEL.txt. The slice goes first, because the top's levels
 # check needs the slice's own passing run, and a top run started beside it
 # failed there.
-.PHONY: signoff-mfa_slice signoff-mfa_top signoff-mfa_top_eco1
-signoff-mfa_slice signoff-mfa_top signoff-mfa_top_eco1: signoff-%:
+SIGNOFF_LEVELS := mfa_slice mfa_slice_eco2 mfa_top mfa_top_eco1 mfa_top_eco2
+.PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
+$(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$* \
 	  > $(BUILD)/signoff/$*.txt 2>&1; \

@@ -1,16 +1,26 @@
 # ---------------------------------------------------------------------------
-# Hand-off of both signed-off levels to the chip, in build/handoff/. The top
-# is release 1.1, the ECO's database; HANDOFF_RELEASE=1.0 builds release
-# 1.0's views from the routed 1.0 top into build/handoff-1.0/ instead.
+# Hand-off of both signed-off levels to the chip, in build/handoff/. The
+# release is 1.2, the spare ECOs' databases of both levels, with each level's
+# spare-cell list. HANDOFF_RELEASE=1.1 builds release 1.1's views (the
+# UCAST_CREDITS ECO on the top, the 1.0 slice) into build/handoff-1.1/, and
+# HANDOFF_RELEASE=1.0 release 1.0's into build/handoff-1.0/.
 
-HANDOFF_RELEASE ?= 1.1
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF := $(BUILD)/handoff-1.0
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF := $(BUILD)/handoff-1.1
+HANDOFF_TOP_FINAL := $(ECO1_FINAL)
 else
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP_FINAL := $(ECO1_FINAL)
+HANDOFF_TOP_FINAL := $(TOP_ECO2_FINAL)
+HANDOFF_SLICE_FINAL := $(SLICE_ECO2_FINAL)
+HANDOFF_SLICE_VIEWS := $(SLICE_ECO2_VIEWS)
+HANDOFF_SPARES := $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv
 endif
+HANDOFF_SLICE_FINAL ?= $(SLICE_FINAL)
+HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func bist shift
@@ -35,8 +45,8 @@ HANDOFF_STATIC_PORTS := scan_en scan_mode
 # The hand-off reads the signed-off databases as they stand. They are listed
 # in its stamp rather than as prerequisites, since make would otherwise
 # remake them through the layout rules.
-HANDOFF_FROM := $(foreach final,$(HANDOFF_TOP_FINAL) $(SLICE_FINAL),$(addprefix $(final),.odb .def .v .spef .gds)) \
-  $(SLICE_VIEWS)/$(SLICE).lef $(HANDOFF_CORNERS:%=$(SLICE_VIEWS)/$(SLICE)_%.lib)
+HANDOFF_FROM := $(foreach final,$(HANDOFF_TOP_FINAL) $(HANDOFF_SLICE_FINAL),$(addprefix $(final),.odb .def .v .spef .gds)) \
+  $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef $(HANDOFF_CORNERS:%=$(HANDOFF_SLICE_VIEWS)/$(SLICE)_%.lib)
 HANDOFF_FLOW := $(wildcard flow/handoff/*.tcl scripts/handoff_*.py) flow/flat/load.tcl flow/mfa_top/setup.tcl \
   $(FLOW_LIB) scripts/top_pin_order.py scripts/port_budget_check.py doc/interface.rst $(TOP_SDCS) $(SLICE_SDCS) \
   $(PLATFORM_DIR)/rcx_patterns.rules
@@ -45,10 +55,10 @@ $(HANDOFF_WORK)/inputs.sha: FORCE
 	  --setting "$(HANDOFF_PORT_SLEW_PS) $(HANDOFF_PORT_LOAD_FF) $(HANDOFF_ARC_LIMIT_PS) $(HANDOFF_STATIC_PORTS)"
 
 # The top reads the slice's views at every corner
-HANDOFF_TOP_ENV := FLOW_BUILD=$(TOP_DIR) FLOW_LEFS='$(LEFS) $(SLICE_VIEWS)/$(SLICE).lef' \
-  FLOW_SLOW_LIBS='$(SLOW_LIBS) $(SLICE_VIEWS)/$(SLICE)_SS.lib' \
-  FLOW_TYPICAL_LIBS='$(TYPICAL_LIBS) $(SLICE_VIEWS)/$(SLICE)_TT.lib' \
-  FLOW_FAST_LIBS='$(FAST_LIBS) $(SLICE_VIEWS)/$(SLICE)_FF.lib'
+HANDOFF_TOP_ENV := FLOW_BUILD=$(TOP_DIR) FLOW_LEFS='$(LEFS) $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef' \
+  FLOW_SLOW_LIBS='$(SLOW_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE)_SS.lib' \
+  FLOW_TYPICAL_LIBS='$(TYPICAL_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE)_TT.lib' \
+  FLOW_FAST_LIBS='$(FAST_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE)_FF.lib'
 HANDOFF_SLICE_ENV := FLOW_BUILD=$(SLICE_DIR)
 handoff_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter TT,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 
@@ -78,7 +88,7 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(TOP),$(mode),$(corner),$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_ENV)))\
-  $(eval $(call handoff_sdc,$(SLICE),$(mode),$(corner),$(SLICE_FINAL),$(HANDOFF_SLICE_ENV)))))
+  $(eval $(call handoff_sdc,$(SLICE),$(mode),$(corner),$(HANDOFF_SLICE_FINAL),$(HANDOFF_SLICE_ENV)))))
 HANDOFF_SDCS := $(foreach level,$(TOP) $(SLICE),$(foreach mode,$(HANDOFF_MODES),\
   $(HANDOFF_CORNERS:%=$(HANDOFF)/$(level)/$(level).$(mode).%.sdc)))
 HANDOFF_SLACKS := $(foreach level,$(TOP) $(SLICE),$(foreach mode,$(HANDOFF_MODES),\
@@ -110,8 +120,8 @@ define handoff_arcs
 $(HANDOFF_WORK)/$(TOP)/arcs_$(1).txt: $(HANDOFF)/$(TOP)/$(TOP).func.$(1).sdc
 	$$(call logged,$(HANDOFF_WORK)/$(TOP)/arcs_$(1).log,FLAT_MODE=func FLAT_CORNER=$(1) \
 	  FLAT_LIBS='$(call handoff_libs,$(1))' FLAT_SDC=$(HANDOFF_WORK)/$(TOP)/func_$(1).bare.sdc \
-	  FLAT_TOP_NETLIST=$(HANDOFF_TOP_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
-	  FLAT_TOP_SPEF=$(HANDOFF_TOP_FINAL).spef FLAT_SLICE_SPEF=$(SLICE_FINAL).spef FLAT_OUT=$(HANDOFF_WORK)/$(TOP) \
+	  FLAT_TOP_NETLIST=$(HANDOFF_TOP_FINAL).v FLAT_SLICE_NETLIST=$(HANDOFF_SLICE_FINAL).v \
+	  FLAT_TOP_SPEF=$(HANDOFF_TOP_FINAL).spef FLAT_SLICE_SPEF=$(HANDOFF_SLICE_FINAL).spef FLAT_OUT=$(HANDOFF_WORK)/$(TOP) \
 	  HANDOFF_PORT_SLEW=$(HANDOFF_PORT_SLEW_PS) HANDOFF_ARCS_OUT=$$@ $$(call pnr_run,flow/handoff/port_arcs.tcl))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_arcs,$(corner))))
@@ -124,15 +134,15 @@ $(1): $(HANDOFF_WORK)/inputs.sha
 	cp $(2) $$@
 endef
 $(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(TOP)/$(TOP).$(suffix),$(HANDOFF_TOP_FINAL).$(suffix))))
-$(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(SLICE).$(suffix),$(SLICE_FINAL).$(suffix))))
-$(foreach view,$(SLICE).lef $(HANDOFF_CORNERS:%=$(SLICE)_%.lib),$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(view),$(SLICE_VIEWS)/$(view))))
+$(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(SLICE).$(suffix),$(HANDOFF_SLICE_FINAL).$(suffix))))
+$(foreach view,$(SLICE).lef $(HANDOFF_CORNERS:%=$(SLICE)_%.lib),$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(view),$(HANDOFF_SLICE_VIEWS)/$(view))))
 
 # Pin orders and the slice's budgets
 $(HANDOFF)/$(TOP)/$(TOP).pins.txt: $(HANDOFF_WORK)/inputs.sha
 	$(PYTHON) scripts/handoff_pins.py --level $(TOP) --def $(HANDOFF_TOP_FINAL).def --interface doc/interface.rst --out $@
 
 $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt: $(HANDOFF_WORK)/inputs.sha
-	$(PYTHON) scripts/handoff_pins.py --level $(SLICE) --def $(SLICE_FINAL).def --out $@
+	$(PYTHON) scripts/handoff_pins.py --level $(SLICE) --def $(HANDOFF_SLICE_FINAL).def --out $@
 
 HANDOFF_SLICE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(SLICE)/$(SLICE).$(mode).%.sdc))
 $(HANDOFF)/$(SLICE)/$(SLICE).budgets.txt: $(HANDOFF_SLICE_SDCS) $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt
@@ -142,7 +152,21 @@ $(HANDOFF)/$(SLICE)/$(SLICE).budgets.txt: $(HANDOFF_SLICE_SDCS) $(HANDOFF)/$(SLI
 HANDOFF_VIEWS := $(HANDOFF_SDCS) $(HANDOFF)/$(TOP)/$(TOP).lef $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)/$(TOP)_%.lib) \
   $(foreach suffix,gds v spef,$(HANDOFF)/$(TOP)/$(TOP).$(suffix) $(HANDOFF)/$(SLICE)/$(SLICE).$(suffix)) \
   $(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF_CORNERS:%=$(HANDOFF)/$(SLICE)/$(SLICE)_%.lib) \
-  $(HANDOFF)/$(TOP)/$(TOP).pins.txt $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt $(HANDOFF)/$(SLICE)/$(SLICE).budgets.txt
+  $(HANDOFF)/$(TOP)/$(TOP).pins.txt $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt $(HANDOFF)/$(SLICE)/$(SLICE).budgets.txt \
+  $(HANDOFF_SPARES)
+
+# Spare-cell lists, from the spare check of each routed level
+$(HANDOFF)/$(TOP)/$(TOP).spares.tsv: $(HANDOFF_WORK)/inputs.sha
+	@mkdir -p $(@D) $(HANDOFF_WORK)/$(TOP)
+	$(SPARE_CHECK) --def $(HANDOFF_TOP_FINAL).def --lef $(LEFS) $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef \
+	  --cluster flow/$(TOP_ECO2)/cluster.txt --clusters $(TOP_SPARE_CLUSTERS) --reach-um $(TOP_SPARE_REACH_UM) \
+	  --list $@ > $(HANDOFF_WORK)/$(TOP)/spares.txt
+
+$(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv: $(HANDOFF_WORK)/inputs.sha
+	@mkdir -p $(@D) $(HANDOFF_WORK)/$(SLICE)
+	$(SPARE_CHECK) --def $(HANDOFF_SLICE_FINAL).def --lef $(LEFS) \
+	  --cluster flow/$(SLICE_ECO2)/cluster.txt --clusters $(SLICE_SPARE_CLUSTERS) --reach-um $(SLICE_SPARE_REACH_UM) \
+	  --list $@ > $(HANDOFF_WORK)/$(SLICE)/spares.txt
 
 # Checks of the views against the routed design. Every check runs, and the
 # report is kept only if all pass.
@@ -156,9 +180,9 @@ $(HANDOFF)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_ARCS) $(HANDOFF_SLACKS)
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib $(HANDOFF_WORK)/$(TOP)/arcs_$(corner).txt); \
 	check pins --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(HANDOFF_TOP_FINAL).def --pin-order $(HANDOFF)/$(TOP)/$(TOP).pins.txt \
 	  --covered M4 M5 --supply-layers M8 M9; \
-	check pins --lef $(HANDOFF)/$(SLICE)/$(SLICE).lef --def $(SLICE_FINAL).def --pin-order $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt; \
+	check pins --lef $(HANDOFF)/$(SLICE)/$(SLICE).lef --def $(HANDOFF_SLICE_FINAL).def --pin-order $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt; \
 	check gds --gds $(HANDOFF)/$(TOP)/$(TOP).gds --top $(TOP) --def $(HANDOFF_TOP_FINAL).def --cell $(SLICE); \
-	check gds --gds $(HANDOFF)/$(SLICE)/$(SLICE).gds --top $(SLICE) --def $(SLICE_FINAL).def; \
+	check gds --gds $(HANDOFF)/$(SLICE)/$(SLICE).gds --top $(SLICE) --def $(HANDOFF_SLICE_FINAL).def; \
 	$(foreach level,$(TOP) $(SLICE),check count --netlist $(HANDOFF)/$(level)/$(level).v --module $(level) \
 	  --database $(HANDOFF_WORK)/$(level)/func_SS_project.txt; \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -174,11 +198,12 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF)/check.txt scripts/handoff_manifest.py
 	  --stage '$(TOP)/$(TOP).gds' '$(TOP) finish with the slice GDS merged ($(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))))' \
 	  --stage '$(TOP)/$(TOP).v' '$(TOP) finish ($(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))))' \
 	  --stage '$(TOP)/$(TOP).spef' '$(TOP) finish, extraction ($(patsubst %/,%,$(dir $(HANDOFF_TOP_FINAL))))' \
-	  --stage '$(SLICE)/$(SLICE).gds' '$(SLICE) finish ($(SLICE_DIR)/final)' \
-	  --stage '$(SLICE)/$(SLICE).v' '$(SLICE) finish ($(SLICE_DIR)/final)' \
-	  --stage '$(SLICE)/$(SLICE).spef' '$(SLICE) finish, extraction ($(SLICE_DIR)/final)' \
-	  --stage '$(SLICE)/$(SLICE).lef' '$(SLICE) views, abstract ($(SLICE_DIR)/views)' \
-	  --stage '$(SLICE)/$(SLICE)_*.lib' '$(SLICE) views, timing view ($(SLICE_DIR)/views)' \
+	  --stage '$(SLICE)/$(SLICE).gds' '$(SLICE) finish ($(patsubst %/,%,$(dir $(HANDOFF_SLICE_FINAL))))' \
+	  --stage '$(SLICE)/$(SLICE).v' '$(SLICE) finish ($(patsubst %/,%,$(dir $(HANDOFF_SLICE_FINAL))))' \
+	  --stage '$(SLICE)/$(SLICE).spef' '$(SLICE) finish, extraction ($(patsubst %/,%,$(dir $(HANDOFF_SLICE_FINAL))))' \
+	  --stage '$(SLICE)/$(SLICE).lef' '$(SLICE) views, abstract ($(HANDOFF_SLICE_VIEWS))' \
+	  --stage '$(SLICE)/$(SLICE)_*.lib' '$(SLICE) views, timing view ($(HANDOFF_SLICE_VIEWS))' \
+	  --stage '*/*.spares.tsv' 'hand-off, spare-cell list of the routed level (scripts/spare_check.py)' \
 	  --stage '$(TOP)/$(TOP).lef' 'hand-off, abstract of the routed top (flow/handoff/views.tcl, scripts/handoff_lef.py)' \
 	  --stage '$(TOP)/$(TOP)_*.lib' 'hand-off, timing view of the routed top (flow/handoff/views.tcl)' \
 	  --stage '*/*.sdc' 'hand-off, constraints read on the routed level (flow/handoff/sdc.tcl, scripts/handoff_sdc.py)' \

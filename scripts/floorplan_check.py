@@ -32,6 +32,9 @@ class Check:
         print(f"{name} {value}")
 
 
+TIE_CELL = re.compile(r"TIE(LO|HI)")
+SPARE_INPUTS = {"SDFH": ("CLK", "D", "SE", "SI"), "ICG": ("CLK", "ENA", "SE")}
+
 def statements(section):
     return [part.strip() for part in section.split(";") if part.strip()]
 
@@ -276,8 +279,18 @@ def main():
     for block in pathlib.Path(args.chains).read_text().split("chain ")[1:]:
         lines = block.split("\n")
         chains.append([line.strip().replace("\\", "") for line in lines[1:] if line.strip()])
+    # Spare flops and clock gates have every input on a tie cell's net and
+    # stand off the chains and the scan enable tree
+    tie_nets = {net for net, connections in placed["nets"].items()
+                if any(TIE_CELL.match(placed["components"].get(inst, {}).get("master", ""))
+                       for inst, pin in connections)}
+    spares = {name for name, component in placed["components"].items()
+              if any(component["master"].startswith(kind) and
+                     all(net_of.get((name, pin)) in tie_nets for pin in pins)
+                     for kind, pins in SPARE_INPUTS.items())}
+    check.report("tied_spare_flops_and_gates", len(spares))
     flops = {name for name, component in placed["components"].items()
-             if component["master"].startswith("SDFH")}
+             if component["master"].startswith("SDFH") and name not in spares}
     listed = [flop for chain in chains for flop in chain]
     check.report("scan_chains", len(chains))
     check.report("scan_chain_lengths", f"{min(map(len, chains))}..{max(map(len, chains))}")
@@ -346,9 +359,10 @@ def main():
                 frontier.append(output)
     tree = {net for net, odd in inverted.items() if not odd}
     se_pins = [(inst, "SE") for inst, component in placed["components"].items()
-               if re.match(r"(SDFH|ICG)", component["master"])]
+               if re.match(r"(SDFH|ICG)", component["master"]) and inst not in spares]
     loose = [inst for inst, pin in se_pins if net_of.get((inst, pin)) not in tree]
-    gates = sum(1 for component in placed["components"].values() if component["master"].startswith("ICG"))
+    gates = sum(1 for name, component in placed["components"].items()
+                if component["master"].startswith("ICG") and name not in spares)
     check.report("enable_pins", len(se_pins))
     check.report("clock_gates", gates)
     check.report("enable_tree_nets", len(inverted))

@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--lef", type=pathlib.Path, nargs="*", default=[], help="LEFs of the SRAMs")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--top-layer", default="M7", help="highest routing layer drawn, M6 for a slice")
     parser.add_argument("--max-bytes", type=int, default=400000)
     parser.add_argument("--mark-def", type=pathlib.Path, help="DEF that places the marked cells")
     parser.add_argument("--mark-cells", type=pathlib.Path, help="file of cell names to mark, one a line")
@@ -101,7 +102,8 @@ def main():
         extra = [("marked", MARK[0], 0x000000, 0)]
 
     view.clear_layers()
-    for name, number, colour, dither in LAYERS + [("outline", OUTLINE[0], 0x000000, 1),
+    layers = LAYERS[:[name for name, *_ in LAYERS].index(args.top_layer) + 1]
+    for name, number, colour, dither in layers + [("outline", OUTLINE[0], 0x000000, 1),
                                                    ("SRAM", MACRO[0], 0x2040A0, 0)] + extra:
         if layout.find_layer(number, 0) is None:
             sys.exit(f"layout_picture: {name} ({number}/0) is not in the GDS")

@@ -21,6 +21,7 @@ KIT_MODELS = (
     "empty.v",
 )
 INVERTING = re.compile(r"^(INV|CKINV)")
+TIE_CELL = re.compile(r"^TIE(LO|HI)")
 MAX_LENGTH = 400
 SHIFT_PERIOD_NS = 10.0
 MARGIN = 64
@@ -269,8 +270,25 @@ def trace_all(design, args):
         if fault:
             problems.append(f"chain {index}: {fault}")
 
-    stray = [path for position, (path, cell, kind, pins) in enumerate(design.cells)
-             if "SI" in pins and kind.sequential and position not in owner]
+    # Spare flops have every input on a tie cell's net and stand off the
+    # chains; any other scan flop off a chain is a fault
+    def tied_off(position):
+        path, cell, kind, pins = design.cells[position]
+        inputs = [pin for pin, direction in kind.pins.items() if direction == "input"]
+        for pin in inputs:
+            net = netlist.net(position, pin)
+            drivers = netlist.drivers.get(net, []) if net is not None else []
+            if len(drivers) != 1 or drivers[0][0] != "cell" or not TIE_CELL.match(design.cells[drivers[0][1]][1]):
+                return False
+        return bool(inputs)
+
+    unchained = [position for position, (path, cell, kind, pins) in enumerate(design.cells)
+                 if "SI" in pins and kind.sequential and position not in owner]
+    spares = [position for position in unchained if tied_off(position)]
+    stray = [design.cells[position][0] for position in unchained if position not in spares]
+    if spares:
+        print(f"note: {len(spares)} spare flop(s) with every input tied, off the chains, such as "
+              f"{design.cells[spares[0]][0]}")
     if stray:
         problems.append(f"{len(stray)} scan flop(s) on no chain, such as {stray[0]}")
     plain = [path for path, cell, kind, pins in design.cells
@@ -490,7 +508,8 @@ def check(args):
 # Self-test: a hand-stitched netlist, then the same with one fault each
 
 SELF_TEST_NETLIST = """\
-// Hand-stitched chains: one at the top, two in a partition, on two clocks
+// Hand-stitched chains: one at the top, two in a partition, on two clocks,
+// and a spare flop with every input tied, off the chains
 module part (clk, pclk, scan_en, enable, d, scan_in, scan_out, q);
   input clk;
   input pclk;
@@ -534,7 +553,10 @@ module scan_demo (clk, pclk, rst_n, scan_en, scan_mode, scan_in, scan_out, d_in,
   wire n1;
   wire se;
   wire enable;
+  wire tie;
   BUFx2_ASAP7_75t_R u_se (.Y(se), .A(scan_en));
+  TIELOx1_ASAP7_75t_R spare_tie (.L(tie));
+  SDFHx1_ASAP7_75t_R spare_flop (.D(tie), .SE(tie), .SI(tie), .CLK(tie));
   AND2x2_ASAP7_75t_R u_enable (.Y(enable), .A(d_in), .B(rst_n));
   SDFHx1_ASAP7_75t_R f0 (.QN(n0), .D(d_in), .SE(se), .SI(scan_in[0]), .CLK(clk));
   INVx1_ASAP7_75t_R u_inv (.Y(i0), .A(n0));
@@ -551,10 +573,17 @@ SELF_TEST_FAULTS = {
     "misordered": (".scan_out(scan_out[2:1])", ".scan_out({scan_out[1], scan_out[2]})"),
 }
 
+# Faults that only the trace sees, since every chain still shifts
+SELF_TEST_TRACE_FAULTS = {
+    "unchained": (".SI(tie), .CLK(tie));", ".SI(tie), .CLK(clk));"),
+}
+
 
 def self_test(args):
     results = []
-    for name, fault in [("good", None)] + list(SELF_TEST_FAULTS.items()):
+    cases = [("good", None, False)] + [(name, fault, False) for name, fault in SELF_TEST_FAULTS.items()] \
+        + [(name, fault, True) for name, fault in SELF_TEST_TRACE_FAULTS.items()]
+    for name, fault, trace_only in cases:
         folder = os.path.join(os.path.abspath(args.out), name)
         os.makedirs(folder, exist_ok=True)
         text = SELF_TEST_NETLIST if fault is None else SELF_TEST_NETLIST.replace(*fault)
@@ -571,8 +600,9 @@ def self_test(args):
             code = 1
         with open(os.path.join(folder, "sim.log")) as log:
             shifted = "scan shift: PASS" in log.read()
-        results.append((name, code, (code == 0) == (fault is None) and shifted == (fault is None)))
-    print("self-test (a fault must fail both the trace and the simulation):")
+        shifts = fault is None or trace_only
+        results.append((name, code, (code == 0) == (fault is None) and shifted == shifts))
+    print("self-test (a fault must fail the trace, and the simulation unless every chain still shifts):")
     for name, code, expected in results:
         print(f"  {name:10} exit {code}  {'as expected' if expected else 'NOT AS EXPECTED'}")
     return 0 if all(expected for _, _, expected in results) else 1
@@ -592,7 +622,7 @@ def main():
     parser.add_argument("--models-only", action="store_true",
                         help="write only the list of cell models that the netlist needs, as OUT/models.f")
     parser.add_argument("--self-test", action="store_true",
-                        help="run a hand-stitched netlist and three faulty copies of it")
+                        help="run a hand-stitched netlist and four faulty copies of it")
     args = parser.parse_args()
     if args.self_test:
         return self_test(args)

@@ -123,15 +123,16 @@ FLAT_FINAL ?= $(TOP_FINAL)
 FLAT_CORNERS := SS FF
 FLAT_REPORTS = $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
 FLAT_TOP_SPEF ?= $(FLAT_FINAL).spef
-FLAT_SLICE_SPEF ?= $(SLICE_FINAL).spef
+FLAT_SLICE_FINAL ?= $(SLICE_FINAL)
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_FINAL).spef
 flat_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
-$(FLAT_DIR)/%.txt: $(FLAT_FINAL).odb $(SLICE_FINAL).odb flow/flat/timing.tcl flow/flat/load.tcl $(TOP_SDCS) \
+$(FLAT_DIR)/%.txt: $(FLAT_FINAL).odb $(FLAT_SLICE_FINAL).odb flow/flat/timing.tcl flow/flat/load.tcl $(TOP_SDCS) \
     $(wildcard $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
 	@mkdir -p $(@D)
 	$(call logged,$(FLAT_DIR)/$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_LIBS='$(call flat_libs,$(word 2,$(subst _, ,$*)))' FLAT_SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc \
-	  FLAT_TOP_NETLIST=$(FLAT_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
+	  FLAT_TOP_NETLIST=$(FLAT_FINAL).v FLAT_SLICE_NETLIST=$(FLAT_SLICE_FINAL).v \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_OUT=$(FLAT_DIR) \
 	  $(call pnr_run,flow/flat/timing.tcl))
 
@@ -141,12 +142,12 @@ $(FLAT_DIR)/%.txt: $(FLAT_FINAL).odb $(SLICE_FINAL).odb flow/flat/timing.tcl flo
 # controller's paths into the slices, so it is judged too.
 FLAT_BUDGET_MODES := func bist
 FLAT_BUDGETS = $(foreach mode,$(FLAT_BUDGET_MODES),$(FLAT_DIR)/budget_$(mode)_SS.txt $(FLAT_DIR)/budget_$(mode)_FF.txt)
-$(FLAT_DIR)/budget_%.txt: $(FLAT_FINAL).odb $(SLICE_FINAL).odb flow/flat/budget.tcl flow/flat/load.tcl $(TOP_SDCS) \
+$(FLAT_DIR)/budget_%.txt: $(FLAT_FINAL).odb $(FLAT_SLICE_FINAL).odb flow/flat/budget.tcl flow/flat/load.tcl $(TOP_SDCS) \
     $(wildcard $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
 	@mkdir -p $(@D)
 	$(call logged,$(FLAT_DIR)/budget_$*.log,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_LIBS='$(call flat_libs,$(word 2,$(subst _, ,$*)))' FLAT_SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc \
-	  FLAT_TOP_NETLIST=$(FLAT_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
+	  FLAT_TOP_NETLIST=$(FLAT_FINAL).v FLAT_SLICE_NETLIST=$(FLAT_SLICE_FINAL).v \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_OUT=$(FLAT_DIR) \
 	  $(call pnr_run,flow/flat/budget.tcl))
 
