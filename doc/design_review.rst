@@ -403,3 +403,132 @@ that stays. The other cases are sound, and their rows give the reason.
        specification leaves the read's cycle free within the access, so such
        a design would also meet it. The bench cannot look inside the block.
      - not covered (shown on a modified copy of the RTL in review simulation)
+
+Review of the release 1.2 spare plan
+------------------------------------
+
+The spare plan of release 1.2 (specification, section "Release 1.2: spare
+cells") was reviewed from the change's requirements, the specification and the
+flow alone, by a reader who had no part in it. The reader worked the reach
+against real paths, the tie-offs, the scan and clock of a spare flop or clock
+gate, the project's checks, IR drop and power, the channel holes, and fixes
+that the mix might not build, on the trial layouts of both levels. Four faults
+were found and fixed (V1 to V4); V5 to V10 were gaps in the specification,
+which now states the behaviour; V11 lists what was checked and found sound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The placed-design check of the 1.2 slice fails: its chains hold 6,060
+       of 6,120 flops, and 90 scan enable pins are off the ``scan_en`` tree
+       (the spares). ``make signoff`` would stop there.
+     - high
+     - A flop or clock gate with every input on a tie cell's net counts as a
+       spare and is reported apart; any other flop off a chain, or enable off
+       the tree, still fails.
+     - ``make check-final-slice-eco2`` and ``check-final-top-eco2`` in
+       ``make signoff``
+   * - V2
+     - The scan shift check of the 1.2 netlists finds 60 scan flops on no
+       chain in each slice, and fails.
+     - high
+     - The same rule as V1. Its self-test gains a tied spare flop that passes
+       and a copy with the spare's clock on ``clk`` that fails.
+     - ``make own-final-eco2``; ``scan_shift_check.py --self-test`` in CI
+   * - V3
+     - The first reach derivation took a ``BUFx2`` as the driver and a
+       ``NAND2x1`` as the spare and claimed that a fix fits on every slice
+       path. With the usual x1 drivers a ``NAND2x1`` fix at 19.4 um costs
+       77 ps and an ``AO22x1`` about 100 ps, against the slice's worst slack
+       of 73.9 ps.
+     - medium
+     - Specification: the derivation uses x1 drivers and the worst arc of
+       each spare type, and states how many endpoints have less slack than a
+       fix at full reach costs (0.3% to 1.6% in the slice, 0.2% to 0.3% at
+       the top), and that those take no metal-only fix in the path.
+     - ``make spare-fix-slack`` on the 1.2 layouts
+   * - V4
+     - A channel cluster's hole took rows of the south strip under the
+       channel's edge, so it got seven taps for five rows, three side by side,
+       and a second hole was 4.9 um wide against the 8 um planned.
+     - low
+     - Only the blockage's own rows are opened, and the hole is centred on the
+       site and clipped to the blockage. A seed within the site reach of an
+       earlier one is dropped, which also moved the top's clusters so that
+       one cluster stands in a channel, with one tap for each of its seven
+       rows.
+     - ``make spares-top`` (figures of the stage), sign-off check
+       ``placement`` of ``mfa_top_eco2``
+   * - V5
+     - A spare clock gate takes 65 ps at SS and 28 ps at FF with eight flops
+       behind it, not the 30 ps first stated, and 28 ps is more than the
+       slice's hold margin of 13 ps at FF. The flow sized every clock gate of
+       the design up, so none is an ``ICGx1``.
+     - medium
+     - Specification: the delay against load, a few flops at most behind a
+       spare gate, and setup and hold timed again.
+     - none; it concerns a later ECO
+   * - V6
+     - ``SDFHx1`` has only ``QN``, and every flop of the design resets
+       synchronously, so the first flop recipe could not build a state bit as
+       written. A flop left off the chains makes its fanout unknown in capture,
+       and a stitched flop must join a chain of its own clock domain.
+     - medium
+     - Specification: the recipe gives the inverter or complement at ``D``,
+       ``NAND2x1`` of reset and data, half a cluster for a bit with reset and
+       enable, and the scan rules.
+     - none; it concerns a later ECO
+   * - V7
+     - The reach counts one spare of each type. A fix that needs three flops
+       or two ``AO22x1`` finds them beyond the reach for 6% to 8% of the
+       slice's cells and 17% to 20% of the top's, and up to 117 um away at the
+       top's centre crossing.
+     - low
+     - Specification: the distances to the second spare of a type and the
+       third flop are stated, with the cell mappings that save spares (mux,
+       AND2, OR2 and inverters from ``AO22x1``, ``NAND2x1`` and ``NOR2x1``).
+     - the run record of release 1.2 (a probe on the 1.2 layouts)
+   * - V8
+     - The top's worst paths (``free*_ready`` into the output merge's lanes,
+       16.6 ps) cannot take a spare gate, and a "stronger spare or resized
+       driver" is no metal-only fix.
+     - low
+     - Specification: those paths take no metal-only logic fix in the path,
+       and a fix there has to act earlier in the cycle.
+     - ``make spare-fix-slack``
+   * - V9
+     - The BIST controller's and the register file's seeds stood 3.2 um apart,
+       so two clusters stood together, and the update loop's seed is in the
+       middle of the slice, not by the west SRAMs.
+     - low
+     - Close seeds are merged (see V4), and the specification says where the
+       seeds fall.
+     - ``make spares-top`` (four seeds at the top)
+   * - V10
+     - The specification and the interface said that every clock gate takes
+       its test enable from ``scan_en``, that each slice holds 6,060 flops and
+       that a scan shift loads every register; the spares make these untrue.
+       Two figures of the first derivation were off (25 x 1.67 is 42 ps, and
+       the top's rerouted-net goal was below 1.5 times its estimate).
+     - low
+     - Both documents name the spares as the exception; the derivation is
+       rewritten (V3) and the goal set from the new trial.
+     - none
+   * - V11
+     - Checked and sound: 14 and 15 spares and two ``TIELOx1`` a cluster;
+       480 and 1,061 cells (1.78% and 1.49%); every spare input tied and every
+       output open, tie nets at most 7.2 um; reach 19.4 and 24.2 um within 20
+       and 25; no start cell moved, resized or removed and no existing net
+       reconnected; chains and clock tree unchanged; the 1.2 slice's LEF equal
+       to 1.0's; a clock gate with its clock low holds its output low; the
+       spares' leakage of a few nanowatts a cluster; new fill in the holes and
+       the rails across them.
+     - sound
+     - ``make check-spares-slice`` and ``check-spares-top``, sign-off checks
+       ``frozen``, ``equiv``, ``structure``, ``power`` and ``ir``

@@ -11,15 +11,18 @@ tester. Both levels are signed off at SS, TT and FF in the modes ``func``,
 the interface specification, and this page gives what the chip needs around
 that.
 
-These notes describe release 1.1, which adds the read-only register
-``UCAST_CREDITS`` (0x01C) and moves the ``ID`` revision to 02. It went in as
-an ECO on the routed top of release 1.0, so the outline, ports, pins, pin
-order, the clock tree and the M8 and M9 supply mesh are those of release 1.0,
-and a chip floorplanned around release 1.0 takes release 1.1 unchanged. Its
-hand-off views (``make handoff``) come from the ECO's database, and the figures
-below are from its clean run (record ``eco1_ucast_credits``) unless a section
-names release 1.0. While bring-up software looks for a stopped unicast lane,
-``UCAST_CREDITS`` shows each lane's credit count as the block holds it.
+These notes describe release 1.2, which adds clusters of spare cells to both
+levels so that a later fix can go in as a metal-only ECO. Its function is
+release 1.1's, which added the read-only register ``UCAST_CREDITS`` (0x01C)
+and moved the ``ID`` revision to 02 as an ECO on the routed top of release
+1.0. Both changes kept the outline, ports, pins, pin order, the clock tree and
+the M8 and M9 supply mesh of release 1.0, so a chip floorplanned around
+release 1.0 takes release 1.2 unchanged. The hand-off views (``make
+handoff``) come from the spare ECOs' databases, and the figures below are
+from the clean run of release 1.2 (record ``eco2_spare_cells``) unless a
+section names an earlier release. While bring-up software looks for a stopped
+unicast lane, ``UCAST_CREDITS`` shows each lane's credit count as the block
+holds it.
 
 Instantiation
 -------------
@@ -677,6 +680,10 @@ one.
        flat timing of the release layout every slice pin is inside its
        budgets, the closest (the early figure of the arrival inputs) by
        19.0 ps (record ``clean_rebuild``).
+   * - spare-cell list (``mfa_top.spares.tsv``, ``mfa_slice.spares.tsv``)
+     - ``mfa_top``, ``mfa_slice``
+     - planning a metal-only ECO: every spare and tie cell with its cell,
+       place, orientation, centre, tie net and cluster (see Spare cells)
    * - check report
      - all
      - the checks of the views against the routed design
@@ -703,6 +710,53 @@ Their paths end inside the slices, where the slice's view and its netlist can
 differ more, and on an earlier layout the ``scan_mode`` arcs differed by
 19.3 ps at SS. A chip that needs these arcs should take them from flat
 timing.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, placed so that every standard cell
+of the level lies within 20 um (slice) or 25 um (top) of a spare of each type.
+A cluster holds two ``SDFHx1`` scan flops, an ``ICGx1`` clock gate,
+``INVx1``, ``INVx3``, ``BUFx2`` (two at the top), ``BUFx4``, ``NAND2x1``,
+``NOR2x1``, ``XOR2x1``, ``XNOR2x1``, ``AOI21x1``, ``OAI21x1`` and
+``AO22x1``, all RVT, with every input tied low through one of the cluster's
+two ``TIELOx1`` cells and every output open. The slice has 30 clusters and
+the top 62, one of them in a channel with its own taps. The specification's
+section "Release 1.2: spare cells" gives the mix, the reach and how far a fix
+can reach at SS.
+
+Each level's spare-cell list in the hand-off has one line per cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``
+     - ``spare_cNN_TYPE_I`` for a spare, ``spare_cNN_tie_J`` for a tie cell
+   * - ``cell``
+     - the library cell
+   * - ``x_um``, ``y_um``, ``orient``
+     - the placed origin and orientation, in the level's coordinates
+   * - ``centre_x_um``, ``centre_y_um``
+     - the cell's centre, from which the reach is measured
+   * - ``tie_nets``
+     - the nets on the spare's inputs (``spare_cNN_tie_J_low``), or ``-``
+   * - ``cluster``
+     - the cluster number
+
+A slice's list is in the slice's own coordinates; a slice cell's place in the
+chip follows from the instance's placement in the top's DEF. To plan a fix,
+take the spares of the types that it needs nearest to the cells that it
+touches, then in the ECO disconnect each used input from its tie net,
+connect the spare's pins to the fix's nets, and route only those nets. The
+tie cells and the unused spares stay, so the base layers do not change. The
+specification gives what a fix must do with a spare flop or clock gate: its
+clock pin joins a leaf net of its domain's tree, and hold is timed again; for
+scan the flop either stays off the chains or is stitched into a chain of its
+domain, which makes that chain one longer and inverts it once more, so the
+chain list and the test patterns change. The project's sign-off of such a fix
+keeps the base layers with the frozen check's ``base_layers``.
 
 Estimates and unchecked items
 -----------------------------

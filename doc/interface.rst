@@ -152,7 +152,8 @@ given under `Pin order`_.
      - in
      - 1
      - west
-     - scan shift enable; also the test enable of every clock gate
+     - scan shift enable; also the test enable of every clock gate in use (the
+       spare clock gates of release 1.2 have theirs tied low)
    * - ``scan_mode``
      - in
      - 1
@@ -730,7 +731,8 @@ transfer in progress when ``rst_n`` is asserted ends with ``apb_pslverr``,
 unless its acknowledge had already crossed into ``apb_pclk`` (a window of about
 three ``apb_pclk`` cycles), in which case it completes normally. ``CTRL.drain``
 is a plain read-write bit; software clears it once ``STATUS.idle`` reads 1.
-A scan shift (``scan_en`` high) loads every register with test data, so the
+A scan shift (``scan_en`` high) loads every register on a chain (all but the
+unused spare flops of release 1.2) with test data, so the
 block's state, the lane credit counts in ``UCAST_CREDITS`` among it, is defined
 again only after an ``rst_n`` that follows the last shift.
 

@@ -393,10 +393,11 @@ it unchanged to the write-data pin, so the one-cycle update loop holds exactly
 one test gate. In ``scan_mode`` the read-data gate delivers scan stand-in flops
 that also observe the write data.
 
-Every flop is a mux-D scan flop, apart from the reset synchronizers. Chains are
+Every flop is a mux-D scan flop, apart from the reset synchronizers and, from
+release 1.2, the tied-off spare flops (section "Release 1.2: spare cells"). Chains are
 stitched by placement inside each instance: 16 chains in each slice and 36 at
 the top, none over 400 flops, one clock domain per chain. Clock gates take their
-test enable from ``scan_en``. The top's ports ``scan_in[163:0]`` and
+test enable from ``scan_en``, apart from the spare clock gates of release 1.2. The top's ports ``scan_in[163:0]`` and
 ``scan_out[163:0]`` hold the top's 36 chains in bits 35:0 and chain ``i`` of
 slice ``s`` in bit ``36 + 16s + i``.
 
@@ -404,7 +405,8 @@ The plan counted about 6,000 flops at the top, for the staging alone. The
 synthesized top holds 12,937: staging 6,144, output merge about 3,500, column
 control 768 and the rest about 1,700. At 400 flops a chain that needs at least
 33 chains, so the top has 36 (about 360 flops each), with the apb_pclk flops on
-a chain of their own. Each slice holds 6,060 flops in 16 chains of 378 or 379.
+a chain of their own. Each slice holds 6,060 flops in 16 chains of 378 or 379,
+and from release 1.2 also 60 spare flops off the chains.
 
 The reset synchronizers' test bypass, and the scan-mode bypass of the top's
 reset pipeline, are built from kit cells (``mfa_scan_bypass``), so that
@@ -553,6 +555,236 @@ which the make flow applies to a copy of the frozen sources, and the release
      - ``mfa_registers``
      - The read data and the error of the register file are the only
        registers whose inputs change.
+
+Release 1.2: spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds clusters of spare cells to both levels, so that a later fix
+to the function can go in as a metal-only ECO that keeps every base layer. The
+function is release 1.1's and the testbench is unchanged. The spares go in as
+base-layer ECOs on the routed databases: the slice's on the routed 1.0 slice,
+the top's on the routed 1.1 top, which then reads the 1.2 slice's views. No
+start cell moves or changes size, and only the nets that the router moves
+aside for the tie nets are routed again.
+
+Each cluster holds the same spares. The mix follows the level's own netlist,
+in which flops, inverters and buffers make up half of the cells and the rest is
+mostly two-input gates and AND-OR cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Slice
+     - Top
+     - Reason
+   * - ``SDFHx1`` scan flop
+     - 2
+     - 2
+     - 22% of the slice's cells and 18% of the top's are scan flops, and a
+       fix often adds a pipeline stage or a state bit.
+   * - ``ICGx1`` clock gate
+     - 1
+     - 1
+     - The clock gate that the RTL instantiates, for a fix that gates a new
+       register group.
+   * - ``INVx1``, ``INVx3``
+     - 1 each
+     - 1 each
+     - Inverters at two strengths (18% and 21% of the cells). An inverter on
+       its tie-low input also gives a constant one.
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - 2 and 1
+     - Buffers at two strengths. The top is a third buffers, mostly
+       ``BUFx2`` from repair, so it keeps a second one.
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 1 each
+     - The basic two-input gates, from which AND and OR follow with an
+       inverter.
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 1 each
+     - AND-OR and OR-AND cells are a quarter of the slice's cells.
+   * - ``AO22x1``
+     - 1
+     - 1
+     - The library has no two-input mux; ``AO22x1`` with an inverter on the
+       select is one.
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 1 each
+     - Parity, compare and count fixes.
+   * - ``TIELOx1`` (ties)
+     - 2
+     - 2
+     - Each ties at most 17 spare inputs low.
+
+All cells are RVT, as 98% of the slice and most of the top are. A cluster
+has 14 spares (15 at the top) and 33 inputs (34), so two tie cells.
+
+Reach
+^^^^^
+
+The reach figure says how far a fix may have to go for a spare: every placed
+standard cell of the level lies within that Manhattan distance of a spare of
+every type. It follows from the wire that a one-gate fix can afford at SS. A
+fix that puts a spare gate into a path adds the gate and a detour of about
+twice the reach, out to the spare and back. The usual drivers are x1 cells
+(a flop's ``QN`` adds 1.26 ps per micron of wire at SS), and the spare is an
+x1 gate (1.12 ps/um, from 6.4 ps/fF and 0.173 fF/um), so the detour costs
+2.4 ps per micron of reach. The gate's worst arc at 20 ps and 3 fF is 35 ps
+for ``NAND2x1`` (as for ``NOR2x1``, ``AOI21x1`` and ``OAI21x1``), 47 ps for
+``XOR2x1`` and 56 ps for ``AO22x1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Fix at full reach, SS
+     - Endpoints with less setup slack
+   * - ``mfa_slice``
+     - 20 um
+     - 83 ps (NAND2), 95 ps (XOR2), 104 ps (AO22)
+     - 62, 244 and 294 of 18,184 (0.3%, 1.3%, 1.6%)
+   * - ``mfa_top``
+     - 25 um
+     - 95, 107 and 116 ps
+     - 90, 121 and 139 of 40,783 (0.2%, 0.3%, 0.3%)
+
+The endpoints are the timed register inputs and outputs of each level's 1.2
+layout at SS, extracted, in ``func`` (``make spare-fix-slack``). So a
+one-gate fix with the farthest spare fits on all but 1.6% of the slice's
+endpoints and 0.3% of the top's, and most fixes find a spare much nearer.
+The paths with less slack than that (the slice's frame and free data outputs,
+whose worst has 73.9 ps, and at the top the ``free*_ready`` paths into the
+output merge's lanes, whose worst has 16.6 ps) take no metal-only logic fix
+in the path. The cluster has no logic spare stronger than x1, and resizing a
+driver is a base-layer change. A fix there has to act earlier in the cycle,
+for example on a register's input. The top's reach is larger than the
+slice's, since its standard cells stand in long strips and channels: at
+20 um the top would take 107 clusters, 2.6% of its cells, and its paths have
+more slack to spare.
+
+Placement
+^^^^^^^^^
+
+Clusters are placed from the floorplan by query. One cluster goes to each
+unit that a fix would most likely touch, at that unit's register nearest to
+the centroid of its registers (the registers keep their RTL names):
+
+* slice: the update loop (``u_bitmap``), the splitter
+  (``u_handoff.u_splitter``), the packer (``u_packer``), the reference-count
+  engine (``u_handoff.u_refcount``) and the output FIFO
+  (``u_handoff.u_output``);
+* top: the output merge (``u_output_merge``), the dispatcher
+  (``u_dispatcher``), the eligibility broadcast (``u_elig_broadcast``), the
+  BIST controller (``u_bist_controller``) and the register file
+  (``u_registers``).
+
+A seed within the site reach of an earlier one is dropped, since one cluster
+serves both units. The BIST controller and the register file stand together
+in the south strip's corner under the west strip (3.2 um apart), so the top
+has four seeds. The update loop's registers spread over the middle of the
+slice, so its seed stands there rather than by the west SRAMs.
+
+Further sites are then added one at a time where a site would bring the most
+standard cells still out of reach within 2.5 um less than the reach figure.
+A site must stand on free rows: within 3 um of it, runs of fill at least as
+wide as the flop must add up to one and a half times the cluster's area, so
+that the legalizer keeps the cluster close. The legalizer then places the
+spares with every other cell held. Where a cell is still out of reach of
+some type after that, a further cluster goes next to it, and the search is
+repeated until none is. At the top, the few cells in the channels (such as
+the repeaters at the centre crossing) can only be reached from inside a
+channel, and a site is put there only for cells that no open row reaches. It
+cuts a hole of up to 8 um, centred on the site, into the channel's placement
+blockage, over the blockage's rows within 0.8 um of the site, and takes a
+tap for each of the hole's rows, since the channels have no taps of their
+own. The fill that a cluster displaces is put back around it
+under its own names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Tie and tap cells
+     - Share of placed cells
+     - Reach achieved
+   * - ``mfa_slice``
+     - 30
+     - 420
+     - 60
+     - 1.78%
+     - 19.4 um (of 20)
+   * - ``mfa_top``
+     - 62
+     - 930
+     - 124 ties and 7 taps
+     - 1.49%
+     - 24.2 um (of 25)
+
+The shares count spares and ties against the level's 27,020 and 71,013
+placed standard cells before the ECO (taps and fill left out).
+
+A fix that needs several spares of one type may have to reach a second
+cluster. Every slice cell has two spares of each type within 35 um and three
+flops within 31 um. At the top, 17% to 20% of the cells are more than 25 um
+from their second spare of a type, and the cells at the centre crossing up to
+117 um, since one cluster stands there.
+
+Tie-offs and test
+^^^^^^^^^^^^^^^^^
+
+Every spare input, clock pins included, is tied low through a ``TIELOx1`` of
+its own cluster, so no input floats or sits on a supply rail, and every
+spare output stays open. The spare flops therefore have clock, data, scan
+input and scan enable low, and the spare clock gate has its clock, enable and
+test enable low, which holds its output low. The spares are on no scan chain
+and off the clock tree, so the 164 chains and the tree's sinks are those of
+release 1.1. The chain checks of the project take a flop or clock gate whose
+every input is on a tie cell's net as a spare and pass it; any other flop off
+a chain, or scan enable off the ``scan_en`` tree, still fails them. The
+spares draw only leakage, a few nanowatts a cluster.
+
+A metal-only ECO builds its fix from the cluster as follows.
+
+* A gate: its inputs leave the tie net and join the fix's nets, and its
+  output joins the load. Inputs that the fix does not use stay tied. A 2:1
+  mux is ``AO22x1`` with ``INVx1`` on the select. ``AO22x1`` also gives an
+  AND2 (one pair, the other tied) or an OR2 (each pair joined), and
+  ``NAND2x1`` or ``NOR2x1`` with both inputs joined gives an inverter. A
+  wide gate takes several levels (an AND5 takes three, about 115 ps at SS).
+* A flop: ``SDFHx1`` has only ``QN``, so a stage that must not invert takes
+  an inverter or the complement at ``D``. The design's flops all reset
+  synchronously, so a new state bit takes ``NAND2x1`` of the reset and the
+  data at ``D``, which gives ``QN`` as their AND. A bit with reset and enable
+  takes a flop, ``NAND2x1``, ``AO22x1`` and an inverter, about half a
+  cluster. ``CLK`` leaves the tie net and joins the leaf net of the nearest
+  clock buffer of the tree of its domain, so the flop becomes a new sink with
+  that leaf's arrival. Hold from and to it must be timed again, since its
+  neighbours were balanced without it.
+* Scan of a used flop: either it stays off the chains (``SE`` and ``SI`` stay
+  tied and it captures in every mode), and then the logic that it feeds
+  reads unknown in capture for pattern generation, or ``SE`` joins
+  ``scan_en`` and the flop is stitched into a nearby chain of its own clock
+  domain (at the top, chain 0 shifts on ``apb_pclk``): ``SI`` from the
+  preceding flop's ``QN`` and its own ``QN`` to the next flop's ``SI``. The
+  chain is then one longer and inverts once more, so the chain list of the
+  hand-off and the test patterns must be updated.
+* A clock gate: ``CLK`` joins a leaf net of the tree, ``SE`` joins
+  ``scan_en`` so that the gate is open in shift, and ``ENA`` takes the fix's
+  enable. The registers behind ``GCLK`` form a new gated branch, later than
+  their old leaf by the gate's delay, which grows with its load: 39 ps at
+  2 fF, 65 ps at 6 fF (eight flops and 15 um of wire) and 91 ps at 10 fF at
+  SS, and 28 ps at 6 fF at FF, more than the slice's hold margin of 13 ps.
+  So a spare gate drives a few flops at most, and setup and hold into and
+  out of them are timed again. The design's own gates were sized up by the
+  flow, so none of them is an ``ICGx1`` any more.
 
 Slice port budgets
 ------------------

@@ -130,8 +130,7 @@ own-final-eco2: $(TOP_ECO2_FINAL).gds
 	$(MAKE) own-final OWN_TOP=$(TOP_ECO2_FINAL).v OWN_SLICE=$(SLICE_ECO2_FINAL).v OWN_DESIGN=$(ECO1_SRC)/design.json \
 	  OWN_XCHECK=$(ECO1_SRC)/tests/xcheck/xcheck_tb.sv OWN_DIR=$(TOP_ECO2_DIR)
 
-# The routed 1.2 top from its merged GDS, with the spares of both levels in
-# black
+# The routed 1.2 top from its merged GDS, with the top's spares in black
 runs/$(TOP_ECO2)_layout.png: $(TOP_ECO2_FINAL).gds scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(TOP_ECO2_FINAL).gds --lef $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) \
 	  --mark-def $(TOP_ECO2_FINAL).def --mark-cells $(TOP_ECO2_DIR)/spares/added.txt --out $@
@@ -139,3 +138,24 @@ runs/$(TOP_ECO2)_layout.png: $(TOP_ECO2_FINAL).gds scripts/layout_picture.py
 picture-final-eco2: runs/$(SLICE_ECO2)_layout.png runs/$(TOP_ECO2)_layout.png
 
 top-eco2-all: $(TOP_ECO2_FINAL).gds check-spares-top check-final-top-eco2 flat-timing-eco2 port-budgets-eco2
+
+# Setup slack at SS against the cost of a one-gate fix with a spare at the
+# reach: the gate's worst arc at 20 ps and 3 fF (NAND2x1 35 ps, XOR2x1 47,
+# AO22x1 56) and a detour of twice the reach, driven out by an x1 cell and
+# back by the x1 spare (1.26 and 1.12 ps/um)
+SLICE_SPARE_FIX_COSTS := NAND2 83 XOR2 95 AO22 104
+TOP_SPARE_FIX_COSTS := NAND2 95 XOR2 107 AO22 116
+$(SLICE_ECO2_DIR)/final/fix_slack.txt: $(SLICE_ECO2_FINAL).odb flow/lib/fix_slack.tcl
+	$(call logged,$(SLICE_ECO2_DIR)/final/fix_slack.log,$(SLICE_ENV) FLOW_FIX_DB=$(SLICE_ECO2_FINAL).odb \
+	  FLOW_FIX_SPEF=$(SLICE_ECO2_FINAL).spef FLOW_FIX_COSTS='$(SLICE_SPARE_FIX_COSTS)' FLOW_FIX_OUT=$@ \
+	  $(call pnr_run,flow/lib/fix_slack.tcl))
+	@cat $@
+
+$(TOP_ECO2_DIR)/final/fix_slack.txt: $(TOP_ECO2_FINAL).odb flow/lib/fix_slack.tcl
+	$(call logged,$(TOP_ECO2_DIR)/final/fix_slack.log,$(TOP_ECO2_ENV) FLOW_FIX_DB=$(TOP_ECO2_FINAL).odb \
+	  FLOW_FIX_SPEF=$(TOP_ECO2_FINAL).spef FLOW_FIX_COSTS='$(TOP_SPARE_FIX_COSTS)' FLOW_FIX_OUT=$@ \
+	  $(call pnr_run,flow/lib/fix_slack.tcl))
+	@cat $@
+
+spare-fix-slack: $(SLICE_ECO2_DIR)/final/fix_slack.txt $(TOP_ECO2_DIR)/final/fix_slack.txt
+.PHONY: spare-fix-slack
