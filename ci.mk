@@ -119,23 +119,25 @@ own-final:
 # ECO on it; then side by side the sign-off runs of both slices and the top's
 # builds (the routed 1.0 top, the 1.1 ECO on it and the 1.2 spare ECO on that,
 # each with flat timing, port budgets, the placed-design check and the own
-# netlist checks); then the sign-off command on the 1.1 and 1.2 tops, which
-# need their slice's passing run, and the hand-off views of release 1.2. The
-# command writes the record only in a run of its own, so a release is a second
-# call with SIGNOFF_FLAGS=--release. Release 1.0's top keeps its own target,
-# signoff-mfa_top.
+# netlist checks); then the sign-off command on the 1.2 top, which needs the
+# 1.2 slice's passing run, and the hand-off views of release 1.2. The command
+# writes the record only in a run of its own, so a release is a second call
+# with SIGNOFF_FLAGS=--release. signoff-earlier then signs off the tops of
+# releases 1.1 and 1.0 on their own targets. A top's run takes up to half of
+# the machine's memory, and one of two top runs started side by side was
+# killed, so top runs go one at a time.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS_mfa_slice ?= 4
 SIGNOFF_JOBS_mfa_slice_eco2 ?= 4
 SIGNOFF_JOBS_mfa_top ?= 6
 SIGNOFF_JOBS_mfa_top_eco1 ?= 6
 SIGNOFF_JOBS_mfa_top_eco2 ?= 6
-.PHONY: signoff-builds
+.PHONY: signoff-builds signoff-earlier
 signoff:
 	$(MAKE) slice-all
 	$(MAKE) slice-eco2-all
 	$(MAKE) -j3 signoff-mfa_slice signoff-mfa_slice_eco2 signoff-builds
-	$(MAKE) -j2 signoff-mfa_top_eco2 signoff-mfa_top_eco1
+	$(MAKE) signoff-mfa_top_eco2
 	$(MAKE) handoff
 
 signoff-builds:
@@ -145,7 +147,11 @@ signoff-builds:
 	$(MAKE) eco1-all
 	$(MAKE) own-final-eco1 check-final-eco1
 	$(MAKE) top-eco2-all
-	$(MAKE) own-final-eco2 picture-final-eco2
+	$(MAKE) own-final-eco2 picture-final-eco2 spare-fix-slack
+
+signoff-earlier:
+	$(MAKE) signoff-mfa_top_eco1
+	$(MAKE) signoff-mfa_top
 
 # The sign-off command on one level; its verdict is the last line of
 # build/signoff/LEVEL.txt. The slice goes first, because the top's levels
