@@ -23,8 +23,8 @@ gds = "build/mfa_top_eco2/final/mfa_top_eco2.gds"
 start = "build/mfa_top_eco1/final/mfa_top_eco1.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M8", "M9"]
-except = ["spare_*", "tap_spare_*"]
-reason = "spare_cNN_* are the spare cells and tie cells of the clusters that release 1.2 adds, and tap_spare_cNN_* the taps of a cluster that stands in a channel; they drive nothing, and the spare flops are off the chains and the clock tree"
+except = ["spare_*"]
+reason = "spare_cNN_* are the spare cells and tie cells of the clusters that release 1.2 adds; they drive nothing, and the spare flops are off the chains and the clock tree"
 
 # Targets on the frozen figures, estimated from the specification's spare
 # plan and a trial of the ECO stage before the sign-off runs: 62 clusters of
