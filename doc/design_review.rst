@@ -509,7 +509,8 @@ which now states the behaviour; V11 lists what was checked and found sound.
      - low
      - Close seeds are merged (see V4), and the specification says where the
        seeds fall.
-     - ``make spares-top`` (four seeds at the top)
+     - ``make spares-top`` (three seeds at the top: the eligibility
+       broadcast's is within reach of the dispatcher's too)
    * - V10
      - The specification and the interface said that every clock gate takes
        its test enable from ``scan_en``, that each slice holds 6,060 flops and
@@ -530,5 +531,6 @@ which now states the behaviour; V11 lists what was checked and found sound.
        spares' leakage of a few nanowatts a cluster; new fill in the holes and
        the rails across them.
      - sound
+     - none
      - ``make check-spares-slice`` and ``check-spares-top``, sign-off checks
        ``frozen``, ``equiv``, ``structure``, ``power`` and ``ir``

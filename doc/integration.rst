@@ -677,9 +677,9 @@ one.
    * - port budgets
      - ``mfa_slice``
      - the slice pins' budgets as numbers, for flat timing of the chip. In
-       flat timing of the release layout every slice pin is inside its
-       budgets, the closest (the early figure of the arrival inputs) by
-       19.0 ps (record ``clean_rebuild``).
+       flat timing of the release 1.2 layout every slice pin is inside its
+       budgets in ``func`` and ``bist``, the closest (the early figure of the
+       arrival inputs) by 19.1 ps (record ``eco2_spare_cells``).
    * - spare-cell list (``mfa_top.spares.tsv``, ``mfa_slice.spares.tsv``)
      - ``mfa_top``, ``mfa_slice``
      - planning a metal-only ECO: every spare and tie cell with its cell,

@@ -1,6 +1,135 @@
 Lydney-MFA release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds clusters of spare cells to both levels, so that a later fix
+can go in as a metal-only ECO that keeps every base layer. The function, the
+registers and the ports are release 1.1's, and so is the testbench. Each
+cluster holds two scan flops, a clock gate, inverters and buffers at two
+strengths, NAND2, NOR2, XOR2, XNOR2, AOI21, OAI21 and AO22 (the library's
+nearest to a mux), with every input tied low through the cluster's two tie
+cells and every output open. The slice holds 30 clusters (480 cells, 1.78% of
+its placed cells) and the top 62 (1,061 cells with the taps of one cluster in
+a channel, 1.49%). Every standard cell lies within 20 um (slice) or 25 um
+(top) of a spare of each type, and the specification gives how far a fix can
+reach at SS and how a metal-only ECO uses a spare flop or clock gate. The
+hand-off carries a list of the spare cells of each level.
+
+The spares went in as base-layer ECOs: on the routed 1.0 slice and on the
+routed 1.1 top, which reads the 1.2 slice's views. The clusters were placed by
+query (a cluster at the units that a fix would most likely touch, then sites
+on free rows that bring the most cells within reach), legalized with every
+start cell held, and their tie nets routed incrementally. No start cell moved
+or changed size, and the fill that a cluster displaced went back around it
+under its own names. The spare flops are on no chain and off the clock tree,
+so the scan chains and the tree's sinks are those of release 1.1. Releases
+1.0 and 1.1 stay buildable, with their own sign-off targets and
+``HANDOFF_RELEASE=1.0`` or ``1.1``.
+
+Release 1.2 was built by one uninterrupted ``make signoff`` of commit c8a06e7
+from an empty build folder (record ``eco2_spare_cells``): the slice and the
+1.0 top from RTL to GDS, the 1.1 ECO, then the spare ECOs of both levels.
+Flat timing of the 1.2 chip meets in every mode, every slice pin holds its
+port budget in ``func`` and ``bist``, and the spare checks, the placed-design
+checks and the project's own netlist checks pass on the 1.2 layouts. The
+sign-off command ended in SIGNOFF PASS on ``mfa_slice_eco2`` (29 passed) and
+``mfa_top_eco2`` (30 passed), whose ``frozen`` checks hold the ports,
+pins, pin order, outline, placement, clock tree, logic and the M8 and M9
+layers of the routed 1.0 slice and 1.1 top, apart from the spare and tie
+cells, and meet their goals. ``make handoff`` built the 1.2 views with the
+spare-cell lists, and their checks pass. ``signoff run --release`` then passed on
+``mfa_slice_eco2`` (30 passed); the top's release run was still running when
+these notes were written. The tops of releases 1.1 and 1.0 passed their own
+configurations (30 and 29 passed) on the build of the first clean run of the
+same commit, which made the same layouts.
+
+The plan was reviewed from the change's requirements, the specification and
+the flow alone (design review, section "Review of the release 1.2 spare
+plan", V1 to V11). Its faults (the chain checks that would have failed on the
+spares, a reach derivation that assumed a strong driver, the channel holes'
+extra taps) are fixed, and its gaps in the specification are closed.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from the clean run of commit c8a06e7 (record
+``eco2_spare_cells``). Where the earlier release's differs, it is given after
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - arrivals and copies a cycle, eligibility change to first copy, March
+       C- on all 32 macros
+     - as release 1.0
+     - 2.00 and 4.00, 8 cycles, 5,129 cycles (unchanged)
+   * - spare clusters and cells, share of the level's placed cells
+     - near 1 to 2%
+     - slice 30 and 480 (1.78%), top 62 and 1,061 with 7 taps (1.49%)
+   * - reach from every standard cell to a spare of each type
+     - 20 um slice, 25 um top
+     - 19.4 um and 24.2 um
+   * - cells added, removed, moved and resized; nets rerouted
+     - goals: slice 480, 0, 0, 0 and 250; top 1,061, 0, 0, 0 and 1,300
+     - slice 480, 0, 0, 0 and 171; top 1,054 (taps not counted), 0, 0, 0 and 852
+   * - slice setup and hold, every mode and corner
+     - 0 ps
+     - +103.9 ps, +12.5 ps (1.0: +103.7 ps, +12.5 ps)
+   * - top setup and hold by the slice views
+     - 0 ps
+     - +19.6 ps, +10.6 ps (1.1: +19.4 ps, +10.6 ps)
+   * - flat setup and hold of the chip
+     - 0 ps
+     - +40.4 ps (func SS), +9.2 ps (func FF) (1.1: +40.6 ps, +9.2 ps)
+   * - clock pin slew in flat timing
+     - at most 320 ps
+     - 117.0 ps at SS, 106.2 ps at FF (unchanged)
+   * - slice port budgets in flat timing, func and bist at SS and FF
+     - every pin inside
+     - every pin inside, the closest group (arrival inputs, early) by 19.1 ps
+   * - bench runs, reset check and scan shift on the final netlists
+     - 12 of 12, 0 unknown, 164 of 164
+     - 12 of 12, 0 in 3,000 cycles, 164 of 164 (604 tied spare flops off
+       the chains)
+   * - static IR drop, power on the workload
+     - 0.5% slice, 2.5% top
+     - 0.17% and 1.97%, 154.6 mW (unchanged; the spares add leakage only)
+   * - cell area
+     - 
+     - slice 4,398.6 um2 (1.0: 4,330.8), top 10,157.7 um2 (1.1: 10,013.1)
+   * - top cells
+     - at most 82,000
+     - 40,754 counted by sign-off, 72,067 placed (1.1: 71,013)
+   * - SLVT share
+     - at most 35%
+     - slice 0.2%, top 3.9% (1.1: 4.0%)
+   * - mutants caught (all, control), coverage
+     - 26 of 30, 14 of 20, 90%
+     - top 28 and 20, 99.2% and 98.6%; slice 27 and 19, 98.7% and 98.9%
+   * - bench time of the twelve runs (``rtl_simulation_s``)
+     - at most 40 s
+     - 34.0 s (385,157 cycles, as 1.1)
+
+Known limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 stand. In addition:
+
+* A one-gate fix with the farthest spare does not fit on the paths with the
+  least setup slack: 1.6% of the slice's endpoints and 0.3% of the top's
+  for an ``AO22x1`` at full reach, among them the top's ``free*_ready`` paths
+  (16.6 ps). The cluster has no logic spare stronger than x1.
+* A fix that needs several spares of one type may have to reach a second
+  cluster: at the top 17% to 20% of the cells have their second spare of a
+  type beyond 25 um, up to 117 um at the centre crossing.
+* No fix has been built from the spares, so the specification's recipe for a
+  metal-only ECO is not exercised by any run.
+
 Release 1.1
 -----------
 

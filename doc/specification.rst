@@ -664,9 +664,9 @@ output merge's lanes, whose worst has 16.6 ps) take no metal-only logic fix
 in the path. The cluster has no logic spare stronger than x1, and resizing a
 driver is a base-layer change. A fix there has to act earlier in the cycle,
 for example on a register's input. The top's reach is larger than the
-slice's, since its standard cells stand in long strips and channels: at
-20 um the top would take 107 clusters, 2.6% of its cells, and its paths have
-more slack to spare.
+slice's, since its standard cells stand in long strips and channels: in a
+trial at 20 um the top took 107 clusters, 2.6% of its cells, and its paths
+have more slack to spare.
 
 Placement
 ^^^^^^^^^
@@ -686,8 +686,9 @@ the centroid of its registers (the registers keep their RTL names):
 
 A seed within the site reach of an earlier one is dropped, since one cluster
 serves both units. The BIST controller and the register file stand together
-in the south strip's corner under the west strip (3.2 um apart), so the top
-has four seeds. The update loop's registers spread over the middle of the
+in the south strip's corner under the west strip (their seeds 3.2 um apart),
+and the eligibility broadcast's seed is 21 um from the dispatcher's, so the
+top has three seeds. The update loop's registers spread over the middle of the
 slice, so its seed stands there rather than by the west SRAMs.
 
 Further sites are then added one at a time where a site would bring the most

@@ -298,3 +298,43 @@ worst of SS and FF.
      - 0
      - slice 27,020, top 71,013 placed cells
      - ``eco1_ucast_credits``
+   * - release 1.2 spare ECO, first trials (farthest-cell sites; top without fence, channel and tap handling)
+     - both
+     - spares stage; slice finished, top failed in the stage
+     - +73.9 slice (unchanged)
+     - 0
+     - 
+     - 
+     - 0
+     - slice 33 clusters, 726 cells; top 107 clusters at 20 um
+     - ``eco2_spare_cells``
+   * - release 1.2, clean make signoff of fd3ae70
+     - both
+     - SIGNOFF PASS ``mfa_slice`` and ``mfa_slice_eco2``; the 1.2 top's run killed for memory beside the 1.1 top's
+     - flat +40.4 (1.2)
+     - 0
+     - flat +9.2
+     - 
+     - 0
+     - slice 27,500, top 72,067 placed cells
+     - ``eco2_spare_cells``
+   * - release 1.2, clean make signoff of c8a06e7, first
+     - both
+     - SIGNOFF PASS ``mfa_slice`` and ``mfa_slice_eco2``; ``mfa_top_eco2`` passed every check but ``levels``, since a slice release run started beside it emptied the slice's folder
+     - +19.6 top (views); flat +40.4
+     - 0
+     - +10.6 top; flat +9.2
+     - 
+     - 0
+     - slice 27,500, top 72,067 placed cells
+     - ``eco2_spare_cells``
+   * - release 1.2, clean make signoff of c8a06e7, second
+     - both
+     - SIGNOFF PASS ``mfa_slice``, ``mfa_slice_eco2`` and ``mfa_top_eco2``, hand-off
+     - +103.9 slice, +19.6 top (views); flat +40.4
+     - 0
+     - +12.5 slice, +10.6 top; flat +9.2
+     - 
+     - 0
+     - slice 27,500, top 72,067 placed cells
+     - ``eco2_spare_cells``

@@ -14,6 +14,21 @@ mfa_slice,setup_slack_ns,0.10374
 mfa_slice,synth_cells,22836
 mfa_slice,timed_endpoints,37445
 mfa_slice,wire_length_um,172784
+mfa_slice_eco2,bench_arrivals_per_cycle,2
+mfa_slice_eco2,bench_copies_per_cycle,4
+mfa_slice_eco2,bench_elig_to_copy_cycles,8
+mfa_slice_eco2,cell_area_um2,4398.57
+mfa_slice_eco2,core_area_um2,9701.42
+mfa_slice_eco2,die_area_um2,10131.6
+mfa_slice_eco2,excepted_endpoints,0
+mfa_slice_eco2,exceptions,2
+mfa_slice_eco2,hold_slack_ns,0.012471
+mfa_slice_eco2,period_ns,1.176
+mfa_slice_eco2,power_mw,18.3732
+mfa_slice_eco2,setup_slack_ns,0.103852
+mfa_slice_eco2,synth_cells,22836
+mfa_slice_eco2,timed_endpoints,37445
+mfa_slice_eco2,wire_length_um,173233
 mfa_top,bench_arrivals_per_cycle,2
 mfa_top,bench_bist_cycles,5129
 mfa_top,bench_copies_per_cycle,4
@@ -48,3 +63,20 @@ mfa_top_eco1,setup_slack_ns,0.019363
 mfa_top_eco1,synth_cells,40814
 mfa_top_eco1,timed_endpoints,82196
 mfa_top_eco1,wire_length_um,1.21708e+06
+mfa_top_eco2,bench_arrivals_per_cycle,2
+mfa_top_eco2,bench_bist_cycles,5129
+mfa_top_eco2,bench_copies_per_cycle,4
+mfa_top_eco2,bench_elig_to_copy_cycles,8
+mfa_top_eco2,cell_area_um2,10157.7
+mfa_top_eco2,core_area_um2,120676
+mfa_top_eco2,die_area_um2,121395
+mfa_top_eco2,excepted_endpoints,372
+mfa_top_eco2,exceptions,16
+mfa_top_eco2,hold_slack_ns,0.010589
+mfa_top_eco2,max_delays_ns,1.176
+mfa_top_eco2,period_ns,1.176
+mfa_top_eco2,power_mw,154.648
+mfa_top_eco2,setup_slack_ns,0.019639
+mfa_top_eco2,synth_cells,40814
+mfa_top_eco2,timed_endpoints,82196
+mfa_top_eco2,wire_length_um,1.21818e+06
