@@ -40,8 +40,8 @@ pins, pin order, outline, placement, clock tree, logic and the M8 and M9
 layers of the routed 1.0 slice and 1.1 top, apart from the spare and tie
 cells, and meet their goals. ``make handoff`` built the 1.2 views with the
 spare-cell lists, and their checks pass. ``signoff run --release`` then passed on
-``mfa_slice_eco2`` (30 passed); the top's release run was still running when
-these notes were written. The tops of releases 1.1 and 1.0 passed their own
+``mfa_slice_eco2`` (30 passed) and ``mfa_top_eco2`` (31 passed, record
+19 of 19). The tops of releases 1.1 and 1.0 passed their own
 configurations (30 and 29 passed) on the build of the first clean run of the
 same commit, which made the same layouts.
 

@@ -233,8 +233,8 @@ spare lists, and every check of the views passed.
    SIGNOFF PASS mfa_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The release runs followed in the same build folder, each into a folder of its
-own so that the top's runs kept finding the slice's: ``mfa_slice_eco2`` passed (30 passed, into ``build/release/``). The release
-run of ``mfa_top_eco2`` was still running when this record was written.
+own so that the top's runs kept finding the slice's: ``mfa_slice_eco2`` passed (30 passed) and ``mfa_top_eco2`` passed (31 passed,
+record 19 of 19), both into ``build/release/``.
 
 The 1.1 top figures in the table above come from the sign-off run of release
 1.1's configuration (``make signoff-earlier``) on the build of the first clean
