@@ -245,5 +245,6 @@ ci-slice: place-slice
 -include flow/mfa_top/rules.mk
 -include flow/mfa_top/eco1.mk
 -include flow/spares.mk
+-include flow/mfa_top/eco3.mk
 include ci.mk
 include handoff.mk

@@ -98,21 +98,23 @@ ci-spare-faults:
 # The project's own checks on the final netlists: the one-gate rule at every
 # macro, the testbench on the routed netlists (the march test among its runs),
 # no unknown control output after reset, and a shift through every chain.
-# OWN_TOP, OWN_DESIGN and OWN_XCHECK name another finished top, its design
-# description and reset check, such as an ECO's, and OWN_DIR its folder.
+# OWN_TOP, OWN_DESIGN, OWN_XCHECK and OWN_CHAINS name another finished top,
+# its design description, reset check and chain record, such as an ECO's, and
+# OWN_DIR its folder.
 .PHONY: own-final signoff
 OWN_TOP ?= $(BUILD)/mfa_top/final/mfa_top.v
 OWN_SLICE ?= $(BUILD)/mfa_slice/final/mfa_slice.v
 OWN_DESIGN ?= design.json
 OWN_DIR ?= $(BUILD)
 OWN_XCHECK ?= tests/xcheck/xcheck_tb.sv
+OWN_CHAINS ?= $(BUILD)/mfa_top/scan/chains.txt
 own-final:
 	$(PYTHON) scripts/one_gate_check.py $(OWN_TOP) $(OWN_SLICE)
 	bash tools/netlist_bench.sh $(OWN_DIR)/netsim $(OWN_TOP) $(OWN_SLICE) $(OWN_DESIGN)
 	XCHECK_BENCH=$(OWN_XCHECK) bash tools/xcheck.sh netlist $(OWN_DIR)/xcheck $(OWN_DIR)/netsim/$(notdir $(OWN_TOP)) \
 	  $(OWN_DIR)/netsim/$(notdir $(OWN_SLICE))
 	$(PYTHON) scripts/scan_shift_check.py $(OWN_TOP) $(OWN_SLICE) \
-	  --top mfa_top --out $(OWN_DIR)/scan/mfa_top --chains $(BUILD)/mfa_top/scan/chains.txt \
+	  --top mfa_top --out $(OWN_DIR)/scan/mfa_top --chains $(OWN_CHAINS) \
 	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(BUILD)/mfa_slice/scan/chains.txt,u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))
 
 # Full sign-off from a clean checkout: the 1.0 slice to GDS and the 1.2 spare
