@@ -11,9 +11,10 @@ ci: ci-function ci-flow ci-own ci-own-faults
 	@echo "CI PASS"
 
 # Function: lock, design description, bench, coverage and mutants of 1.0,
-# the bench of the release 1.1 ECO on its patched copy, and the lock and
-# design description of the release 1.2 configurations, whose function and
-# bench are 1.0's slice and 1.1's top
+# the bench of the release 1.1 ECO on its patched copy, the lock and design
+# description of the release 1.2 configurations, whose function and bench are
+# 1.0's slice and 1.1's top, and the bench of release 1.3 on its copy with
+# both patches
 ci-function:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/mfa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function/mfa_top \
@@ -29,6 +30,10 @@ ci-function:
 	$(foreach level,mfa_slice_eco2 mfa_top_eco2,$(SIGNOFF) run signoff/$(level).toml --only lock,design \
 	  --out $(CI_DIR)/function/$(level) | tee $(CI_DIR)/function_$(level).txt && \
 	  ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_$(level).txt &&) true
+	$(MAKE) eco3-src
+	$(SIGNOFF) run signoff/mfa_top_eco3.toml --only lock,design,bench --out $(CI_DIR)/function/mfa_top_eco3 \
+	  | tee $(CI_DIR)/function_eco3.txt
+	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_eco3.txt
 
 # Slice flow through global placement, with its equivalence proof and early
 # sign-off; the top's early sign-off on its synthesized netlist, which reads the
@@ -84,15 +89,24 @@ ci-own-faults:
 	$(MAKE) ci-spare-faults
 	@echo "own checks fail on their bad inputs"
 
-# The spare check passes its good test layout and fails each bad one
+# The spare check passes its good test layouts and fails each bad one, the
+# used_ ones with the spare list of a metal-only fix
 SPARE_CASE_ARGS = --lef $(LEFS) --cluster tests/cases/spares/cluster.txt --clusters 2 --reach-um 20
+SPARE_CASE_USED = --used tests/cases/spares/used.txt
 ci-spare-faults:
 	$(PYTHON) scripts/spare_check.py --def tests/cases/spares/good.def $(SPARE_CASE_ARGS) > /dev/null
+	$(PYTHON) scripts/spare_check.py --def tests/cases/spares/used_good.def $(SPARE_CASE_ARGS) $(SPARE_CASE_USED) \
+	  > /dev/null
 	@for case in missing_spare floating_input input_on_vdd output_on_net out_of_reach tie_second_driver \
 	    tie_logic_load cluster_count unparsed; do \
 	  if $(PYTHON) scripts/spare_check.py --def tests/cases/spares/$$case.def $(SPARE_CASE_ARGS) > /dev/null 2>&1; then \
 	    echo "spare check passed the bad layout $$case"; exit 1; fi; \
 	done
+	@status=0; out=$$($(PYTHON) scripts/spare_check.py --def tests/cases/spares/used_tied.def $(SPARE_CASE_ARGS) \
+	    $(SPARE_CASE_USED) 2>&1) || status=$$?; \
+	reason='FAIL used spare input spare_c00_nand2xp5_0/B is still on tie net .*'; \
+	if [ $$status -ne 1 ] || ! grep -qx "$$reason" <<< "$$out"; then \
+	  echo "spare check did not fail used_tied on its tied input (exit $$status)"; exit 1; fi
 	@echo "spare check fails on its bad layouts"
 
 # The project's own checks on the final netlists: the one-gate rule at every
@@ -119,27 +133,29 @@ own-final:
 
 # Full sign-off from a clean checkout: the 1.0 slice to GDS and the 1.2 spare
 # ECO on it; then side by side the sign-off runs of both slices and the top's
-# builds (the routed 1.0 top, the 1.1 ECO on it and the 1.2 spare ECO on that,
-# each with flat timing, port budgets, the placed-design check and the own
-# netlist checks); then the sign-off command on the 1.2 top, which needs the
-# 1.2 slice's passing run, and the hand-off views of release 1.2. The command
-# writes the record only in a run of its own, so a release is a second call
-# with SIGNOFF_FLAGS=--release. signoff-earlier then signs off the tops of
-# releases 1.1 and 1.0 on their own targets. A top's run takes up to half of
-# the machine's memory, and one of two top runs started side by side was
-# killed, so top runs go one at a time.
+# builds (the routed 1.0 top, the 1.1 ECO on it, the 1.2 spare ECO on that and
+# the 1.3 metal-only ECO on the 1.2 top, each with flat timing, port budgets,
+# the placed-design check and the own netlist checks); then the sign-off
+# command on the 1.3 top, which needs the 1.2 slice's passing run, and the
+# hand-off views of release 1.3. The command writes the record only in a run
+# of its own, so a release is a second call with SIGNOFF_FLAGS=--release.
+# signoff-earlier then signs off the tops of releases 1.2, 1.1 and 1.0 on
+# their own targets. A top's run takes up to half of the machine's memory, and
+# one of two top runs started side by side was killed, so top runs go one at
+# a time.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS_mfa_slice ?= 4
 SIGNOFF_JOBS_mfa_slice_eco2 ?= 4
 SIGNOFF_JOBS_mfa_top ?= 6
 SIGNOFF_JOBS_mfa_top_eco1 ?= 6
 SIGNOFF_JOBS_mfa_top_eco2 ?= 6
+SIGNOFF_JOBS_mfa_top_eco3 ?= 6
 .PHONY: signoff-builds signoff-earlier
 signoff:
 	$(MAKE) slice-all
 	$(MAKE) slice-eco2-all
 	$(MAKE) -j3 signoff-mfa_slice signoff-mfa_slice_eco2 signoff-builds
-	$(MAKE) signoff-mfa_top_eco2
+	$(MAKE) signoff-mfa_top_eco3
 	$(MAKE) handoff
 
 signoff-builds:
@@ -150,8 +166,11 @@ signoff-builds:
 	$(MAKE) own-final-eco1 check-final-eco1
 	$(MAKE) top-eco2-all
 	$(MAKE) own-final-eco2 picture-final-eco2 spare-fix-slack
+	$(MAKE) eco3-all
+	$(MAKE) own-final-eco3 picture-final-eco3
 
 signoff-earlier:
+	$(MAKE) signoff-mfa_top_eco2
 	$(MAKE) signoff-mfa_top_eco1
 	$(MAKE) signoff-mfa_top
 
@@ -159,7 +178,7 @@ signoff-earlier:
 # build/signoff/LEVEL.txt. The slice goes first, because the top's levels
 # check needs the slice's own passing run, and a top run started beside it
 # failed there.
-SIGNOFF_LEVELS := mfa_slice mfa_slice_eco2 mfa_top mfa_top_eco1 mfa_top_eco2
+SIGNOFF_LEVELS := mfa_slice mfa_slice_eco2 mfa_top mfa_top_eco1 mfa_top_eco2 mfa_top_eco3
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
 	@mkdir -p $(BUILD)/signoff

@@ -576,6 +576,9 @@ SELF_TEST_FAULTS = {
 # Faults that only the trace sees, since every chain still shifts
 SELF_TEST_TRACE_FAULTS = {
     "unchained": (".SI(tie), .CLK(tie));", ".SI(tie), .CLK(clk));"),
+    # A spare flop that a fix took for logic but left off the chains. Its clock stays tied so that the
+    # data input alone takes it out of the spare rule.
+    "unstitched_used": ("spare_flop (.D(tie), .SE(tie)", "spare_flop (.D(d_in), .SE(tie)"),
 }
 
 
@@ -604,7 +607,7 @@ def self_test(args):
         results.append((name, code, (code == 0) == (fault is None) and shifted == shifts))
     print("self-test (a fault must fail the trace, and the simulation unless every chain still shifts):")
     for name, code, expected in results:
-        print(f"  {name:10} exit {code}  {'as expected' if expected else 'NOT AS EXPECTED'}")
+        print(f"  {name:15} exit {code}  {'as expected' if expected else 'NOT AS EXPECTED'}")
     return 0 if all(expected for _, _, expected in results) else 1
 
 
@@ -622,7 +625,7 @@ def main():
     parser.add_argument("--models-only", action="store_true",
                         help="write only the list of cell models that the netlist needs, as OUT/models.f")
     parser.add_argument("--self-test", action="store_true",
-                        help="run a hand-stitched netlist and four faulty copies of it")
+                        help="run a hand-stitched netlist and five faulty copies of it")
     args = parser.parse_args()
     if args.self_test:
         return self_test(args)

@@ -7,6 +7,7 @@ import re
 import sys
 
 SECTIONS = ("COMPONENTS", "SPECIALNETS", "NETS")
+ROUTED_SECTIONS = ("SPECIALNETS", "NETS")
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 ROTATED = {"E", "W", "FE", "FW"}
@@ -104,8 +105,8 @@ def read_cluster(path, macros):
 
 # DEF
 
-def def_statements(path, handle, header):
-    """Statements of COMPONENTS, SPECIALNETS and NETS as token lists; the routing of nets is skipped."""
+def def_statements(path, handle, header, sections=SECTIONS):
+    """Statements of the given sections as token lists; the routing of nets is skipped."""
     section = None
     tokens = []
     routing = False
@@ -113,7 +114,7 @@ def def_statements(path, handle, header):
     for number, line in enumerate(handle, 1):
         if section is None:
             words = line.split()
-            if words and words[0] in SECTIONS:
+            if words and words[0] in sections:
                 section = words[0]
                 header[section] = (number, words[1:])
             elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -146,7 +147,7 @@ def def_statements(path, handle, header):
                 routing = False
             elif routing:
                 continue
-            elif word == "+" and section != "COMPONENTS":
+            elif word == "+" and section in ROUTED_SECTIONS:
                 routing = True
             else:
                 if not tokens:
@@ -196,9 +197,22 @@ class Layout:
         self.nets = {}
         self.wildcards = collections.defaultdict(list)
         self.specials = collections.defaultdict(list)
+        self.ports = {}
 
 
-def read_def(path, prefix, macros):
+def parse_port(tokens):
+    if len(tokens) < 2 or tokens[0] != "-":
+        return None
+    direction = "INPUT"
+    if "DIRECTION" in tokens:
+        index = tokens.index("DIRECTION")
+        if index + 1 >= len(tokens):
+            return None
+        direction = tokens[index + 1]
+    return tokens[1], direction
+
+
+def read_def(path, prefix, macros, ports=False):
     layout = Layout()
     spare_name = re.compile(re.escape(prefix) + r"c(\d{2,})_(.+)_(\d+)$")
     tie_name = re.compile(re.escape(prefix) + r"c(\d{2,})_tie_(\d+)$")
@@ -222,7 +236,8 @@ def read_def(path, prefix, macros):
         return shapes[master]
 
     with open_text(path) as handle:
-        for section, number, tokens in def_statements(path, handle, header):
+        sections = SECTIONS + ("PINS",) if ports else SECTIONS
+        for section, number, tokens in def_statements(path, handle, header, sections):
             if tokens is None:
                 declared = header[section][1]
                 if not declared or not declared[0].isdigit() or int(declared[0]) != counts[section]:
@@ -276,6 +291,13 @@ def read_def(path, prefix, macros):
                 layout.cell_names.append(name)
                 continue
 
+            if section == "PINS":
+                port = parse_port(tokens)
+                if port is None:
+                    raise Unreadable(f"{path} line {number}: cannot read pin '{' '.join(tokens)[:100]}'")
+                layout.ports[port[0]] = port[1]
+                continue
+
             net = parse_connections(tokens)
             if net is None:
                 raise Unreadable(f"{path} line {number}: cannot read the connections of "
@@ -293,7 +315,7 @@ def read_def(path, prefix, macros):
                     if inst == "*":
                         layout.wildcards[pin].append(name)
 
-    for section in ("COMPONENTS", "NETS"):
+    for section in ("COMPONENTS", "NETS") + (("PINS",) if ports else ()):
         if section not in header:
             raise Unreadable(f"{path}: no {section} section")
     if missing:
@@ -305,11 +327,10 @@ def read_def(path, prefix, macros):
 
 # Reach
 
-def reach(rows, spares):
-    """Worst Manhattan distance from a point to its nearest spare, and that point's index."""
+def nearest(rows, spares):
+    """Manhattan distance from every point to its nearest spare, as (distance, point index)."""
     spares = sorted(spares)
     last = len(spares) - 1
-    worst, worst_index = -1, None
     for y, row in rows.items():
         offsets = [abs(y - spare_y) for spare_x, spare_y in spares]
         left = []
@@ -327,9 +348,15 @@ def reach(rows, spares):
             while index >= 0 and spares[index][0] >= x:
                 best = min(best, offsets[index] + spares[index][0])
                 index -= 1
-            distance = min(left[position], best - x)
-            if distance > worst:
-                worst, worst_index = distance, point
+            yield min(left[position], best - x), point
+
+
+def reach(rows, spares):
+    """Worst Manhattan distance from a point to its nearest spare, and that point's index."""
+    worst, worst_index = -1, None
+    for distance, point in nearest(rows, spares):
+        if distance > worst:
+            worst, worst_index = distance, point
     return worst, worst_index
 
 
@@ -338,19 +365,57 @@ def reach(rows, spares):
 class Check:
     def __init__(self):
         self.failures = collections.defaultdict(list)
+        self.notes = []
 
     def fail(self, kind, message):
         self.failures[kind].append(message)
+
+    def note(self, message):
+        self.notes.append(message)
 
     @staticmethod
     def report(name, value):
         print(f"{name} {value}")
 
 
-def check_counts(check, layout, contents, clusters):
+def read_used(path):
+    names = []
+    with open_text(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 1:
+                raise Unreadable(f"{path} line {number}: cannot read '{line.strip()}'")
+            name = unescape(words[0])
+            if name not in names:
+                names.append(name)
+    if not names:
+        raise Unreadable(f"{path}: no used spare named")
+    return names
+
+
+def check_used_names(check, layout, names):
+    for name in names:
+        if name in layout.spares:
+            continue
+        if name in layout.ties:
+            check.fail("used", f"used cell {name} is a tie cell of a cluster, not a spare")
+        elif name in layout.masters:
+            check.fail("used", f"used cell {name} ({layout.masters[name]}) is not a spare")
+        else:
+            check.fail("used", f"used cell {name} is not in the layout")
+    return {name for name in names if name in layout.spares}
+
+
+def check_counts(check, layout, contents, clusters, used=None):
+    # A used spare stays in its cluster's slot, so the plan less the used ones must be left unused
     found = collections.defaultdict(collections.Counter)
-    for spare in layout.spares.values():
+    taken = collections.defaultdict(collections.Counter)
+    for name, spare in layout.spares.items():
         found[spare["cluster"]][spare["master"]] += 1
+        if used and name in used:
+            taken[spare["cluster"]][spare["master"]] += 1
     for tie in layout.ties.values():
         found.setdefault(tie["cluster"], collections.Counter())
     masters = list(contents) + sorted({spare["master"] for spare in layout.spares.values()} - set(contents))
@@ -365,7 +430,13 @@ def check_counts(check, layout, contents, clusters):
         check.fail("count", f"{len(found)} spare clusters, not {clusters}")
     for cluster in sorted(found, key=int):
         for master in masters:
-            if found[cluster][master] != contents.get(master, 0):
+            if found[cluster][master] == contents.get(master, 0):
+                continue
+            if taken[cluster][master]:
+                unused = found[cluster][master] - taken[cluster][master]
+                check.fail("count", f"cluster {cluster} holds {unused} unused {master} and "
+                                    f"{taken[cluster][master]} used, not {contents.get(master, 0)} in all")
+            else:
                 check.fail("count", f"cluster {cluster} holds {found[cluster][master]} {master}, "
                                     f"not {contents.get(master, 0)}")
     for name in layout.strays:
@@ -374,11 +445,20 @@ def check_counts(check, layout, contents, clusters):
         if cell["place"] is None:
             check.fail("count", f"{name} is not placed")
 
+    if used is not None:
+        check.report("spare_used", len(used))
+        for master in masters:
+            left = sum(counter[master] - taken[cluster][master] for cluster, counter in found.items())
+            check.report(f"unused_{master}", left)
 
-def check_ties(check, layout, macros):
+
+def check_ties(check, layout, macros, used=None):
     """Spare inputs on tie nets of their own cluster, spare outputs open. Returns the tie nets of each cell."""
     roles = {master: pin_roles(macro) for master, macro in macros.items()}
     verdicts = {}
+    used = used or set()
+    drawn = {layout.spares[name]["cluster"] for name in used}
+    idle = []
 
     def net_problem(net):
         pairs = layout.nets[net]
@@ -407,6 +487,9 @@ def check_ties(check, layout, macros):
             return (f"tie net {net} of {driver} also holds {', '.join(strangers[:3])}, "
                     f"not spare inputs of its cluster")
         if not loads:
+            if cluster in drawn:
+                idle.append(driver)
+                return None
             return f"tie net {net} of {driver} holds no spare input"
         return None
 
@@ -428,8 +511,81 @@ def check_ties(check, layout, macros):
         return nets, supplies
 
     tie_nets = {}
+
+    def is_tie(inst):
+        return inst in layout.ties or bool(TIE_CLASSES & set(macros[layout.masters[inst]]["class"][1:2]))
+
+    def source_problem(net):
+        pairs = layout.nets[net]
+        if any(inst == "*" for inst, pin in pairs):
+            return f"is on net {net}, which has a wildcard connection (* pin)"
+        drivers = []
+        for inst, pin in pairs:
+            if inst == "PIN":
+                if pin not in layout.ports:
+                    return f"is on net {net}, whose port {pin} is not in PINS"
+                if layout.ports[pin] != "OUTPUT":
+                    drivers.append((inst, pin))
+                continue
+            master = layout.masters.get(inst)
+            if master is None or pin not in macros[master]["pins"]:
+                return f"is on net {net}, which connects {inst}/{pin}, no cell pin of the layout"
+            if pin not in roles[master][0]:
+                drivers.append((inst, pin))
+        ties = [f"{inst}/{pin}" for inst, pin in drivers if inst != "PIN" and is_tie(inst)]
+        if ties:
+            return f"is still on tie net {net} of {', '.join(ties)}"
+        if len(drivers) != 1:
+            return f"is on net {net} with {len(drivers)} drivers"
+        return None
+
+    def loads_of(net, output):
+        found = []
+        for inst, pin in layout.nets[net]:
+            if (inst, pin) == output:
+                continue
+            if inst == "PIN":
+                if layout.ports.get(pin) in ("OUTPUT", "INOUT"):
+                    found.append((inst, pin))
+            elif inst in layout.masters and pin in roles[layout.masters[inst]][0]:
+                found.append((inst, pin))
+        return found
+
+    # A used spare's inputs come from logic or ports, and its output drives a load
+    driven = used_total = 0
+    for name in sorted(used):
+        inputs, outputs = roles[layout.spares[name]["master"]]
+        tie_nets[name] = []
+        for pin in inputs:
+            used_total += 1
+            nets, supplies = connections(name, pin)
+            if supplies:
+                check.fail("used", f"used spare input {name}/{pin} is on supply net {', '.join(supplies)}")
+            elif not nets:
+                check.fail("used", f"used spare input {name}/{pin} is on no net")
+            elif len(nets) > 1:
+                check.fail("used", f"used spare input {name}/{pin} is on {len(nets)} nets")
+            else:
+                problem = source_problem(nets[0])
+                if problem is None:
+                    driven += 1
+                    continue
+                check.fail("used", f"used spare input {name}/{pin} {problem}")
+                if problem.startswith("is still on tie net"):
+                    tie_nets[name].append(nets[0])
+        loaded = False
+        for pin in outputs:
+            nets, supplies = connections(name, pin)
+            if supplies:
+                check.fail("used", f"used spare output {name}/{pin} is on supply net {', '.join(supplies)}")
+            loaded = loaded or any(loads_of(net, (name, pin)) for net in nets)
+        if not loaded:
+            check.fail("used", f"used spare {name} drives nothing from {', '.join(outputs) or 'its outputs'}")
+
     tied = total = 0
     for name, spare in sorted(layout.spares.items()):
+        if name in used:
+            continue
         inputs, outputs = roles[spare["master"]]
         tie_nets[name] = []
         for pin in inputs:
@@ -462,22 +618,35 @@ def check_ties(check, layout, macros):
             if supplies:
                 check.fail("tie-off", f"tie output {name}/{pin} is on supply net {', '.join(supplies)}")
             if not nets:
-                check.fail("tie-off", f"tie cell {name} drives no net")
+                if tie["cluster"] in drawn:
+                    idle.append(name)
+                else:
+                    check.fail("tie-off", f"tie cell {name} drives no net")
             for net in nets:
                 verdict(net)
         tie_nets[name] = []
 
     check.report("spare_inputs_tied", f"{tied}/{total}")
+    if used:
+        check.report("used_inputs_driven", f"{driven}/{used_total}")
+    if idle:
+        # A metal-only fix cannot take the tie cell out, so its open output is left as it is
+        check.note(f"{len(idle)} tie cell(s) of clusters with used spares drive no spare input any more, "
+                   f"such as {sorted(idle)[0]}")
     return tie_nets
 
 
-def check_reach(check, layout, contents, reach_um):
+def cell_rows(layout):
     rows = collections.defaultdict(list)
     for index, (x, y) in enumerate(layout.cell_points):
         rows[y].append((x, index))
     for row in rows.values():
         row.sort()
+    return rows
 
+
+def check_reach(check, layout, contents, reach_um):
+    rows = cell_rows(layout)
     worst = None
     for master in contents:
         spares = [spare["centre"] for spare in layout.spares.values()
@@ -505,14 +674,74 @@ def check_reach(check, layout, contents, reach_um):
         check.fail("reach", f"{len(layout.unplaced)} standard cells are not placed, such as {layout.unplaced[0]}")
 
 
-def write_list(path, source, layout, tie_nets):
+def check_reach_unused(check, layout, contents, reach_um, used):
+    """Reach of the spares that the fix left unused. It is reported, not failed, as check_reach holds the placement."""
+    rows = cell_rows(layout)
+    count = len(layout.cell_points)
+    limit = reach_um + 1e-9
+    worst = None
+    lines = []
+    beyond = set()
+    pairs = caused = 0
+    for master in contents:
+        placed = [(name, spare["centre"]) for name, spare in layout.spares.items()
+                  if spare["master"] == master and spare["centre"] is not None]
+        left = [centre for name, centre in placed if name not in used]
+        if not placed or not count:
+            lines.append((f"beyond_reach_{master}", "-"))
+            continue
+
+        before = [0] * count
+        for distance, point in nearest(rows, [centre for name, centre in placed]):
+            before[point] = distance
+        if left:
+            after = list(nearest(rows, left))
+        else:
+            after = [(FAR, point) for point in range(count)]
+
+        far = [(distance, point) for distance, point in after if distance / 2 / layout.dbu > limit]
+        for distance, point in far:
+            beyond.add(point)
+            if before[point] / 2 / layout.dbu <= limit:
+                caused += 1
+        pairs += len(far)
+        if far:
+            distance, point = max(far, key=lambda item: item[0])
+            shown = "no unused one left" if distance == FAR else f"{distance / 2 / layout.dbu:.3f}"
+            lines.append((f"beyond_reach_{master}", f"{len(far)} {shown} {layout.cell_names[point]}"))
+        else:
+            lines.append((f"beyond_reach_{master}", "0"))
+        if left:
+            distance, point = max(after, key=lambda item: item[0])
+            if worst is None or distance > worst[0]:
+                worst = (distance, layout.cell_names[point], master)
+        elif worst is None or worst[0] != FAR:
+            worst = (FAR, None, master)
+
+    if worst is None:
+        check.report("unused_reach_um", "none")
+    elif worst[0] == FAR:
+        check.report("unused_reach_um", f"unbounded, no unused {worst[2]} left")
+    else:
+        check.report("unused_reach_um", f"{worst[0] / 2 / layout.dbu:.3f} {worst[1]} {worst[2]}")
+    for name, value in lines:
+        check.report(name, value)
+    if pairs:
+        check.note(f"{len(beyond)} standard cell(s) are over {reach_um:g} um from the nearest unused spare of "
+                   f"some type ({pairs} cell and type pairs). {caused} of these pairs are within reach of the "
+                   f"spares as placed, so only the used spares take them out of reach, and they are reported, "
+                   f"not failed. Any other pair already fails the reach of the placement.")
+
+
+def write_list(path, source, layout, tie_nets, used=None):
     dbu = layout.dbu
     cells = sorted({**layout.spares, **layout.ties}.items(),
                    key=lambda item: (int(item[1]["cluster"]), item[0] in layout.ties, item[0]))
     try:
         with open(path, "w") as out:
             out.write(f"# Spare cells of {source}, generated by scripts/spare_check.py\n")
-            out.write("instance\tcell\tx_um\ty_um\torient\tcentre_x_um\tcentre_y_um\ttie_nets\tcluster\n")
+            columns = "instance\tcell\tx_um\ty_um\torient\tcentre_x_um\tcentre_y_um\ttie_nets\tcluster"
+            out.write(columns + ("\tused\n" if used is not None else "\n"))
             for name, cell in cells:
                 if cell["place"] is None:
                     where = ["-"] * 5
@@ -522,7 +751,10 @@ def write_list(path, source, layout, tie_nets):
                     where = [f"{x / dbu:.3f}", f"{y / dbu:.3f}", orient,
                              f"{centre_x / 2 / dbu:.3f}", f"{centre_y / 2 / dbu:.3f}"]
                 nets = ",".join(tie_nets.get(name, [])) or "-"
-                out.write("\t".join([name, cell["master"]] + where + [nets, cell["cluster"]]) + "\n")
+                fields = [name, cell["master"]] + where + [nets, cell["cluster"]]
+                if used is not None:
+                    fields.append("yes" if name in used else "no")
+                out.write("\t".join(fields) + "\n")
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}") from None
 
@@ -536,27 +768,34 @@ def main():
     parser.add_argument("--reach-um", type=float, required=True)
     parser.add_argument("--list")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--used", help="spares that a metal-only fix connected, one instance a line")
     args = parser.parse_args()
 
     try:
         macros = read_lefs(args.lef)
         contents = read_cluster(args.cluster, macros)
-        layout = read_def(args.layout, args.prefix, macros)
+        names = read_used(args.used) if args.used else None
+        layout = read_def(args.layout, args.prefix, macros, ports=names is not None)
     except Unreadable as error:
         print(f"spare check: cannot read {error}", file=sys.stderr)
         sys.exit(2)
 
     check = Check()
-    check_counts(check, layout, contents, args.clusters)
-    tie_nets = check_ties(check, layout, macros)
+    used = None if names is None else check_used_names(check, layout, names)
+    check_counts(check, layout, contents, args.clusters, used)
+    tie_nets = check_ties(check, layout, macros, used)
     check_reach(check, layout, contents, args.reach_um)
+    if used is not None:
+        check_reach_unused(check, layout, contents, args.reach_um, used)
     if args.list:
         try:
-            write_list(args.list, args.layout, layout, tie_nets)
+            write_list(args.list, args.layout, layout, tie_nets, used)
         except Unreadable as error:
             print(f"spare check: cannot write {error}", file=sys.stderr)
             sys.exit(2)
 
+    for message in check.notes:
+        print(f"note: {message}")
     for messages in check.failures.values():
         for message in messages[:SHOWN_FAILURES]:
             print(f"FAIL {message}")
