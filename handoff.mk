@@ -1,24 +1,33 @@
 # ---------------------------------------------------------------------------
 # Hand-off of both signed-off levels to the chip, in build/handoff/. The
-# release is 1.2, the spare ECOs' databases of both levels, with each level's
-# spare-cell list. HANDOFF_RELEASE=1.1 builds release 1.1's views (the
-# UCAST_CREDITS ECO on the top, the 1.0 slice) into build/handoff-1.1/, and
-# HANDOFF_RELEASE=1.0 release 1.0's into build/handoff-1.0/.
+# release is 1.3, the metal-only ECO on the top's spares with the 1.2 slice,
+# with each level's chain list and spare-cell list (the fix's spares marked as
+# used). HANDOFF_RELEASE=1.2, 1.1 or 1.0 builds that release's views into
+# build/handoff-1.2/, build/handoff-1.1/ or build/handoff-1.0/.
 
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 1.3
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF := $(BUILD)/handoff-1.0
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF := $(BUILD)/handoff-1.1
 HANDOFF_TOP_FINAL := $(ECO1_FINAL)
-else
-HANDOFF := $(BUILD)/handoff
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF := $(BUILD)/handoff-1.2
 HANDOFF_TOP_FINAL := $(TOP_ECO2_FINAL)
 HANDOFF_SLICE_FINAL := $(SLICE_ECO2_FINAL)
 HANDOFF_SLICE_VIEWS := $(SLICE_ECO2_VIEWS)
 HANDOFF_SPARES := $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv
+else
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP_FINAL := $(ECO3_FINAL)
+HANDOFF_SLICE_FINAL := $(SLICE_ECO2_FINAL)
+HANDOFF_SLICE_VIEWS := $(SLICE_ECO2_VIEWS)
+HANDOFF_SPARES := $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv
+HANDOFF_TOP_CHAINS := $(ECO3_CHAINS)
+HANDOFF_TOP_USED := --used $(ECO3_DIR)/eco/used.txt
 endif
+HANDOFF_TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
 HANDOFF_SLICE_FINAL ?= $(SLICE_FINAL)
 HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
 HANDOFF_WORK := $(HANDOFF)/work
@@ -46,7 +55,8 @@ HANDOFF_STATIC_PORTS := scan_en scan_mode
 # in its stamp rather than as prerequisites, since make would otherwise
 # remake them through the layout rules.
 HANDOFF_FROM := $(foreach final,$(HANDOFF_TOP_FINAL) $(HANDOFF_SLICE_FINAL),$(addprefix $(final),.odb .def .v .spef .gds)) \
-  $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef $(HANDOFF_CORNERS:%=$(HANDOFF_SLICE_VIEWS)/$(SLICE)_%.lib)
+  $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef $(HANDOFF_CORNERS:%=$(HANDOFF_SLICE_VIEWS)/$(SLICE)_%.lib) \
+  $(HANDOFF_TOP_CHAINS) $(SLICE_DIR)/scan/chains.txt $(if $(HANDOFF_TOP_USED),$(ECO3_DIR)/eco/used.txt)
 HANDOFF_FLOW := $(wildcard flow/handoff/*.tcl scripts/handoff_*.py) flow/flat/load.tcl flow/mfa_top/setup.tcl \
   $(FLOW_LIB) scripts/top_pin_order.py scripts/port_budget_check.py doc/interface.rst $(TOP_SDCS) $(SLICE_SDCS) \
   $(PLATFORM_DIR)/rcx_patterns.rules
@@ -137,6 +147,11 @@ $(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(TOP)/$(TOP).
 $(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(SLICE).$(suffix),$(HANDOFF_SLICE_FINAL).$(suffix))))
 $(foreach view,$(SLICE).lef $(HANDOFF_CORNERS:%=$(SLICE)_%.lib),$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(view),$(HANDOFF_SLICE_VIEWS)/$(view))))
 
+# Chain lists: the stitcher's records, with the new flops of the 1.3 fix at the
+# top. The own scan shift check holds each record against the traced chains.
+$(eval $(call handoff_copy,$(HANDOFF)/$(TOP)/$(TOP).chains.txt,$(HANDOFF_TOP_CHAINS)))
+$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(SLICE).chains.txt,$(SLICE_DIR)/scan/chains.txt))
+
 # Pin orders and the slice's budgets
 $(HANDOFF)/$(TOP)/$(TOP).pins.txt: $(HANDOFF_WORK)/inputs.sha
 	$(PYTHON) scripts/handoff_pins.py --level $(TOP) --def $(HANDOFF_TOP_FINAL).def --interface doc/interface.rst --out $@
@@ -153,14 +168,14 @@ HANDOFF_VIEWS := $(HANDOFF_SDCS) $(HANDOFF)/$(TOP)/$(TOP).lef $(HANDOFF_CORNERS:
   $(foreach suffix,gds v spef,$(HANDOFF)/$(TOP)/$(TOP).$(suffix) $(HANDOFF)/$(SLICE)/$(SLICE).$(suffix)) \
   $(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF_CORNERS:%=$(HANDOFF)/$(SLICE)/$(SLICE)_%.lib) \
   $(HANDOFF)/$(TOP)/$(TOP).pins.txt $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt $(HANDOFF)/$(SLICE)/$(SLICE).budgets.txt \
-  $(HANDOFF_SPARES)
+  $(HANDOFF)/$(TOP)/$(TOP).chains.txt $(HANDOFF)/$(SLICE)/$(SLICE).chains.txt $(HANDOFF_SPARES)
 
 # Spare-cell lists, from the spare check of each routed level
 $(HANDOFF)/$(TOP)/$(TOP).spares.tsv: $(HANDOFF_WORK)/inputs.sha
 	@mkdir -p $(@D) $(HANDOFF_WORK)/$(TOP)
 	$(SPARE_CHECK) --def $(HANDOFF_TOP_FINAL).def --lef $(LEFS) $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef \
 	  --cluster flow/$(TOP_ECO2)/cluster.txt --clusters $(TOP_SPARE_CLUSTERS) --reach-um $(TOP_SPARE_REACH_UM) \
-	  --list $@ > $(HANDOFF_WORK)/$(TOP)/spares.txt
+	  $(HANDOFF_TOP_USED) --list $@ > $(HANDOFF_WORK)/$(TOP)/spares.txt
 
 $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv: $(HANDOFF_WORK)/inputs.sha
 	@mkdir -p $(@D) $(HANDOFF_WORK)/$(SLICE)
@@ -204,6 +219,7 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF)/check.txt scripts/handoff_manifest.py
 	  --stage '$(SLICE)/$(SLICE).lef' '$(SLICE) views, abstract ($(HANDOFF_SLICE_VIEWS))' \
 	  --stage '$(SLICE)/$(SLICE)_*.lib' '$(SLICE) views, timing view ($(HANDOFF_SLICE_VIEWS))' \
 	  --stage '*/*.spares.tsv' 'hand-off, spare-cell list of the routed level (scripts/spare_check.py)' \
+	  --stage '*/*.chains.txt' 'scan chain record, $(HANDOFF_TOP_CHAINS) at the top' \
 	  --stage '$(TOP)/$(TOP).lef' 'hand-off, abstract of the routed top (flow/handoff/views.tcl, scripts/handoff_lef.py)' \
 	  --stage '$(TOP)/$(TOP)_*.lib' 'hand-off, timing view of the routed top (flow/handoff/views.tcl)' \
 	  --stage '*/*.sdc' 'hand-off, constraints read on the routed level (flow/handoff/sdc.tcl, scripts/handoff_sdc.py)' \

@@ -405,7 +405,10 @@ spends one, and each cycle with ``ucastN_credit`` high returns one. The block
 never presents a copy on a lane with no credit. Returning more than 8 credits is
 a protocol error of the receiver, and the count saturates at 8. A return that
 finds the count at 8 is lost, even when a copy shows on the lane in the next
-cycle, which then leaves 7.
+cycle, which then leaves 7. From release 1.3 on, a lost return sets
+``STATUS.credit_err``, which software clears by writing one to it. The error is
+registered next to the lane counts first, so the bit reads 1 from the second
+``clk`` cycle after the lost return.
 
 Rates and latency
 ~~~~~~~~~~~~~~~~~
@@ -526,8 +529,9 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - ID
      - 31:0
      - RO
-     - 0x4D46_4102
-     - block identifier and revision (0x4D46_4101 in release 1.0)
+     - 0x4D46_4103
+     - block identifier and revision (0x4D46_4101 in release 1.0, 0x4D46_4102
+       in releases 1.1 and 1.2)
    * - 0x004
      - CTRL
      - 0
@@ -580,6 +584,14 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - RO
      - 
      - elig_seen: a vector has been taken since reset
+   * - 
+     - 
+     - 5
+     - W1C
+     - 0
+     - credit_err: a unicast lane returned a credit while its count was 8 (see
+       `Credits`_). Writing 1 clears it, writing 0 leaves it. Release 1.2 and
+       earlier read 0 here
    * - 0x010
      - BIST_CTRL
      - 0
@@ -731,7 +743,9 @@ transfer in progress when ``rst_n`` is asserted ends with ``apb_pslverr``,
 unless its acknowledge had already crossed into ``apb_pclk`` (a window of about
 three ``apb_pclk`` cycles), in which case it completes normally. ``CTRL.drain``
 is a plain read-write bit; software clears it once ``STATUS.idle`` reads 1.
-A scan shift (``scan_en`` high) loads every register on a chain (all but the
+``STATUS.credit_err`` clears with ``rst_n`` like every other register, and a
+BIST run leaves it as it is; a return lost during a run sets it as at any other
+time, since the lane counts keep counting. A scan shift (``scan_en`` high) loads every register on a chain (all but the
 unused spare flops of release 1.2) with test data, so the
 block's state, the lane credit counts in ``UCAST_CREDITS`` among it, is defined
 again only after an ``rst_n`` that follows the last shift.

@@ -10,6 +10,23 @@ import sys
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
+# Patterns fall into eight groups by index, each with its own share of ones,
+# so that wide decodes (an address equal to a constant) are hit often.
+GROUPS = 8
+ONES = [(6, False), (4, False), (2, False), (1, False), (1, True), (2, True), (4, True), (6, True)]
+GROUP_MASKS = [sum(1 << bit for bit in range(group, WIDTH, GROUPS)) for group in range(GROUPS)]
+
+
+def biased_bits(generator):
+    """A random pattern word whose bits are one with the share of their group."""
+    value = 0
+    for mask, (words, dense) in zip(GROUP_MASKS, ONES):
+        part = generator.getrandbits(WIDTH)
+        for _ in range(words - 1):
+            part = part | generator.getrandbits(WIDTH) if dense else part & generator.getrandbits(WIDTH)
+        value |= part & mask
+    return value
+
 
 def read_liberty(paths):
     """Output functions and input pins of every combinational cell; sequential cells by name."""
@@ -125,7 +142,7 @@ class Circuit:
                 stack.pop()
                 continue
             if current not in self.driver:
-                self.values[current] = self.random.getrandbits(WIDTH)
+                self.values[current] = biased_bits(self.random)
                 stack.pop()
                 continue
             name, pin = self.driver[current]

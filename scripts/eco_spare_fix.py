@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import random
 import re
 import sys
 
@@ -10,6 +11,7 @@ import eco_nets
 
 CLOCK_NET = re.compile(r"^clknet_")
 SPREAD_NETS = 4
+ROUNDS = 4
 
 
 def read_def(path):
@@ -157,24 +159,29 @@ def main():
         width, height = sizes.get(master, (0.0, 0.0))
         return (x + width / 2, y + height / 2)
 
-    # Same values on both netlists for every register and port, by name
-    def seeded(name):
-        digest = hashlib.sha256(name.encode()).digest()
-        return int.from_bytes((digest * (eco_nets.WIDTH // 256 + 1))[:eco_nets.WIDTH // 8], "little")
+    # Same values on both netlists for every register and port, by name, in
+    # rounds of independent patterns
+    def seeded(name, salt):
+        digest = hashlib.sha256(f"{salt} {name}".encode()).digest()
+        return eco_nets.biased_bits(random.Random(int.from_bytes(digest, "little")))
 
-    def preset(target):
+    def preset(target, salt):
         for name, (instance, connections) in target.registers.items():
-            target.values[connections["QN"]] = ~seeded(name) & eco_nets.MASK
+            target.values[connections["QN"]] = ~seeded(name, salt) & eco_nets.MASK
         for port in target.ports:
-            target.values[port] = seeded("port " + port)
+            target.values[port] = seeded("port " + port, salt)
 
-    preset(circuit)
-    values = circuit.all_nets()
-    by_value = {}
-    for net, value in values.items():
-        if CLOCK_NET.match(net) or net.startswith("spare_"):
-            continue
-        by_value.setdefault(value, []).append(net)
+    rounds = [circuit] + [eco_nets.Circuit(arguments.netlist, arguments.libs, seed=1 + salt)
+                          for salt in range(1, ROUNDS)]
+    by_value = []
+    for salt, layout in enumerate(rounds):
+        preset(layout, salt)
+        found = {}
+        for net, value in layout.all_nets().items():
+            if CLOCK_NET.match(net) or net.startswith("spare_"):
+                continue
+            found.setdefault(value, set()).add(net)
+        by_value.append(found)
 
     loads = {}
     for name, (master, connections) in circuit.instances.items():
@@ -197,8 +204,12 @@ def main():
     # Candidate nets of each existing signal
     candidates = {}
     for name, (kind, reference) in fix["signals"].items():
-        value, fixed = signal_value(circuit, kind, reference)
-        nets = [fixed] if fixed else by_value.get(value, [])
+        if kind == "pin":
+            nets = [signal_value(circuit, kind, reference)[1]]
+        else:
+            matching = [found.get(signal_value(layout, kind, reference)[0], set())
+                        for layout, found in zip(rounds, by_value)]
+            nets = sorted(set.intersection(*matching))
         if kind == "port" and reference.lstrip("~") in circuit.ports and not reference.startswith("~"):
             nets = [net for net in nets if net != reference] or nets
         if not nets:
@@ -387,16 +398,20 @@ def main():
                 if gate["kind"] == "flop" and chosen[gate["name"]] == name:
                     key = gate["pins"]["unit"] + gate["name"]
             patched.registers[key] = (name, pins)
-    preset(patched)
-    reference = eco_nets.Circuit(arguments.reference, arguments.libs, seed=2)
-    preset(reference)
     failures = 0
-    for register in fix["checks"]:
-        mine = patched.value(patched.registers[register][1]["D"])
-        theirs = reference.value(reference.registers[register][1]["D"])
-        differing = bin(mine ^ theirs).count("1")
-        print(f"check {register}: {differing} of {eco_nets.WIDTH} random states differ from the reference")
-        failures += differing != 0
+    reference = eco_nets.Circuit(arguments.reference, arguments.libs, seed=2)
+    differing = dict.fromkeys(fix["checks"], 0)
+    for salt in range(ROUNDS):
+        for target in (patched, reference):
+            target.values = {}
+            preset(target, salt)
+        for register in fix["checks"]:
+            mine = patched.value(patched.registers[register][1]["D"])
+            theirs = reference.value(reference.registers[register][1]["D"])
+            differing[register] += bin(mine ^ theirs).count("1")
+    for register, count in differing.items():
+        print(f"check {register}: {count} of {ROUNDS * eco_nets.WIDTH} random states differ from the reference")
+        failures += count != 0
 
     # Table: one row per pin of every used spare and every rewired pin
     with open(arguments.out, "w") as out:

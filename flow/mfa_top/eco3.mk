@@ -72,6 +72,9 @@ $(ECO3_DIR)/table/table.tsv: $(TOP_ECO2_FINAL).odb $(ECO3_NETLIST) $(ECO3_TABLE)
 	$(call eco3_table_run,$@) | tee $(@D)/table.txt
 	diff $(ECO3_TABLE) $@ || { echo "the committed ECO table differs from the generator's: make eco3-table"; \
 	  rm -f $@; exit 1; }
+	@for flop in $$(awk -F'\t' '$$4 == "QN" && $$2 ~ /^spare_/ {print $$2}' $@); do \
+	  grep -q "\"$$flop\"" signoff/$(ECO3).toml || { echo "the frozen exceptions of signoff/$(ECO3).toml miss $$flop"; \
+	  rm -f $@; exit 1; }; done
 
 check-eco3-table: $(ECO3_DIR)/table/table.tsv
 
@@ -120,7 +123,7 @@ own-final-eco3: $(ECO3_FINAL).gds
 # The routed 1.3 top from its merged GDS, with the fix's cells in black
 runs/$(ECO3)_layout.png: $(ECO3_FINAL).gds scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(ECO3_FINAL).gds --lef $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) \
-	  --mark-def $(ECO3_FINAL).def --mark-cells $(ECO3_DIR)/eco/used.txt --out $@
+	  --mark-def $(ECO3_FINAL).def --mark-cells $(ECO3_DIR)/eco/fix_cells.txt --out $@
 
 picture-final-eco3: runs/$(ECO3)_layout.png
 

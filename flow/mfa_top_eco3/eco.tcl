@@ -68,13 +68,17 @@ foreach name [dict keys $touched] {
   }
 }
 flow_figure $stage cells_used [dict size $used]
+flow_figure $stage spares_used [llength [lsearch -all [dict keys $used] spare_*]]
 flow_figure $stage nets_changed [dict size $touched]
 flow_figure $stage nets_emptied $emptied
 set out [open $stage/changed_nets.txt w]
 puts $out [join [lsort [dict keys $touched]] "\n"]
 close $out
-set out [open $stage/used.txt w]
+set out [open $stage/fix_cells.txt w]
 puts $out [join [lsort [dict keys $used]] "\n"]
+close $out
+set out [open $stage/used.txt w]
+puts $out [join [lsort [lsearch -all -inline [dict keys $used] spare_*]] "\n"]
 close $out
 
 # The netlist keeps its cells

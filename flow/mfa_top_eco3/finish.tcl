@@ -46,7 +46,7 @@ flow_figure $stage setup_tns_ps [format %.1f [sta::total_negative_slack -max]]
 report_check_types -max_slew -max_capacitance -violators > $stage/electrical.txt
 
 # The fix's paths, extracted
-set in [open $build_root/eco/used.txt]
+set in [open $build_root/eco/fix_cells.txt]
 set used [split [string trim [read $in]] "\n"]
 close $in
 eco_path_figures $stage routed $corners $used
