@@ -787,6 +787,116 @@ A metal-only ECO builds its fix from the cluster as follows.
   out of them are timed again. The design's own gates were sized up by the
   flow, so none of them is an ``ICGx1`` any more.
 
+Release 1.3: credit protocol error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 lets bring-up software see a receiver that returns more than 8
+credits. A return that finds a lane's count at 8 is lost (see the interface
+specification, section "Credits"), and it now sets the sticky bit
+``STATUS.credit_err``, which clears on ``rst_n`` or on a write of one to it.
+``ID`` moves to 0x4D46_4103. Nothing else changes: no port, no slice, no SRAM
+path, no mode and no other register. The change is a second patch in
+``eco/``, applied after release 1.1's to a copy of the sources, and it goes
+into the routed 1.2 top as a metal-only ECO built from the 1.2 spares and from
+one cell that the fix frees. The slice stays at release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Module
+     - Reason
+   * - A lane's return while its count is 8 is lost; the OR of the four lanes
+       is registered next to the counts (``credit_lost``, cleared by the
+       merge's reset).
+     - ``mfa_copy_merge``, ``mfa_output_merge``, ``mfa_top``
+     - The credit inputs arrive 470 ps into the 1,176 ps cycle, and the
+       register file lies about 300 um away at the west strip's foot. A flag
+       set in the same cycle missed setup by 271.8 ps at global route with
+       five spare buffers on the way, so the error takes a register at the
+       lanes, and the flag is set a cycle later.
+   * - ``credit_err`` is set by ``credit_lost``, held, and cleared in the
+       cycle in which a write to ``STATUS`` with bit 5 set is carried out. A
+       set in the same cycle as a clear wins. The bit reads as ``STATUS[5]``,
+       and ``ID`` reads 0x4D46_4103.
+     - ``mfa_registers``
+     - The read data of the register file and its two new registers are the
+       only registers whose inputs change.
+
+An over-return in ``clk`` cycle t therefore sets ``credit_lost`` in cycle
+t+1, and ``STATUS.credit_err`` reads 1 from cycle t+2. A write that clears the
+bit in cycle t+1 (its ``ACCESS`` cycle) leaves it set. The flag clears with
+``rst_n`` like every register of the block (in ``scan_mode`` the reset pins
+reach it directly through the scan bypass), and a BIST run neither sets nor
+clears it, though a lost return during a run sets it, since the lanes keep
+counting. Both new registers are on the scan chains, so a scan shift loads them
+with test data.
+
+The fix
+^^^^^^^
+
+The fix is written as a gate list in ``flow/mfa_top_eco3/fix.txt``. Each
+existing signal that it needs is named by its function (a port, a register's
+output, an address decode or a net's function), and
+``scripts/eco_spare_fix.py`` finds every net of the routed 1.2 top with that
+function. It simulates the netlist between its registers on random states
+whose bits are biased per pattern (from one in 64 to 63 in 64 ones), so that
+a ten-bit address decode is hit often, and keeps only the nets that match in
+four independent rounds. A first table made from uniform patterns took three
+nets that equalled a decode only on those patterns, and the sign-off
+equivalence check failed on ``response_data[0]``. The script then places each
+gate at the mean of the cells that it joins, takes the nearest free spare of
+its type, taps each existing signal at the nearest cell of the nearest of its
+nets, puts repeaters on the long net no more than 60 um apart, and stitches
+each new flop before the nearest register of its unit on a ``clk`` chain. It
+checks the next state of every changed register against the synthesized 1.3
+netlist over the same random states, and writes the ECO table
+(``flow/mfa_top_eco3/eco_table.tsv``): one row for each pin of each spare
+that the fix uses, with its net and its distance to the cells that it joins,
+then the rewired pins of existing cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - Lost returns of lanes 0 and 1, 2 and 3 (credit AND count at 8)
+     - ``AO22x1`` twice, then ``NOR2x1``
+   * - ``credit_lost``: the OR with the merge's reset at ``D``
+     - ``NOR2x1`` of the inverted OR and the inverted reset, ``SDFHx1``
+   * - The long net to the register file
+     - five ``BUFx4`` or ``BUFx2``, then ``INVx1``
+   * - Clear: write to address 3 with data bit 5 in ``ACCESS``
+     - ``NOR2x1`` of the inverted decode and data bit, ``INVx3`` of the
+       inverted write strobe
+   * - Hold and clear, then set and reset
+     - ``AOI21x1``, ``OAI21x1`` with the register file's reset, ``INVx1``
+   * - ``credit_err``
+     - ``SDFHx1``
+   * - ``STATUS[5]`` into the read data of bit 5
+     - ``OAI21x1`` of the inverted decode, ``QN`` and the inverted read data
+   * - ``ID[0]``, one at address 0
+     - the freed ``INVx1`` (``eco1_102``) and ``NAND2x1``
+
+The recipe of release 1.2 puts a NAND of the reset and the data at a new
+flop's ``D``, which stores the complement. Here an inverter follows the reset
+gate (``OAI21x1`` takes the set, the hold and the reset in one), so that each
+new flop holds the same value as the synthesized netlist's register, and
+``QN`` gives the complement to the logic that reads it. ``CLK`` joins the leaf
+net of the nearest register on the ungated ``clk`` tree, and ``SE`` and ``SI``
+those of the register before which the flop is stitched, whose ``SI`` then
+takes the new flop's ``QN``. Each of the two chains grows by one flop and
+inverts once more. The freed ``INVx1`` drove only the old read data of bit 5,
+which the ``OAI21x1`` now takes, so it serves the ``ID`` bit instead of
+standing unloaded.
+
+The ECO stage (``flow/mfa_top_eco3/eco.tcl``) reads the table on the routed
+1.2 database with its fill, moves each listed pin from its old net (a tie net
+for a spare input) to its new one, removes the net that is left with no pin,
+and routes again only the changed nets: the new ones, those that gain a load,
+and the tie nets that lose one. No cell is added, removed, moved or resized,
+unused spare inputs stay tied, and M1 and the fill are as they were.
+
 Slice port budgets
 ------------------
 

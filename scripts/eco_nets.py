@@ -107,6 +107,7 @@ class Circuit:
     """Random values on every register output, macro output and input; all else computed."""
 
     def __init__(self, netlist, libs, seed=1):
+        self.read = None
         self.functions, self.sequential, self.cell_inputs = read_liberty(libs)
         self.ports, self.instances = read_netlist(netlist)
         self.driver = {}
@@ -125,6 +126,8 @@ class Circuit:
 
     def value(self, net):
         """The net's value, computing its fan-in cone on the way."""
+        if self.read is not None:
+            self.read.add(net)
         if net in self.values:
             return self.values[net]
         stack = [net]
@@ -157,6 +160,33 @@ class Circuit:
             self.values[current] = eval(self.functions[master][pin], {"MASK": MASK}, {"v": values})
             stack.pop()
         return self.values[net]
+
+    def support(self, net):
+        """The free nets (register outputs, inputs, macro outputs) in the net's fan-in cone."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.supports[current] = frozenset() if current.startswith("1'") else frozenset([current])
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            master, connections = self.instances[name]
+            inputs = [connections[input_pin] for input_pin in self.cell_inputs[master] if connections.get(input_pin)]
+            missing = [net for net in inputs if net not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[net] for net in inputs))
+            stack.pop()
+        return self.supports[net]
 
     def register(self, name):
         """Q of a register by its RTL name (the QN net inverted)."""

@@ -26,8 +26,8 @@ gds = "build/mfa_top_eco3/final/mfa_top_eco3.gds"
 start = "build/mfa_top_eco2/final/mfa_top_eco2.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["spare_c47_sdfhx1_0", "spare_c12_sdfhx1_0"]
-reason = "spare_c47_sdfhx1_0 and spare_c12_sdfhx1_0 are the spare flops that hold credit_lost and credit_err (the ECO table's choice), so each joins a leaf net of the clk tree as a new sink; no tree cell or other sink changes"
+except = ["spare_c10_sdfhx1_0", "spare_c02_sdfhx1_0"]
+reason = "spare_c10_sdfhx1_0 and spare_c02_sdfhx1_0 are the spare flops that hold credit_lost and credit_err (the ECO table's choice), so each joins a leaf net of the clk tree as a new sink; no tree cell or other sink changes"
 
 [[goal]]
 figure = "cells_added"
