@@ -534,3 +534,138 @@ which now states the behaviour; V11 lists what was checked and found sound.
      - none
      - ``make check-spares-slice`` and ``check-spares-top``, sign-off checks
        ``frozen``, ``equiv``, ``structure``, ``power`` and ``ir``
+
+Review of the release 1.3 change
+--------------------------------
+
+The release 1.3 change (specification, section "Release 1.3: credit protocol
+error") and its metal-only ECO were reviewed from the change's requirements,
+the specification and the ECO description (the fix's gate list and the ECO
+table) by a reader who had no part in them. The reader worked the function at
+its corners against the RTL patch, each gate of the fix against the RTL, the
+nets that the table taps by an exhaustive proof of its own, the long net and
+the new flops' hold on the extracted layout, the chains, and the spares that
+the fix leaves. The layout changed three times during the review, as the
+table generator was corrected, so each finding names the table it applies to.
+Two faults were high (W1, W3) and are fixed; W4 and W5 were gaps of the
+interface, now closed; W2, W6 to W9 are recorded with what covers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A table chose ``_017808_`` as the register file's reset. That net is the
+       reset gated off by a write to ``SWEEP``, so any ``SWEEP`` write would
+       have cleared ``credit_err``; it differs from the reset on 8 of 262,144
+       states of its 18 inputs. It had matched on 16,384 random states, and
+       the first table of all took four such nets (two decodes of address 3,
+       one of address 0 and a reset copy). Sign-off equivalence failed on
+       ``response_data[0]`` and later on ``response_data[5]``, with
+       ``credit_err`` left without a partner.
+     - high
+     - The table takes a net only when it equals its signal on every
+       combination of the inputs of both cones (22 inputs at most), so no
+       net is chosen by chance any more. The review's own proof finds every
+       net of the committed table equal.
+     - ``make check-eco3-table``; sign-off checks ``equiv`` and ``rtl`` on
+       ``mfa_top_eco3``; the bench's writes of 0x20 to every other register,
+       on the routed netlist in ``make own-final-eco3``
+   * - W2
+     - The generator's next-state check of the changed registers read the
+       same random states that chose the nets, so it could not catch a net
+       that matched by chance, and it passed both faulty tables.
+     - medium
+     - The check now runs on fresh states that chose nothing, and the
+       specification calls it a first screen. The proof of the rewired
+       registers is the sign-off's equivalence check, which ``make signoff``
+       runs on every build. Their cones are too wide to enumerate.
+     - sign-off check ``equiv`` on ``mfa_top_eco3``
+   * - W3
+     - The first 1.3 patch held RTL only: the bench, the APB unit bench and the
+       reset check still expected ``ID`` 0x4D46_4102, so CI's 1.3 bench would
+       fail, and no case drove ``credit_err``.
+     - high
+     - The patch adds the bench's model of the flag and its cases (each lane
+       and all four, a return at seven, the clear, writes that keep it, the
+       clear's cycle, ``rst_n``, ``scan_mode``, BIST), the unit bench's and the
+       reset check's; 14 hand-made mutants of the new logic are all caught.
+     - CI (``--only lock,design,bench`` on ``mfa_top_eco3``); ``make
+       own-final-eco3`` on the routed netlist; sign-off checks ``bench``,
+       ``gatesim``, ``coverage`` and ``mutants``
+   * - W4
+     - The interface gave no outcome for a lost return that meets a write of
+       one to ``credit_err``, and the RTL comment still described the rule
+       without the register at the lanes.
+     - medium
+     - The interface's "Where requests meet" table gives it: a return lost in
+       cycle C-1 or later stays set, one lost in C-2 or earlier is cleared,
+       with C the write's ``clk`` cycle; the RTL comment says the same.
+     - the bench's sweep of the clear's cycle (``regs`` run), which fails on a
+       design where the clear wins, clears a cycle late or lacks the register
+   * - W5
+     - After ``rst_n`` of the block alone in mid-traffic, credits for copies
+       sent before the reset come back after it, find each count at 8 and set
+       ``credit_err``, although the receiver kept the protocol.
+     - medium
+     - The interface says so ("Where requests meet"): the receivers are reset
+       with the block, or software clears the bit once they have settled.
+       Inside the block there is no stale window, since both new registers
+       leave reset on the same edge.
+     - none beyond the bench's ``rst_n`` case; the receiver's side is the
+       system's
+   * - W6
+     - The fix uses up the lane side's spares: no free ``AO22x1`` or
+       ``NOR2x1`` is left within 25 um of the lane counts (the nearest stand
+       41.0 and 40.2 um away), and the reach of the unused spares grows from
+       24.2 to 41.4 um, with 5,806 cells more than 25 um from an unused spare of
+       some type. The repeaters took four of the 62 ``BUFx4``, where ``BUFx2``
+       would have served.
+     - medium
+     - Recorded in the specification and the run record with the spare check's
+       figures. A second fix at the lanes would reach spares 80 um away and
+       would not fit the paths there; one at the register file still finds a
+       flop, ``NAND2x1``, ``AO22x1`` and ``INVx3`` within 4 um.
+     - ``make check-spares-eco3`` (count left per type and reach of the
+       unused spares)
+   * - W7
+     - Some taps lengthen the net of an x1 driver beyond the 25 um that the
+       reach budget assumed: the ``INVx1`` of the inverted address decode
+       drives 60.2 um instead of 33.7 um, and its slew rises from 158 to 258
+       ps at SS, under the library's 320 ps.
+     - low
+     - None needed: every path through the fix meets, and the worst slew is
+       within the limit; recorded in the run record.
+     - sign-off checks ``electrical`` and ``slack``; ``make flat-timing-eco3``
+   * - W8
+     - Chains 1 and 23 each take one more inversion, and the hand-off's chain
+       list gives the flops of each chain but not its inversion.
+     - low
+     - The chain list is the stitcher's record with the new flops in place,
+       and the scan shift check derives each chain's inversion from the
+       netlist; the specification says which chains changed.
+     - ``make own-final-eco3`` (scan shift through all 164 chains against the
+       1.3 chain list)
+   * - W9
+     - Sign-off equivalence names a register without a partner only in a
+       note; the faulty table failed through the register that reads it.
+     - low
+     - None needed: the check still fails. No ``[[retimed]]`` entry stands in
+       the configuration, and none may hide such a register.
+     - sign-off check ``equiv``
+   * - W10
+     - Checked and sound: the RTL against the interface (latency, the clear's
+       decode, BIST, ``scan_mode``); every gate's polarity, the reuse of
+       ``eco1_102`` (it drove only the old input of ``eco1_103``); unused
+       spare inputs tied (2,067 of 2,067) and used ones driven (41 of 41); the
+       long net's setup (+384.4 ps at SS, slew at most 183 ps, loads at most
+       14 fF); hold at the new flops and their neighbours (28.7 ps at least
+       at FF); flat timing in every mode; no cell added, moved or resized;
+       chains within 400.
+     - sound
+     - none
+     - sign-off run of ``mfa_top_eco3``, ``make flat-timing-eco3``

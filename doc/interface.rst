@@ -507,6 +507,15 @@ Where requests meet
    * - ``CTRL.drain`` set while ``SWEEP.interval`` is 0
      - the sweep runs for the drain and stops again when ``CTRL.drain`` is
        cleared
+   * - A credit return lost on a lane while a write of one to
+       ``STATUS.credit_err`` is carried out in ``clk`` cycle C
+     - a return lost in cycle C-1 or later leaves the bit set; one lost in
+       cycle C-2 or earlier is cleared with it. Like R above, C falls between
+       the access's setup phase and ``apb_pready``
+   * - Credits returned after ``rst_n`` for copies sent before it
+     - each lane's count is back at 8 after the reset, so every such return
+       is lost and sets ``STATUS.credit_err``. The receivers are reset with
+       the block, or software clears the bit once they have settled
 
 Registers
 ---------

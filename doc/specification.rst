@@ -840,17 +840,21 @@ existing signal that it needs is named by its function (a port, a register's
 output, an address decode or a net's function), and
 ``scripts/eco_spare_fix.py`` finds every net of the routed 1.2 top with that
 function. It simulates the netlist between its registers on random states
-whose bits are biased per pattern (from one in 64 to 63 in 64 ones), so that
-a ten-bit address decode is hit often, and keeps only the nets that match in
-four independent rounds. A first table made from uniform patterns took three
-nets that equalled a decode only on those patterns, and the sign-off
-equivalence check failed on ``response_data[0]``. The script then places each
+whose bits are biased per pattern (from one in 64 to 63 in 64 ones), keeps
+the nets that match in four independent rounds, and then takes a net only if
+it equals the signal on every combination of the free nets (register outputs
+and inputs) that either cone reads, 22 at most. Random patterns alone were not
+enough: early tables took nets that equalled an address decode or the reset
+on every pattern tried but not when a rare write was under way, and the
+sign-off equivalence check failed on them (design review, W1). The script then places each
 gate at the mean of the cells that it joins, takes the nearest free spare of
 its type, taps each existing signal at the nearest cell of the nearest of its
 nets, puts repeaters on the long net no more than 60 um apart, and stitches
 each new flop before the nearest register of its unit on a ``clk`` chain. It
 checks the next state of every changed register against the synthesized 1.3
-netlist over the same random states, and writes the ECO table
+netlist over fresh random states, as a first screen (their cones are too wide
+to enumerate, and the proof is the sign-off's equivalence check), and writes
+the ECO table
 (``flow/mfa_top_eco3/eco_table.tsv``): one row for each pin of each spare
 that the fix uses, with its net and its distance to the cells that it joins,
 then the rewired pins of existing cells.

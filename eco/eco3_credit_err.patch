@@ -64,7 +64,7 @@ index 326e6d0..4d08a59 100644
    );
  
 diff --git a/rtl/mfa_registers.sv b/rtl/mfa_registers.sv
-index 2d6a533..615e829 100644
+index 2d6a533..70b6aab 100644
 --- a/rtl/mfa_registers.sv
 +++ b/rtl/mfa_registers.sv
 @@ -35,6 +35,7 @@ module mfa_registers (
@@ -101,13 +101,14 @@ index 2d6a533..615e829 100644
        ADDRESS_BIST_CTRL: read_data = {31'd0, bist_busy};
        ADDRESS_BIST_FAIL: read_data = bist_fail;
        ADDRESS_BIST_CYCLES: read_data = {16'd0, bist_cycles};
-@@ -334,4 +336,19 @@ module mfa_registers (
+@@ -334,4 +336,20 @@ module mfa_registers (
      end
    end
  
 +  // Credit protocol error in STATUS bit 5, sticky until reset or a write of
-+  // one to it. A lost return in the cycle of the clear sets it again, so that
-+  // no error goes unseen.
++  // one to it. credit_lost arrives a cycle after the lost return, and when it
++  // is high in the clear's cycle the bit stays set, so that no error goes
++  // unseen.
 +  logic credit_err_clear;
 +
 +  assign credit_err_clear = state == ACCESS && write && address == ADDRESS_STATUS && wdata[5];

@@ -445,7 +445,8 @@ def main():
     failures = 0
     reference = eco_nets.Circuit(arguments.reference, arguments.libs, seed=2)
     differing = dict.fromkeys(fix["checks"], 0)
-    for salt in range(ROUNDS):
+    # Fresh patterns, none of which chose a net
+    for salt in range(ROUNDS, 2 * ROUNDS):
         for target in (patched, reference):
             target.values = {}
             preset(target, salt)
