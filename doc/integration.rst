@@ -11,18 +11,23 @@ tester. Both levels are signed off at SS, TT and FF in the modes ``func``,
 the interface specification, and this page gives what the chip needs around
 that.
 
-These notes describe release 1.2, which adds clusters of spare cells to both
-levels so that a later fix can go in as a metal-only ECO. Its function is
-release 1.1's, which added the read-only register ``UCAST_CREDITS`` (0x01C)
-and moved the ``ID`` revision to 02 as an ECO on the routed top of release
-1.0. Both changes kept the outline, ports, pins, pin order, the clock tree and
-the M8 and M9 supply mesh of release 1.0, so a chip floorplanned around
-release 1.0 takes release 1.2 unchanged. The hand-off views (``make
-handoff``) come from the spare ECOs' databases, and the figures below are
-from the clean run of release 1.2 (record ``eco2_spare_cells``) unless a
-section names an earlier release. While bring-up software looks for a stopped
-unicast lane, ``UCAST_CREDITS`` shows each lane's credit count as the block
-holds it.
+These notes describe release 1.3, which adds the sticky bit
+``STATUS.credit_err`` for a receiver that returns more than 8 credits and
+moves the ``ID`` revision to 03. It went in as a metal-only ECO on the routed
+top of release 1.2, built from that release's spare cells, so the slice and
+every base layer of the top are release 1.2's. Release 1.2 added the clusters
+of spare cells to both levels, and release 1.1 the read-only register
+``UCAST_CREDITS`` (0x01C) as an ECO on the routed top of release 1.0. Every
+change kept the outline, ports, pins, pin order, the clock tree (the two new
+flops of 1.3 aside) and the M8 and M9 supply mesh of release 1.0, so a chip
+floorplanned around release 1.0 takes release 1.3 unchanged. The hand-off
+views (``make handoff``) come from the 1.3 top's database and the 1.2
+slice's, and the figures below are from the clean run of release 1.3 (record
+``eco3_credit_err``) unless a section names an earlier release. While
+bring-up software looks for a stopped unicast lane, ``UCAST_CREDITS`` shows
+each lane's credit count as the block holds it, and ``STATUS.credit_err``
+whether a receiver has returned a credit too many since the bit was last
+cleared.
 
 Instantiation
 -------------
@@ -589,14 +594,15 @@ slices each bring their own to the 164 scan ports:
      - ``apb_pclk``
    * - 35:1
      - top chains 1 to 35
-     - 367 to 369
+     - 367 to 369 (chains 1 and 23 hold the two flops of release 1.3)
      - ``clk``
    * - 36 + 16s + i
      - chain i (0 to 15) of slice s (0 to 7)
      - 378 or 379
      - ``clk``
 
-The top's chains hold 12,937 flops and each slice's 6,060. The longest chain
+The top's chains hold 12,939 flops (12,937 before release 1.3) and each
+slice's 6,060. The longest chain
 has 379 flops, so a full load takes 379 shift cycles, 3.79 us at 100 MHz.
 
 .. list-table::
@@ -627,9 +633,12 @@ timed modes.
 The scan stage of each level writes its chain list, flop by flop from the scan
 input to the scan output. Each flop drives the next one's scan input from its
 QN output, since the kit's scan flops have no Q, so a pattern generator should
-take the chains from the netlist rather than from the lists alone. A shift
-through all 164 chains of the final netlists passes (record
-``clean_rebuild``).
+take the chains from the netlist rather than from the lists alone. Release
+1.3 stitches ``credit_lost`` into chain 23 and ``credit_err`` into chain 1,
+which each gain one flop and one inversion, and the hand-off's chain lists
+(``mfa_top.chains.txt``, ``mfa_slice.chains.txt``) hold them in place. A shift
+through all 164 chains of the final netlists passes against those lists
+(record ``eco3_credit_err``).
 
 Hand-off views
 --------------
@@ -677,13 +686,17 @@ one.
    * - port budgets
      - ``mfa_slice``
      - the slice pins' budgets as numbers, for flat timing of the chip. In
-       flat timing of the release 1.2 layout every slice pin is inside its
-       budgets in ``func`` and ``bist``, the closest (the early figure of the
-       arrival inputs) by 19.1 ps (record ``eco2_spare_cells``).
+       flat timing of the release 1.3 layout every slice pin is inside its
+       budgets in ``func`` and ``bist``, as in release 1.2 (record
+       ``eco3_credit_err``).
+   * - chain lists (``mfa_top.chains.txt``, ``mfa_slice.chains.txt``)
+     - ``mfa_top``, ``mfa_slice``
+     - the flops of each chain from scan input to scan output (see Scan)
    * - spare-cell list (``mfa_top.spares.tsv``, ``mfa_slice.spares.tsv``)
      - ``mfa_top``, ``mfa_slice``
      - planning a metal-only ECO: every spare and tie cell with its cell,
-       place, orientation, centre, tie net and cluster (see Spare cells)
+       place, orientation, centre, tie net, cluster and, at the top, whether
+       release 1.3 used it (see Spare cells)
    * - check report
      - all
      - the checks of the views against the routed design
@@ -744,6 +757,9 @@ Each level's spare-cell list in the hand-off has one line per cell:
      - the nets on the spare's inputs (``spare_cNN_tie_J_low``), or ``-``
    * - ``cluster``
      - the cluster number
+   * - ``used``
+     - at the top, ``yes`` for the 19 spares that the release 1.3 fix took
+       (their inputs are on its nets) and ``no`` for the rest
 
 A slice's list is in the slice's own coordinates; a slice cell's place in the
 chip follows from the instance's placement in the top's DEF. To plan a fix,
@@ -756,7 +772,10 @@ clock pin joins a leaf net of its domain's tree, and hold is timed again; for
 scan the flop either stays off the chains or is stitched into a chain of its
 domain, which makes that chain one longer and inverts it once more, so the
 chain list and the test patterns change. The project's sign-off of such a fix
-keeps the base layers with the frozen check's ``base_layers``.
+keeps the base layers with the frozen check's ``base_layers``. Release 1.3 is such a fix: it took 19 spares of the top, among them the last
+``AO22x1`` and ``NOR2x1`` within 25 um of the unicast lane counts, so a later
+fix there reaches about 40 um for those types (specification, section
+"Spares after the fix").
 
 Estimates and unchecked items
 -----------------------------

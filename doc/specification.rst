@@ -901,6 +901,67 @@ and routes again only the changed nets: the new ones, those that gain a load,
 and the tie nets that lose one. No cell is added, removed, moved or resized,
 unused spare inputs stay tied, and M1 and the fill are as they were.
 
+Spares after the fix
+^^^^^^^^^^^^^^^^^^^^
+
+The fix takes 19 of the top's 930 spares from 12 clusters, and the freed
+``INVx1``. Every used spare input is driven (41 of 41) and every unused one is
+still tied (2,067 of 2,067).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Used
+     - Left
+     - Cells beyond 25 um of an unused one
+     - Farthest
+   * - ``SDFHx1``
+     - 2
+     - 122
+     - 0
+     - 
+   * - ``BUFx4``, ``BUFx2``
+     - 4, 1
+     - 58, 123
+     - 2,856 (``BUFx4``), 0
+     - 37.6 um
+   * - ``INVx1``, ``INVx3``
+     - 2, 1
+     - 60, 61
+     - 458, 0
+     - 36.8 um
+   * - ``NOR2x1``
+     - 3
+     - 59
+     - 2,242
+     - 41.1 um
+   * - ``AO22x1``
+     - 2
+     - 60
+     - 1,985
+     - 41.4 um
+   * - ``NAND2x1``, ``OAI21x1``, ``AOI21x1``
+     - 1, 2, 1
+     - 61, 60, 61
+     - 96, 39, 0
+     - 31.6 and 25.5 um
+   * - ``ICGx1``, ``XOR2x1``, ``XNOR2x1``
+     - 0
+     - 62 each
+     - 0
+     - 
+
+So the reach of the unused spares is 41.4 um, against 24.2 um before the
+fix, and 5,806 cells stand more than 25 um from an unused spare of some type.
+The fix took the last ``AO22x1`` and ``NOR2x1`` within reach of the lane
+counts: the nearest left stand 41.0 and 40.2 um from them, so a second fix at
+the lanes would go twice as far as the reach budget allows and would not fit
+the tight paths there. At the register file a state bit with reset and enable
+can still be built from spares within 4 um (a flop, ``NAND2x1``, ``AO22x1``,
+``INVx3``). The repeaters took four of the 62 ``BUFx4``, where ``BUFx2``
+would have served (its 60 um segment has a slew of 121 ps at SS).
+
 Slice port budgets
 ------------------
 

@@ -338,3 +338,63 @@ worst of SS and FF.
      - 0
      - slice 27,500, top 72,067 placed cells
      - ``eco2_spare_cells``
+   * - release 1.3 ECO, one-cycle flag (no register at the lanes), working build
+     - top
+     - eco stage, global route
+     - -271.8 (``ucast0_credit`` to the flag through five repeaters)
+     - 
+     - +33.4
+     - 0
+     - 0
+     - 0 cells added
+     - ``eco3_credit_err``
+   * - release 1.3 ECO, first table (uniform random net search), working build
+     - top
+     - partial sign-off (logic, layout)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - equivalence FAIL on ``response_data[0]`` and ``[5]`` (nets that matched a decode by chance)
+     - ``eco3_credit_err``
+   * - release 1.3 ECO, second table (biased random net search), working build
+     - top
+     - partial sign-off (logic, layout, timing)
+     - +18.7 top (views)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - every check run passes; 0 cells added, 64 nets rerouted
+     - ``eco3_credit_err``
+   * - release 1.3 ECO, nearest-tap table, working build
+     - top
+     - partial sign-off
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - equivalence and rtl FAIL on ``response_data[5]`` (a reset copy gated by a ``SWEEP`` write)
+     - ``eco3_credit_err``
+   * - release 1.3 ECO, proven nets (2ee5f26's table), working build
+     - top
+     - partial sign-off; own checks; hand-off
+     - +120.5 through the fix (extracted)
+     - 0
+     - +28.7 through the fix (FF)
+     - 0
+     - 0
+     - equivalence, rtl, frozen, timing PASS; own checks and hand-off pass
+     - ``eco3_credit_err``
+   * - release 1.3, clean make signoff of 2ee5f26
+     - both
+     - SIGNOFF PASS ``mfa_slice``, ``mfa_slice_eco2`` and ``mfa_top_eco3``, hand-off
+     - +103.9 slice, +19.0 top (views); flat +42.6
+     - 0
+     - +12.5 slice, +10.6 top; flat +9.2
+     - 
+     - 0
+     - top 72,067 placed cells, 0 added; 70 nets rerouted
+     - ``eco3_credit_err``

@@ -80,3 +80,20 @@ mfa_top_eco2,setup_slack_ns,0.019639
 mfa_top_eco2,synth_cells,40814
 mfa_top_eco2,timed_endpoints,82196
 mfa_top_eco2,wire_length_um,1.21818e+06
+mfa_top_eco3,bench_arrivals_per_cycle,2
+mfa_top_eco3,bench_bist_cycles,5129
+mfa_top_eco3,bench_copies_per_cycle,4
+mfa_top_eco3,bench_elig_to_copy_cycles,8
+mfa_top_eco3,cell_area_um2,10157.7
+mfa_top_eco3,core_area_um2,120676
+mfa_top_eco3,die_area_um2,121395
+mfa_top_eco3,excepted_endpoints,372
+mfa_top_eco3,exceptions,16
+mfa_top_eco3,hold_slack_ns,0.010565
+mfa_top_eco3,max_delays_ns,1.176
+mfa_top_eco3,period_ns,1.176
+mfa_top_eco3,power_mw,154.651
+mfa_top_eco3,setup_slack_ns,0.018972
+mfa_top_eco3,synth_cells,41030
+mfa_top_eco3,timed_endpoints,82207
+mfa_top_eco3,wire_length_um,1.21892e+06
