@@ -816,9 +816,9 @@ one cell that the fix frees. The slice stays at release 1.2.
        five spare buffers on the way, so the error takes a register at the
        lanes, and the flag is set a cycle later.
    * - ``credit_err`` is set by ``credit_lost``, held, and cleared in the
-       cycle in which a write to ``STATUS`` with bit 5 set is carried out. A
-       set in the same cycle as a clear wins. The bit reads as ``STATUS[5]``,
-       and ``ID`` reads 0x4D46_4103.
+       cycle in which a write to ``STATUS`` with bit 5 set is carried out.
+       When ``credit_lost`` is high in the clear's cycle, the bit stays set.
+       The bit reads as ``STATUS[5]``, and ``ID`` reads 0x4D46_4103.
      - ``mfa_registers``
      - The read data of the register file and its two new registers are the
        only registers whose inputs change.
