@@ -128,3 +128,10 @@ runs/$(ECO3)_layout.png: $(ECO3_FINAL).gds scripts/layout_picture.py
 picture-final-eco3: runs/$(ECO3)_layout.png
 
 eco3-all: $(ECO3_FINAL).gds check-spares-eco3 check-final-eco3 flat-timing-eco3 port-budgets-eco3
+
+# Hand-written mutants of the new logic, each through the sign-off bench on a
+# copy of the patched sources; every one must be caught
+eco3-mutants: $(ECO3_SRC)/design.json
+	$(PYTHON) scripts/eco_mutants.py --mutants tests/mutants/eco3.txt --src $(ECO3_SRC) \
+	  --config signoff/$(ECO3).toml --work $(ECO3_DIR)/mutants --jobs 2
+.PHONY: eco3-mutants
