@@ -1,6 +1,67 @@
 Lydney-MFA release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 lets bring-up software see a receiver that breaks the credit
+protocol. A unicast lane that returns a credit while its count is already 8
+loses that return, as before, and now sets the sticky bit
+``STATUS.credit_err`` (bit 5), which software clears by writing one to it.
+``ID`` reads 0x4D46_4103. The error is registered next to the lane counts
+before it reaches the register file, so the bit reads 1 from the second
+``clk`` cycle after the lost return, and a return lost in the cycle before a
+clear is carried out survives it. ``rst_n`` clears the bit, a BIST run leaves
+it, and both new registers are on the scan chains. Ports, slices, SRAM paths,
+modes and the other registers are those of release 1.2, and the slice is
+release 1.2's.
+
+The change went into the routed 1.2 top as a metal-only ECO: 19 spare cells
+of the 1.2 clusters and one cell that the fix frees were rewired on the metal
+layers, and only the nets that changed were routed again. No cell was added,
+removed, moved or resized, and the fill and every base layer are as they were.
+A script picks each spare and each existing net that the fix taps from a gate
+list (``flow/mfa_top_eco3/fix.txt``), proving every tapped net equal to the
+signal that it stands for, and writes the ECO table that the layout stage
+reads. The two new flops sit on leaf nets of the ``clk`` tree and are stitched
+into chains 1 and 23, which grow to 368 and 369 flops; the hand-off carries
+the updated chain list and marks the used spares in its spare list.
+
+A flag set in the same cycle as the lost return could not be built: the
+credit inputs arrive 470 ps into the cycle and the register file stands 300
+um from the lanes, and that path missed setup by 271.8 ps at global route.
+This is a finding of the spare plan, which budgets a fix within 25 um of its
+cells, and the reason for the register at the lanes. The fix also used the
+last ``AO22x1`` and ``NOR2x1`` within reach of the lane counts, so a second
+fix there would reach spares about 40 um away.
+
+Release 1.3 was built by one uninterrupted ``make signoff`` of commit 2ee5f26
+from an empty build folder (record ``eco3_credit_err``): the slice and the
+1.0 top from RTL to GDS, the 1.1 ECO, the 1.2 spare ECOs and the 1.3
+metal-only ECO. The sign-off command ended in SIGNOFF PASS on ``mfa_slice``
+(28 passed), ``mfa_slice_eco2`` (29 passed) and ``mfa_top_eco3`` (30
+passed), whose ``frozen`` check holds the ports, pins, pin order, outline,
+placement, base layers, clock tree (the two new sinks named) and the M8 and M9
+layers of the routed 1.2 top with no cell added, removed, moved or resized and
+70 nets rerouted, and whose equivalence check proves the rewired layout
+against the new RTL's netlist. Through the fix, setup is +120.5 ps at SS and
+hold +28.7 ps at FF; flat timing of the 1.3 chip meets in every mode (+42.6
+ps setup, +9.2 ps hold), every slice pin holds its port budget, IR drop
+(1.97%) and power (154.65 mW) are release 1.2's, and the project's own checks
+pass on the 1.3 layout with scan shift through all 164 chains. ``make
+handoff`` built the 1.3 views with the updated chain and spare lists, and
+their checks pass. ``signoff run --release`` then passed on ``mfa_top_eco3``
+(31 passed, record 19 of 19), and in the same build folder, one top run at a
+time, the tops of releases 1.2, 1.1 and 1.0 passed their own configurations
+(31, 31 and 30 passed).
+
+The change was reviewed from its requirements, the specification and the ECO
+description (design review, section "Review of the release 1.3 change", W1 to
+W10). Its faults, tapped nets that equalled their signal only on the random
+states tried and a first patch without the bench's cases, are fixed, and the
+interface now says what happens when a lost return meets the clear or follows
+a reset of the block alone.
+
 Release 1.2
 -----------
 

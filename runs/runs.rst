@@ -398,3 +398,13 @@ worst of SS and FF.
      - 0
      - top 72,067 placed cells, 0 added; 70 nets rerouted
      - ``eco3_credit_err``
+   * - release 1.3, ``--release`` and the earlier releases' tops in the clean run's build of 2ee5f26
+     - top
+     - SIGNOFF PASS ``mfa_top_eco3`` with ``--release`` (31, record 19 of 19), ``mfa_top_eco2`` (31), ``mfa_top_eco1`` (31), ``mfa_top`` (30)
+     - +19.0 (1.3), +19.6 (1.2) by views
+     - 0
+     - +10.6
+     - 
+     - 0
+     - 
+     - ``eco3_credit_err``
