@@ -18,7 +18,8 @@ release 1.2's.
 
 The change went into the routed 1.2 top as a metal-only ECO: 19 spare cells
 of the 1.2 clusters and one cell that the fix frees were rewired on the metal
-layers, and only the nets that changed were routed again. No cell was added,
+layers, and only the 57 nets that changed were routed again (with 13 that
+the router moved aside). No cell was added,
 removed, moved or resized, and the fill and every base layer are as they were.
 A script picks each spare and each existing net that the fix taps from a gate
 list (``flow/mfa_top_eco3/fix.txt``), proving every tapped net equal to the
