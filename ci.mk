@@ -5,16 +5,22 @@
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-own ci-own-faults ci-spare-faults
+.PHONY: ci ci-function ci-flow ci-flow-g1000 ci-own ci-own-faults ci-spare-faults
 
-ci: ci-function ci-flow ci-own ci-own-faults
+# The grade's flow runs beside the function checks; both read its patched
+# copy, which is made first.
+ci:
+	$(MAKE) g1000-src
+	$(MAKE) -j2 ci-function ci-flow-g1000
+	$(MAKE) ci-flow ci-own ci-own-faults
 	@echo "CI PASS"
 
 # Function: lock, design description, bench, coverage and mutants of 1.0,
 # the bench of the release 1.1 ECO on its patched copy, the lock and design
 # description of the release 1.2 configurations, whose function and bench are
 # 1.0's slice and 1.1's top, and the bench of release 1.3 on its copy with
-# both patches
+# both patches, and the lock and design description of the release 2.0 grade,
+# whose function and bench are release 1.3's
 ci-function:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/mfa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function/mfa_top \
@@ -34,6 +40,10 @@ ci-function:
 	$(SIGNOFF) run signoff/mfa_top_eco3.toml --only lock,design,bench --out $(CI_DIR)/function/mfa_top_eco3 \
 	  | tee $(CI_DIR)/function_eco3.txt
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_eco3.txt
+	$(MAKE) g1000-src
+	$(foreach level,mfa_slice_g1000 mfa_top_g1000,$(SIGNOFF) run signoff/$(level).toml --only lock,design \
+	  --out $(CI_DIR)/function/$(level) | tee $(CI_DIR)/function_$(level).txt && \
+	  ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_$(level).txt &&) true
 
 # Slice flow through global placement, with its equivalence proof and early
 # sign-off; the top's early sign-off on its synthesized netlist, which reads the
@@ -42,6 +52,16 @@ ci-flow:
 	$(MAKE) ci-slice
 	$(MAKE) views-slice
 	$(MAKE) early-top TOP_EARLY=synth
+
+# The same for the release 2.0 grade: its slice through global placement and
+# spares with equivalence and early sign-off, and its top's early sign-off on
+# the synthesized netlist, which reads the grade slice's views
+ci-flow-g1000:
+	$(MAKE) place-slice-g1000
+	$(PYTHON) scripts/flow_figure_check.py $(G_SLICE_DIR)/scan/figures.txt constraint_gaps=0
+	$(MAKE) early-slice-g1000 equiv-slice-g1000
+	$(MAKE) views-slice-g1000
+	$(MAKE) early-top-g1000
 
 # The project's own checks on the design
 ci-own: synth-slice
@@ -113,8 +133,9 @@ ci-spare-faults:
 # macro, the testbench on the routed netlists (the march test among its runs),
 # no unknown control output after reset, and a shift through every chain.
 # OWN_TOP, OWN_DESIGN, OWN_XCHECK and OWN_CHAINS name another finished top,
-# its design description, reset check and chain record, such as an ECO's, and
-# OWN_DIR its folder.
+# its design description, reset check and chain record, such as an ECO's,
+# OWN_SLICE and OWN_SLICE_CHAINS another slice and its chain record, and
+# OWN_DIR their folder.
 .PHONY: own-final signoff
 OWN_TOP ?= $(BUILD)/mfa_top/final/mfa_top.v
 OWN_SLICE ?= $(BUILD)/mfa_slice/final/mfa_slice.v
@@ -122,6 +143,7 @@ OWN_DESIGN ?= design.json
 OWN_DIR ?= $(BUILD)
 OWN_XCHECK ?= tests/xcheck/xcheck_tb.sv
 OWN_CHAINS ?= $(BUILD)/mfa_top/scan/chains.txt
+OWN_SLICE_CHAINS ?= $(BUILD)/mfa_slice/scan/chains.txt
 own-final:
 	$(PYTHON) scripts/one_gate_check.py $(OWN_TOP) $(OWN_SLICE)
 	bash tools/netlist_bench.sh $(OWN_DIR)/netsim $(OWN_TOP) $(OWN_SLICE) $(OWN_DESIGN)
@@ -129,7 +151,7 @@ own-final:
 	  $(OWN_DIR)/netsim/$(notdir $(OWN_SLICE))
 	$(PYTHON) scripts/scan_shift_check.py $(OWN_TOP) $(OWN_SLICE) \
 	  --top mfa_top --out $(OWN_DIR)/scan/mfa_top --chains $(OWN_CHAINS) \
-	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(BUILD)/mfa_slice/scan/chains.txt,u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))
+	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(OWN_SLICE_CHAINS),u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))
 
 # Full sign-off from a clean checkout: the 1.0 slice to GDS and the 1.2 spare
 # ECO on it; then side by side the sign-off runs of both slices and the top's
@@ -150,6 +172,8 @@ SIGNOFF_JOBS_mfa_top ?= 6
 SIGNOFF_JOBS_mfa_top_eco1 ?= 6
 SIGNOFF_JOBS_mfa_top_eco2 ?= 6
 SIGNOFF_JOBS_mfa_top_eco3 ?= 6
+SIGNOFF_JOBS_mfa_slice_g1000 ?= 4
+SIGNOFF_JOBS_mfa_top_g1000 ?= 6
 .PHONY: signoff-builds signoff-earlier
 signoff:
 	$(MAKE) slice-all
@@ -178,7 +202,8 @@ signoff-earlier:
 # build/signoff/LEVEL.txt. The slice goes first, because the top's levels
 # check needs the slice's own passing run, and a top run started beside it
 # failed there.
-SIGNOFF_LEVELS := mfa_slice mfa_slice_eco2 mfa_top mfa_top_eco1 mfa_top_eco2 mfa_top_eco3
+SIGNOFF_LEVELS := mfa_slice mfa_slice_eco2 mfa_top mfa_top_eco1 mfa_top_eco2 mfa_top_eco3 \
+  mfa_slice_g1000 mfa_top_g1000
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
 	@mkdir -p $(BUILD)/signoff

@@ -3,7 +3,8 @@
 # release is 1.3, the metal-only ECO on the top's spares with the 1.2 slice,
 # with each level's chain list and spare-cell list (the fix's spares marked as
 # used). HANDOFF_RELEASE=1.2, 1.1 or 1.0 builds that release's views into
-# build/handoff-1.2/, build/handoff-1.1/ or build/handoff-1.0/.
+# build/handoff-1.2/, build/handoff-1.1/ or build/handoff-1.0/, and
+# HANDOFF_RELEASE=2.0 the 1 GHz grade's into build/handoff-2.0/.
 
 HANDOFF_RELEASE ?= 1.3
 ifeq ($(HANDOFF_RELEASE),1.0)
@@ -18,6 +19,20 @@ HANDOFF_TOP_FINAL := $(TOP_ECO2_FINAL)
 HANDOFF_SLICE_FINAL := $(SLICE_ECO2_FINAL)
 HANDOFF_SLICE_VIEWS := $(SLICE_ECO2_VIEWS)
 HANDOFF_SPARES := $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv
+else ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF := $(BUILD)/handoff-2.0
+HANDOFF_TOP_FINAL := $(G_TOP_FINAL)
+HANDOFF_SLICE_FINAL := $(G_SLICE_FINAL)
+HANDOFF_SLICE_VIEWS := $(G_SLICE_VIEWS)
+HANDOFF_SPARES := $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv
+HANDOFF_TOP_CHAINS := $(G_TOP_DIR)/scan/chains.txt
+HANDOFF_SLICE_CHAINS := $(G_SLICE_DIR)/scan/chains.txt
+HANDOFF_TOP_DIR := $(G_TOP_DIR)
+HANDOFF_SLICE_DIR := $(G_SLICE_DIR)
+HANDOFF_SDC_$(TOP) := $(G_TOP)
+HANDOFF_SDC_$(SLICE) := $(G_SLICE)
+HANDOFF_TOP_CLUSTERS = $(call g_spare_clusters,$(G_TOP_DIR))
+HANDOFF_SLICE_CLUSTERS = $(call g_spare_clusters,$(G_SLICE_DIR))
 else
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP_FINAL := $(ECO3_FINAL)
@@ -30,6 +45,15 @@ endif
 HANDOFF_TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
 HANDOFF_SLICE_FINAL ?= $(SLICE_FINAL)
 HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
+HANDOFF_SLICE_CHAINS ?= $(SLICE_DIR)/scan/chains.txt
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
+HANDOFF_SDC_$(TOP) ?= $(TOP)
+HANDOFF_SDC_$(SLICE) ?= $(SLICE)
+HANDOFF_TOP_CLUSTERS ?= $(TOP_SPARE_CLUSTERS)
+HANDOFF_SLICE_CLUSTERS ?= $(SLICE_SPARE_CLUSTERS)
+HANDOFF_TOP_SDCS := $(foreach name,common ports $(TOP_MODES),constraints/$(HANDOFF_SDC_$(TOP)).$(name).sdc)
+HANDOFF_SLICE_SDCS := $(foreach name,common $(SLICE_MODES),constraints/$(HANDOFF_SDC_$(SLICE)).$(name).sdc)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func bist shift
@@ -56,20 +80,20 @@ HANDOFF_STATIC_PORTS := scan_en scan_mode
 # remake them through the layout rules.
 HANDOFF_FROM := $(foreach final,$(HANDOFF_TOP_FINAL) $(HANDOFF_SLICE_FINAL),$(addprefix $(final),.odb .def .v .spef .gds)) \
   $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef $(HANDOFF_CORNERS:%=$(HANDOFF_SLICE_VIEWS)/$(SLICE)_%.lib) \
-  $(HANDOFF_TOP_CHAINS) $(SLICE_DIR)/scan/chains.txt $(if $(HANDOFF_TOP_USED),$(ECO3_DIR)/eco/used.txt)
+  $(HANDOFF_TOP_CHAINS) $(HANDOFF_SLICE_CHAINS) $(if $(HANDOFF_TOP_USED),$(ECO3_DIR)/eco/used.txt)
 HANDOFF_FLOW := $(wildcard flow/handoff/*.tcl scripts/handoff_*.py) flow/flat/load.tcl flow/mfa_top/setup.tcl \
-  $(FLOW_LIB) scripts/top_pin_order.py scripts/port_budget_check.py doc/interface.rst $(TOP_SDCS) $(SLICE_SDCS) \
+  $(FLOW_LIB) scripts/top_pin_order.py scripts/port_budget_check.py doc/interface.rst $(HANDOFF_TOP_SDCS) $(HANDOFF_SLICE_SDCS) \
   $(PLATFORM_DIR)/rcx_patterns.rules
 $(HANDOFF_WORK)/inputs.sha: FORCE
 	@$(STAMP) $@ $(HANDOFF_FROM) $(HANDOFF_FLOW) --setting "$(PNR_VERSION)" --setting "$(THREADS)" \
 	  --setting "$(HANDOFF_PORT_SLEW_PS) $(HANDOFF_PORT_LOAD_FF) $(HANDOFF_ARC_LIMIT_PS) $(HANDOFF_STATIC_PORTS)"
 
 # The top reads the slice's views at every corner
-HANDOFF_TOP_ENV := FLOW_BUILD=$(TOP_DIR) FLOW_LEFS='$(LEFS) $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef' \
+HANDOFF_TOP_ENV := FLOW_BUILD=$(HANDOFF_TOP_DIR) FLOW_LEFS='$(LEFS) $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef' \
   FLOW_SLOW_LIBS='$(SLOW_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE)_SS.lib' \
   FLOW_TYPICAL_LIBS='$(TYPICAL_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE)_TT.lib' \
   FLOW_FAST_LIBS='$(FAST_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE)_FF.lib'
-HANDOFF_SLICE_ENV := FLOW_BUILD=$(SLICE_DIR)
+HANDOFF_SLICE_ENV := FLOW_BUILD=$(HANDOFF_SLICE_DIR)
 handoff_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter TT,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 
 # Constraints
@@ -83,10 +107,10 @@ define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/inputs.sha
 	@mkdir -p $(HANDOFF_WORK)/$(1) $$(@D)
 	$$(call logged,$(HANDOFF_WORK)/$(1)/$(2)_$(3)_write.log,$(5) HANDOFF_DB=$(4).odb HANDOFF_SPEF=$(4).spef \
-	  HANDOFF_CORNERS=$(3) HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_TREE_BUILT=1 \
+	  HANDOFF_CORNERS=$(3) HANDOFF_SDC=constraints/$(HANDOFF_SDC_$(1)).$(2).sdc HANDOFF_TREE_BUILT=1 \
 	  HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1)/$(2)_$(3)_project.txt HANDOFF_SDC_OUT=$(HANDOFF_WORK)/$(1)/$(2)_$(3).written.sdc \
 	  $$(call pnr_run,flow/handoff/sdc.tcl))
-	$$(PYTHON) scripts/handoff_sdc.py $(HANDOFF_WORK)/$(1)/$(2)_$(3).written.sdc --project-sdc constraints/$(1).$(2).sdc \
+	$$(PYTHON) scripts/handoff_sdc.py $(HANDOFF_WORK)/$(1)/$(2)_$(3).written.sdc --project-sdc constraints/$(HANDOFF_SDC_$(1)).$(2).sdc \
 	  --level $(1) --mode $(2) --corner $(3) --out $$@ \
 	  --views $(HANDOFF_WORK)/$(1)/$(2)_$(3).views.sdc --bare $(HANDOFF_WORK)/$(1)/$(2)_$(3).bare.sdc
 
@@ -150,7 +174,7 @@ $(foreach view,$(SLICE).lef $(HANDOFF_CORNERS:%=$(SLICE)_%.lib),$(eval $(call ha
 # Chain lists: the stitcher's records, with the new flops of the 1.3 fix at the
 # top. The own scan shift check holds each record against the traced chains.
 $(eval $(call handoff_copy,$(HANDOFF)/$(TOP)/$(TOP).chains.txt,$(HANDOFF_TOP_CHAINS)))
-$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(SLICE).chains.txt,$(SLICE_DIR)/scan/chains.txt))
+$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(SLICE).chains.txt,$(HANDOFF_SLICE_CHAINS)))
 
 # Pin orders and the slice's budgets
 $(HANDOFF)/$(TOP)/$(TOP).pins.txt: $(HANDOFF_WORK)/inputs.sha
@@ -161,7 +185,7 @@ $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt: $(HANDOFF_WORK)/inputs.sha
 
 HANDOFF_SLICE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(SLICE)/$(SLICE).$(mode).%.sdc))
 $(HANDOFF)/$(SLICE)/$(SLICE).budgets.txt: $(HANDOFF_SLICE_SDCS) $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt
-	$(PYTHON) scripts/handoff_budgets.py --common constraints/$(SLICE).common.sdc --pins $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt \
+	$(PYTHON) scripts/handoff_budgets.py --common constraints/$(HANDOFF_SDC_$(SLICE)).common.sdc --pins $(HANDOFF)/$(SLICE)/$(SLICE).pins.txt \
 	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(SLICE)/$(SLICE).$(mode).%.sdc)) --out $@
 
 HANDOFF_VIEWS := $(HANDOFF_SDCS) $(HANDOFF)/$(TOP)/$(TOP).lef $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP)/$(TOP)_%.lib) \
@@ -174,13 +198,13 @@ HANDOFF_VIEWS := $(HANDOFF_SDCS) $(HANDOFF)/$(TOP)/$(TOP).lef $(HANDOFF_CORNERS:
 $(HANDOFF)/$(TOP)/$(TOP).spares.tsv: $(HANDOFF_WORK)/inputs.sha
 	@mkdir -p $(@D) $(HANDOFF_WORK)/$(TOP)
 	$(SPARE_CHECK) --def $(HANDOFF_TOP_FINAL).def --lef $(LEFS) $(HANDOFF_SLICE_VIEWS)/$(SLICE).lef \
-	  --cluster flow/$(TOP_ECO2)/cluster.txt --clusters $(TOP_SPARE_CLUSTERS) --reach-um $(TOP_SPARE_REACH_UM) \
+	  --cluster flow/$(TOP_ECO2)/cluster.txt --clusters $(HANDOFF_TOP_CLUSTERS) --reach-um $(TOP_SPARE_REACH_UM) \
 	  $(HANDOFF_TOP_USED) --list $@ > $(HANDOFF_WORK)/$(TOP)/spares.txt
 
 $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv: $(HANDOFF_WORK)/inputs.sha
 	@mkdir -p $(@D) $(HANDOFF_WORK)/$(SLICE)
 	$(SPARE_CHECK) --def $(HANDOFF_SLICE_FINAL).def --lef $(LEFS) \
-	  --cluster flow/$(SLICE_ECO2)/cluster.txt --clusters $(SLICE_SPARE_CLUSTERS) --reach-um $(SLICE_SPARE_REACH_UM) \
+	  --cluster flow/$(SLICE_ECO2)/cluster.txt --clusters $(HANDOFF_SLICE_CLUSTERS) --reach-um $(SLICE_SPARE_REACH_UM) \
 	  --list $@ > $(HANDOFF_WORK)/$(SLICE)/spares.txt
 
 # Checks of the views against the routed design. Every check runs, and the
@@ -191,7 +215,7 @@ $(HANDOFF)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_ARCS) $(HANDOFF_SLACKS)
 	check() { $(HANDOFF_CHECK) "$$@" >> $@.part || failed=1; }; \
 	check arcs --sdc $(HANDOFF_WORK)/$(TOP)/func_SS.views.sdc \
 	  --slew $(HANDOFF_PORT_SLEW_PS) --load $(HANDOFF_PORT_LOAD_FF) --limit $(HANDOFF_ARC_LIMIT_PS) \
-	  --static $(HANDOFF_STATIC_PORTS) --static-sdc $(HANDOFF_MODES:%=constraints/$(TOP).%.sdc) \
+	  --static $(HANDOFF_STATIC_PORTS) --static-sdc $(HANDOFF_MODES:%=constraints/$(HANDOFF_SDC_$(TOP)).%.sdc) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib $(HANDOFF_WORK)/$(TOP)/arcs_$(corner).txt); \
 	check pins --lef $(HANDOFF)/$(TOP)/$(TOP).lef --def $(HANDOFF_TOP_FINAL).def --pin-order $(HANDOFF)/$(TOP)/$(TOP).pins.txt \
 	  --covered M4 M5 --supply-layers M8 M9; \

@@ -1,0 +1,21 @@
+# mfa_top layout settings at the 1 GHz grade, over the 850 MHz ones
+
+source flow/mfa_top/setup.tcl
+set level mfa_top_g1000
+
+# Spare clusters
+# The specification's spare plan of release 1.2, built into the placement:
+# one seed in each unit that a fix would most likely touch, then sites by
+# reach over the strips and channels. Sites stand 2.5 um inside the reach.
+source flow/lib/spares.tcl
+set spare_cluster flow/mfa_top_eco2/cluster.txt
+set spare_units {u_output_merge.* u_dispatcher.* u_elig_broadcast.* u_bist_controller.* u_registers.*}
+set spare_reach_um 25
+set spare_site_reach_um [expr {$spare_reach_um - 2.5}]
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 17
+
+# Power of the IR trial: release 1.3's measured power (18.37 mW a slice,
+# 7.67 mW of top logic) scaled to 1 GHz, plus 10% for what closure adds
+set slice_power_w [expr {0.018373 * 1.176 * 1.1}]
+set logic_power_w [expr {0.00767 * 1.176 * 1.1}]
