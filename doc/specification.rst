@@ -115,7 +115,9 @@ Memories
 
 Every macro has one typical timing view only (clock to output 218 ps, setup
 50 ps). Timing through the macros is therefore an estimate, and a 10% derate is
-applied to them on top of the 5% on-chip variation. The kit's behavioural models
+applied to them in place of the 5% on-chip variation (0.90 early and 1.10
+late on their cell delays). The budgets below take 15%, which leaves a
+margin. The kit's behavioural models
 OR the write data into the old word, so the project simulates with corrected
 models in which a write replaces the word.
 
@@ -961,6 +963,236 @@ the tight paths there. At the register file a state bit with reset and enable
 can still be built from spares within 4 um (a flop, ``NAND2x1``, ``AO22x1``,
 ``INVx3``). The repeaters took four of the 62 ``BUFx4``, where ``BUFx2``
 would have served (its 60 um segment has a slew of 121 ps at SS).
+
+Release 2.0: 1 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a 1 GHz speed grade of release 1.3. The function, ports, pin
+order, memories, outline (slice 100.872 x 100.440 um, top 451.872 x
+268.650 um) and floorplan are those of release 1.3, and ``clk`` runs at
+1.000 ns in func and bist. Both levels are implemented again from RTL
+to GDS, as ``mfa_slice_g1000`` and ``mfa_top_g1000``, and each is signed off
+on limits of its own. Releases 1.0 to 1.3 stay as they are at 850 MHz.
+
+Everything else of the 850 MHz design holds. Scan shift and ``apb_pclk`` stay
+at 100 MHz, with ``apb_pclk`` asynchronous. Timing is signed off at SS, TT and
+FF with 5% on-chip variation and 35 ps setup and 8 ps hold uncertainty, and
+SLVT cells make up at most 35% of a level. An eligibility change reaches its
+first shrink copy within 10 cycles (8 today), BIST finishes within 12,000
+cycles, no scan chain exceeds 400 flops, and every functional SRAM path holds
+one test gate. The slice routes up to M6 and the top up to M7, with power on
+M8 and M9, and the static drop is shared as 0.5% in the slice and 2.5% at the
+top.
+
+The ``cells`` setting of each level's limits stays at twice its planned size
+(48,000 for the slice, 82,000 for the top), and the sign-off's size check
+allows 1.5 times the setting (72,000 and 123,000 cells). The design review
+names the meaning of this setting as a case, covered by the size check.
+
+The neighbours on the south edge move to the same clock, so their port
+budgets keep their share of the period, rounded up (table below). The
+eligibility vector keeps its 640 ps, because most of that is the scheduler's
+wire across the die, which does not get faster with the clock. That leaves
+1,000 - 640 - 35 = 325 ps from the pins to the first register. Release 1.3
+used up to 338 ps there, because ``u_elig_broadcast.taken`` stands 34 um from
+the ``elig_valid`` pin with a hold buffer on its input and the vector bits
+pass an enable gate. The grade's layout must therefore bring those registers
+nearer the pins and give them fewer hold buffers. The design review names the
+kept budget as a case, covered by the top's sign-off timing. Should the
+layout not meet it, a capture register at the pins would add one cycle (8 to
+9 cycles from eligibility to first copy, against the limit of 10). Macro power scales with the
+clock, rounded up to 2.36 mW for ``fakeram_256x64`` and 1.42 mW for the other
+two macros.
+
+Timing at 1 GHz
+^^^^^^^^^^^^^^^
+
+A path between registers loses all 176 ps of the shorter period, and a port
+path only the block's part of it. For example, a descriptor input had
+1,176 - 470 = 706 ps inside the block and now has 600 ps, a loss of 106 ps,
+while the eligibility input goes from 536 to 360 ps. The table gives the worst
+setup slack of each class at SS in the release 1.3 sign-off run (for the
+slice, the sign-off run of the release 1.2 slice that release 1.3 carries)
+and what it becomes at 1 GHz if nothing changes. The worst path of each top
+port group is an input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class (late budget, loss at 1 GHz)
+     - Worst slack at 850 MHz (ps)
+     - At 1 GHz, unchanged (ps)
+   * - slice, between registers (loses 176 ps)
+     - +120.9
+     - -55.1
+   * - slice ports inside the slice (frame and free outputs, the worst
+       group, 820 to 700 ps, loses 56 ps)
+     - +103.9
+     - +47.9
+   * - top, between registers (loses 176 ps)
+     - +98.9
+     - -77.1
+   * - top paths to and from slice pins (loses 176 ps)
+     - +196.1
+     - +20.1
+   * - descriptor lanes (470 to 400 ps, loses 106 ps)
+     - +209.1
+     - +103.1
+   * - eligibility (640 ps kept, loses 176 ps)
+     - +163.3
+     - -12.7
+   * - unicast lanes (470 to 400 ps, loses 106 ps)
+     - +84.6
+     - -21.4
+   * - frame descriptor (530 to 451 ps, loses 97 ps)
+     - +91.0
+     - -6.0
+   * - buffer frees (590 to 502 ps, loses 88 ps)
+     - +19.0
+     - -69.0
+
+The slice's worst path is a ``free_data`` output, and the top's is
+``free1_ready`` into the free lanes. With each class's loss taken, the top's
+sign-off run of release 1.3 would fail at 163 endpoints: 65 between the top's
+registers, 80 behind ``free0_ready`` and ``free1_ready``, 15 behind
+``frame_ready``, 2 behind ``elig_valid`` and 1 behind ``ucast1_credit``. Flat
+timing of release 1.3 (func, SS) puts 1,732 of its 122,255 endpoints below
+176 ps of setup slack, 1,365 of them inside the slices (166 to 175 in each),
+and with each class's loss taken 1,550 of them (1.3%) would fail, most of them
+register paths inside the slices. None passes a slice pin.
+
+Slice port budgets at 1 GHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade's slice constraints start from the 850 MHz budgets (section "Slice
+port budgets"). Each late figure is multiplied by 1000/1176 and rounded to
+the nearest 5 ps, so
+that the top keeps its share of the period, and the early figures stay, since
+hold does not scale with the clock. The last column is the worst that flat
+timing of release 1.3 measured in each group, the latest over the eight
+slices at SS and the earliest over SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 850 MHz, late / early (ps)
+     - 1 GHz, late / early (ps)
+     - Flat timing of release 1.3 (ps)
+   * - ``rst_n``
+     - 850 / 70
+     - 725 / 70
+     - 678.7 / 166.0
+   * - ``arr_valid``, ``arr_data``
+     - 730 / 30
+     - 620 / 30
+     - 524.1 / 49.1
+   * - ``elig_valid``, ``elig_vector``
+     - 800 / 30
+     - 680 / 30
+     - 608.4 / 50.8
+      * - ``copy0_ready``, ``copy1_ready``, ``frm_ready``, ``free_ready``
+     - 620 / 40
+     - 525 / 40
+     - 483.8 / 57.8
+   * - ``slice_id``, ``cfg_*``, ``dbg_req_*``
+     - 550 / 10
+     - 470 / 10
+     - 418.7 / 47.1
+   * - ``bist_*`` inputs
+     - 600 / 20
+     - 510 / 20
+     - 444.6 / 45.3
+   * - ``arr_ready``
+     - 740 / 10
+     - 630 / 10
+     - 691.7 / 42.6
+   * - ``copy0_*``, ``copy1_*`` outputs
+     - 760 / -40
+     - 645 / -40
+     - 611.7 / -12.0
+      * - ``frm_*``, ``free_*`` outputs
+     - 820 / -30
+     - 695 / -30
+     - 651.4 / -3.6
+   * - ``dbg_rsp_*``, ``dbg_idle``, ``dbg_init_busy``
+     - 720 / -40
+     - 610 / -40
+     - 473.9 / -12.2
+   * - ``bist_fail``
+     - 750 / 0
+     - 640 / 0
+     - 520.8 / 32.6
+
+Only ``arr_ready`` is already later than its 1 GHz budget, by 62 ps. After
+the grade's first routed chip, one rebudget from its flat timing replaces
+these figures by the 850 MHz rule. Each group takes the worst figure over the
+eight slices, late at SS plus 20 ps and early at the worse of SS and FF less
+10 ps, rounded to 10 ps, and the registered reset, eligibility and BIST inputs
+get room. The table of that rebudget is added to this section when it is made.
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+From the clock alone, power and static drop rise with the frequency
+(x 1.176). The 850 MHz figures are those of the release 1.3 sign-off run, and
+the others are projections from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 1 GHz
+     - 1 GHz plus 10%
+   * - power of the chip
+     - 154.65 mW
+     - about 182 mW
+     - about 200 mW
+   * - static drop at the top (share 2.5%)
+     - 1.97%
+     - about 2.32%
+     - about 2.55%
+
+At 2.32% the top can take only about 8% more power before its drop reaches
+the share, and closure adds power (SLVT leakage, upsizing, hold buffers and
+repeaters). The drop is therefore checked at the grade's first floorplan, at
+the projected power plus 10%. In the grid (section "Power"), pairs of M7
+straps every 10 um join the slices' M6 pins and the top's M5 and M6 straps to
+2 um M8 and M9 straps, VDD every 25 um with VSS between, and each bump feeds
+its M9 strap at five points 4 um apart. If the check calls for it, the grid
+gets more M7 and M8 straps over the channels and more feed points under each
+bump, inside the fixed outline and before the first route. The outcome is
+recorded in the run record of the grade. The design review names the IR
+headroom as a case, covered by this check and by the sign-off's ir check.
+
+Means of closure
+^^^^^^^^^^^^^^^^
+
+Timing is closed by the implementation first, and each idea is judged at
+placement or global route:
+
+* threshold voltage on the critical cones (SLVT is 0.2% of the slice's cells
+  and 3.9% of the top's today),
+* sizing, and placement of the port registers,
+* a top clock tree with less insertion delay (485 ps today) and less skew at
+  the port registers, so that the input paths need fewer hold buffers (the
+  ``free1_ready`` path at +19.0 ps passes six),
+* the one slice port rebudget at 1 GHz from flat timing.
+
+The RTL changes only where a report shows that no change of the
+implementation meets a path, as a further patch after release 1.3's.
+Eligibility to first copy then stays within 10 cycles, the locked testbench
+passes unchanged, and equivalence and mutants are run on the patched RTL.
+The scan ports fix the number of chains, so such a patch can add at most 340
+flops to a slice (16 chains of 400, 6,060 flops today) and 1,455 at the top
+(36 chains, 12,945 flops).
+
+The spare plan of release 1.2 (section "Release 1.2: spare cells") is built
+into the grade's placement rather than added by a later ECO, and the spare
+check holds the reach to 20 um in the slice and 25 um at the top. Scan and
+BIST are as at 850 MHz, with full scan and clock gating, scan shift through
+all 164 chains, and the March test on all 32 macros within 12,000 cycles.
 
 Slice port budgets
 ------------------
