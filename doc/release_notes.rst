@@ -550,3 +550,221 @@ Known limitations
   29 and 109 break. The sign-off holds ``scan_en`` at 0 in its gate-level runs,
   and the specification gives no outcome for an edge with it high outside
   shift mode, so no test was written for top mutants 1 and 22.
+
+Earlier results
+---------------
+
+Releases 1.0, 1.1 and 1.2 stay buildable and keep their own sign-off targets.
+Release 1.1 added the read-only register ``UCAST_CREDITS`` (record
+``eco1_ucast_credits``) and release 1.2 the spare clusters of both levels
+(record ``eco2_spare_cells``). The bench and the function of release 1.2 are
+release 1.1's. The routed 1.2 top with its 62 spare clusters is pictured in
+``runs/mfa_top_eco2_layout.png``, and the 1.2 slice with its 30 in
+``runs/mfa_slice_eco2_layout.png``.
+
+In the build folder of the release 1.3 clean run, the tops of releases 1.2,
+1.1 and 1.0 were signed off one top run at a time (``make
+signoff-mfa_top_eco2`` and the like, with 12 jobs and no ``--record``) and
+passed their own configurations (31, 31 and 30 passed). ``make
+signoff-earlier`` signs off these three tops one run at a time.
+
+The twelve bench runs take 372,590 cycles at release 1.0 and 385,157 with the
+release 1.1 sequences (``regs`` and ``bist`` longer), which release 1.2 keeps.
+Release 1.3 adds about 12,000 cycles of ``credit_err`` sequences to the
+``regs`` run. We found no waiting that checks nothing beyond 821 cycles of
+settles (record ``bench_time``), because most cycles are APB transfers and
+queue-state compares, each of them a check. The seconds move with the
+machine's load: 26 s alone, 48 s and 42 s in loaded clean runs, 34.0 s in the
+1.2 clean run and 28.4 s in the 1.3 clean run, against the 40 s that the
+sign-off's note gives.
+
+The table gives the three releases side by side. The release 1.2 column comes
+from one uninterrupted ``make signoff`` of commit c8a06e7 from an empty build
+folder (record ``eco2_spare_cells``), the release 1.1 column from that of
+commit 5d8ceb0 (record ``eco1_ucast_credits``), and the release 1.0 column
+from the clean rebuild of commit cc5fc2d (record ``clean_rebuild``). The
+README gives release 1.3's figures beside the same targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2 (c8a06e7)
+     - Release 1.1 (5d8ceb0)
+     - Release 1.0 (cc5fc2d)
+     - Run
+   * - Arrivals a cycle, sustained
+     - at least 2.0
+     - 2.00
+     - 2.00
+     - 2.00
+     - bench run ``workload``, RTL and routed netlists
+   * - Copies a cycle, sustained
+     - at least 4.0
+     - 4.00
+     - 4.00
+     - 4.00
+     - bench run ``workload``, RTL and routed netlists
+   * - Eligibility change to first copy
+     - at most 10 cycles
+     - 8
+     - 8
+     - 8
+     - bench runs ``workload`` and ``elig``
+   * - March C- on all 32 macros, top-level netlist
+     - at most 12,000 cycles
+     - 5,129
+     - 5,129
+     - 5,129
+     - bench run ``bist`` on the routed netlists (``make own-final``)
+   * - One gate on each functional SRAM path and the update loop
+     - 1
+     - 1 on every path of all 32 macros
+     - 1 on every path of all 32 macros
+     - 1 on every path of all 32 macros
+     - ``scripts/one_gate_check.py`` on the routed netlists
+   * - Bench runs on the routed netlists
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - ``make own-final``, ``own-final-eco1``, ``own-final-eco2``, ``own-final-eco3``
+   * - Control outputs after reset, four-state
+     - none unknown
+     - 0 in 3,000 cycles
+     - 0 in 3,000 cycles
+     - 0 in 3,000 cycles
+     - ``tools/xcheck.sh`` on the routed netlists
+   * - Scan shift through every chain of the routed top
+     - all 164 chains
+     - 164 of 164 (604 tied spare flops off the chains)
+     - 164 of 164
+     - 164 of 164
+     - ``scripts/scan_shift_check.py``
+   * - Slice setup and hold, extracted, every mode, SS, TT and FF
+     - 0 ps
+     - +103.9 ps setup, +12.5 ps hold
+     - +103.7 ps setup, +12.5 ps hold
+     - +103.7 ps setup, +12.5 ps hold
+     - slice sign-off run
+   * - Top setup and hold by the slice views
+     - 0 ps
+     - +19.6 ps setup, +10.6 ps hold
+     - +19.4 ps setup, +10.6 ps hold
+     - +16.1 ps setup, +10.6 ps hold
+     - top sign-off run
+   * - Worst path that the ECO added, routed, SS
+     - 0 ps
+     - none (the spares are on no path)
+     - +113.2 ps (-512.7 ps at placement before repair)
+     -
+     - ``make eco1-all``, ``eco3-all`` (records ``eco1_ucast_credits``, ``eco3_credit_err``)
+   * - Flat setup and hold, extracted, func, bist and shift, SS and FF
+     - 0 ps
+     - +40.4 ps setup (func SS), +9.2 ps hold (func FF)
+     - +40.6 ps setup (func SS), +9.2 ps hold (func FF)
+     - +41.4 ps setup, +9.2 ps hold
+     - ``make flat-timing``, ``flat-timing-eco1``, ``flat-timing-eco2``, ``flat-timing-eco3``
+   * - Slew at every clock pin, flat, every mode, SS and FF
+     - the library's 320 ps (the SDC sets none)
+     - 117.0 ps at SS, 106.2 ps at FF
+     - 117.0 ps at SS, 106.2 ps at FF
+     - 116.8 ps at SS, 106.2 ps at FF
+     - ``make flat-timing``, ``flat-timing-eco1``, ``flat-timing-eco2``, ``flat-timing-eco3``
+   * - Slice port budgets against the chip, SS and FF
+     - every pin within its budget
+     - every pin in func and bist; closest 19.1 ps inside
+     - every pin in func and bist; closest, the arrival inputs' early side, 19.1 ps inside
+     - every pin in func, and in bist when measured later on the same layout; 19.0 ps inside
+     - ``make port-budgets``, ``port-budgets-eco1``, ``port-budgets-eco2``, ``port-budgets-eco3``
+   * - Frozen layout after the ECO
+     - ports, pins, pin order, outline, placement, clock tree, M8 and M9 unchanged
+     - all kept, logic too; slice 480 cells added, 0 removed, moved or resized, 171 nets rerouted; top 1,054 added (its 7 taps are not counted), 0, 0, 0, 852 nets
+     - all kept; 382 cells added, 164 removed (listed), 0 moved or resized, 1,488 nets rerouted
+     -
+     - sign-off check ``frozen`` (goals of 1.1: 400, 230, 0, 0 and 1,700; of 1.2: slice 480, 0, 0, 0 and 250, top 1,061, 0, 0, 0 and 1,300; of 1.3: 0, 0, 0, 0 and 150)
+   * - Spare cells, share of the level's placed cells
+     - near 1 to 2%
+     - slice 30 clusters, 480 cells (1.78%); top 62 clusters, 1,061 cells with the 7 taps of the channel cluster (1.49%)
+     -
+     -
+     - ``make check-spares-slice``, ``check-spares-top``, ``check-spares-eco3``
+   * - Reach from every standard cell to a spare of each type
+     - 20 um slice, 25 um top (the specification's spare plan)
+     - 19.4 um and 24.2 um; every spare input tied low, every output open
+     -
+     -
+     - ``make check-spares-slice``, ``check-spares-top``, ``check-spares-eco3``
+   * - Clock insertion and skew at the registers, SS
+     - port-register skew as the sign-off's clocks check bounds it
+     - slice 195.3 ps insertion, 18.3 ps skew, 8.5 ps at the port registers; top 484.0, 36.3 and 10.7 ps
+     - slice as in 1.0; top: 483.9 ps insertion, 36.3 ps skew, 10.7 ps at the port registers
+     - slice: 195.3 ps insertion, 18.2 ps skew, 8.4 ps at the port registers; top: 478.6, 36.2 and 10.7 ps
+     - sign-off runs
+   * - Static IR drop
+     - 0.5% slice, 2.5% top
+     - 0.17% slice, 1.97% top
+     - 0.17% slice, 1.97% top
+     - 0.17% slice, 1.97% top
+     - sign-off runs
+   * - Power on the workload
+     -
+     - 18.4 mW a slice, 154.6 mW in all (the spares add leakage only)
+     - 18.4 mW a slice, 154.6 mW in all
+     - 18.4 mW a slice, 154.6 mW in all
+     - sign-off runs
+   * - Routing
+     - no overflow, no DRC
+     - 0 router markers, sign-off DRC clean on the windows it draws
+     - 0 router markers, sign-off DRC clean on the windows it draws
+     - the same
+     - layout stages, sign-off runs
+   * - Outline
+     - at most 10,132 um2 slice, 121,396 um2 top
+     - unchanged
+     - unchanged: 100.872 x 100.440 um (10,131.6 um2), 451.872 x 268.650 um (121,395.4 um2)
+     - the same
+     - sign-off runs (goals)
+   * - Slice cells
+     - plan 24,000, limit 48,000
+     - 22,797 counted by sign-off, 27,500 placed (480 of them spare and tie cells)
+     - 22,797 counted by sign-off (22,836 synthesized), 27,020 placed
+     - the same
+     - slice sign-off run
+   * - Top cells
+     - plan 41,000, limit 82,000
+     - 40,754 counted by sign-off (40,814 synthesized), 72,067 placed (1,054 of them spare and tie cells)
+     - 40,754 counted by sign-off (40,822 synthesized), 71,013 placed
+     - 40,835 counted by sign-off (40,903 synthesized), 70,795 placed
+     - top sign-off run
+   * - Scan chains
+     - at most 400 flops
+     - the same; the spare flops are on no chain
+     - slice 16 x 378 or 379, top 36 x at most 369 (the ECO adds no flop)
+     - the same
+     - ``make check-final-slice``, ``check-final-top``, ``check-final-eco1``, ``check-final-slice-eco2``, ``check-final-top-eco2``, ``check-final-eco3``
+   * - SLVT share of the final netlists
+     - at most 35%
+     - slice 0.2%, top 3.9%
+     - slice 0.2%, top 4.0%
+     - slice 0.2%, top 3.9%
+     - ``scripts/synth_cell_report.py``
+   * - Mutants caught (all, control)
+     - 26 of 30, 14 of 20
+     - top 28 of 30 and 20 of 20, slice 27 of 30 and 19 of 20
+     - top 28 of 30 and 20 of 20, slice 27 of 30 and 19 of 20
+     - top 28 and 20, slice 26 and 19
+     - sign-off runs (records ``top_mutants_bench``, ``slice_mutants_bench``)
+   * - Coverage, lines and branches
+     - 90%
+     - top 99.2% and 98.6%, slice 98.7% and 98.9%
+     - top 99.2% and 98.6%, slice 98.7% and 98.9%
+     - top 99.2% and 98.6%, slice 98.3% and 98.5%
+     - sign-off runs
+   * - Bench runs, all twelve, simulated time in the RTL
+     - 40 s (the sign-off's note)
+     - 34.0 s
+     - 26.8 s
+     - 26.8 s
+     - top sign-off run
