@@ -49,17 +49,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets
-# At 1 GHz the top keeps its share of each 850 MHz budget (the 850 MHz
-# figure times 1000/1176), and the early figures stay, since hold does not
-# scale with the clock. The specification's release 2.0 budgets give the
-# derivation and the flat-timing rebudget that follows the first layout.
+# The top keeps its share of each 850 MHz budget (the figure times
+# 1000/1176, to the nearest 5 ps), and the early figures stay, since hold does
+# not scale with the clock. Flat timing of the grade's first routed chip put
+# the top's side of every group 61 to 195 ps inside these budgets, and the
+# slice's own timing left the slice 20 to 263 ps more. Budgets moved from
+# that run towards the top's measured side (measured plus 20 ps, or midway to
+# the slice's limit) left the top's repair at the tree 99 and 523 ps short,
+# so these budgets stand; the specification's release 2.0 budgets give the
+# figures.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 foreach {ports late early} [list \
   $reset_input 725 70 \
   $arrival_inputs 620 30 \
   $elig_inputs 680 30 \
-  $ready_inputs 530 40 \
+  $ready_inputs 525 40 \
   $control_inputs 470 10 \
   $bist_inputs 510 20] {
   set_input_delay {*}$outside -max $late $ports
@@ -68,7 +73,7 @@ foreach {ports late early} [list \
 foreach {ports late early} [list \
   $arrival_outputs 630 10 \
   $copy_outputs 645 -40 \
-  $frame_outputs 700 -30 \
+  $frame_outputs 695 -30 \
   $debug_outputs 610 -40 \
   $bist_outputs 640 0] {
   set_output_delay {*}$outside -max $late $ports

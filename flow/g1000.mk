@@ -54,9 +54,9 @@ $(eval $(call grade_stage,$(G_SLICE),$(SLICE),grid,$(G_SLICE_DIR)/floorplan/$(SL
 $(eval $(call grade_stage,$(G_SLICE),$(SLICE),place,$(G_SLICE_DIR)/grid/$(SLICE).odb,$(G_SLICE_FLOW),$(G_SLICE_ENV)))
 $(eval $(call grade_stage,$(G_SLICE),$(SLICE),scan,$(G_SLICE_DIR)/place/$(SLICE).odb,$(G_SLICE_FLOW),$(G_SLICE_ENV)))
 G_SLICE_SPARE_FLOW := flow/lib/spares.tcl scripts/spare_sites.py flow/$(SLICE_ECO2)/cluster.txt
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),spares,$(G_SLICE_PLACED).odb,$(G_SLICE_FLOW) $(G_SLICE_SPARE_FLOW),$(G_SLICE_ENV)))
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),cts,$(G_SLICE_DIR)/spares/$(SLICE).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV)))
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),route,$(G_SLICE_DIR)/cts/$(SLICE).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV)))
+$(eval $(call grade_stage,$(G_SLICE),$(SLICE),cts,$(G_SLICE_PLACED).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV)))
+$(eval $(call grade_stage,$(G_SLICE),$(SLICE),spares,$(G_SLICE_DIR)/cts/$(SLICE).odb,$(G_SLICE_FLOW) $(G_SLICE_SPARE_FLOW),$(G_SLICE_ENV)))
+$(eval $(call grade_stage,$(G_SLICE),$(SLICE),route,$(G_SLICE_DIR)/spares/$(SLICE).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV)))
 $(eval $(call grade_stage,$(G_SLICE),$(SLICE),finish,$(G_SLICE_DIR)/route/$(SLICE).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV),final))
 
 place-slice-g1000: $(G_SLICE_PLACED).odb
@@ -65,7 +65,7 @@ route-slice-g1000: $(G_SLICE_DIR)/route/$(SLICE).odb
 finish-slice-g1000: $(G_SLICE_FINAL).odb
 
 report-slice-g1000:
-	@for stage in synth floorplan grid place scan spares cts route final views; do \
+	@for stage in synth floorplan grid place scan cts spares route final views; do \
 	  [ -f $(G_SLICE_DIR)/$$stage/figures.txt ] && sed "s/^/$$stage /" $(G_SLICE_DIR)/$$stage/figures.txt; \
 	done; for stage in synth final; do \
 	  [ -f $(G_SLICE_DIR)/$$stage/cell_report.txt ] && sed "s/^/$$stage /" $(G_SLICE_DIR)/$$stage/cell_report.txt; \
@@ -138,7 +138,8 @@ $(G_TOP_NETLIST): $(G_TOP_DIR)/synth/inputs.sha
 	@$(PYTHON) scripts/flow_design_files.py $(G_TOP_SRC)/design.json > $(@D)/files.f
 	$(call logged,$(@D)/synth.log,$(call synth_run,$(TOP),$(@D)/files.f,constraints/$(G_TOP).func.sdc,$(@D),$(SLICE)))
 	@$(PYTHON) scripts/synth_cell_report.py $@ --max-slvt-pct $(SLVT_MAX_PCT) > $(@D)/cell_report.txt
-$(G_TOP_NETLIST): SLOW_LIBS += $(G_TOP_SLICE_LIB)
+# private, so that the slice's own stages, built as prerequisites, keep theirs
+$(G_TOP_NETLIST): private SLOW_LIBS += $(G_TOP_SLICE_LIB)
 
 synth-top-g1000: $(G_TOP_NETLIST)
 
@@ -165,9 +166,9 @@ $(G_TOP_SLICE_BUDGETS): scripts/slice_budget_table.py scripts/port_budget_check.
 G_TOP_CORNER_FLOW := $(G_TOP_FLOW) $(FAST_LIBS) $(G_TOP_SLICE_FAST_LIB) $(PNR_HOOKS)
 $(G_TOP_DIR)/cts/inputs.sha $(G_TOP_DIR)/route/inputs.sha: $(G_TOP_SLICE_BUDGETS)
 G_TOP_SPARE_FLOW := flow/lib/spares.tcl scripts/spare_sites.py flow/$(TOP_ECO2)/cluster.txt
-$(eval $(call grade_stage,$(G_TOP),$(TOP),spares,$(G_TOP_PLACED).odb,$(G_TOP_FLOW) $(G_TOP_SPARE_FLOW),$(G_TOP_ENV)))
-$(eval $(call grade_stage,$(G_TOP),$(TOP),cts,$(G_TOP_DIR)/spares/$(TOP).odb,$(G_TOP_CORNER_FLOW) $(G_TOP_BUDGET_FLOW) flow/$(G_TOP)/clock.tcl flow/lib/tree.tcl,$(G_TOP_ENV) $(G_TOP_BUDGET_ENV)))
-$(eval $(call grade_stage,$(G_TOP),$(TOP),route,$(G_TOP_DIR)/cts/$(TOP).odb,$(G_TOP_CORNER_FLOW) $(G_TOP_BUDGET_FLOW),$(G_TOP_ENV) $(G_TOP_BUDGET_ENV)))
+$(eval $(call grade_stage,$(G_TOP),$(TOP),cts,$(G_TOP_PLACED).odb,$(G_TOP_CORNER_FLOW) $(G_TOP_BUDGET_FLOW) flow/$(G_TOP)/clock.tcl flow/lib/tree.tcl,$(G_TOP_ENV) $(G_TOP_BUDGET_ENV)))
+$(eval $(call grade_stage,$(G_TOP),$(TOP),spares,$(G_TOP_DIR)/cts/$(TOP).odb,$(G_TOP_FLOW) $(G_TOP_SPARE_FLOW),$(G_TOP_ENV)))
+$(eval $(call grade_stage,$(G_TOP),$(TOP),route,$(G_TOP_DIR)/spares/$(TOP).odb,$(G_TOP_CORNER_FLOW) $(G_TOP_BUDGET_FLOW),$(G_TOP_ENV) $(G_TOP_BUDGET_ENV)))
 $(eval $(call grade_stage,$(G_TOP),$(TOP),route_eco,$(G_TOP_DIR)/route/$(TOP).odb,$(G_TOP_CORNER_FLOW),$(G_TOP_ENV)))
 $(eval $(call grade_stage,$(G_TOP),$(TOP),finish,$(G_TOP_DIR)/route_eco/$(TOP).odb,$(G_TOP_CORNER_FLOW),$(G_TOP_ENV),final))
 
@@ -182,7 +183,7 @@ route-top-g1000: $(G_TOP_DIR)/route/$(TOP).odb
 finish-top-g1000: $(G_TOP_FINAL).gds
 
 report-top-g1000:
-	@for stage in synth floorplan grid place scan ir spares cts route route_eco final; do \
+	@for stage in synth floorplan grid place scan ir cts spares route route_eco final; do \
 	  [ -f $(G_TOP_DIR)/$$stage/figures.txt ] && sed "s/^/$$stage /" $(G_TOP_DIR)/$$stage/figures.txt; \
 	done; for stage in synth final; do \
 	  [ -f $(G_TOP_DIR)/$$stage/cell_report.txt ] && sed "s/^/$$stage /" $(G_TOP_DIR)/$$stage/cell_report.txt; \
@@ -309,3 +310,20 @@ $(G_TOP_DIR)/ir/power_sources.toml: $(G_TOP_DIR)/ir/inputs.sha
 	$(call logged,$(@D)/ir.log,$(G_TOP_ENV) FLOW_BUILD=$(G_TOP_DIR) $(call pnr_run,flow/$(G_TOP)/ir.tcl))
 
 ir-top-g1000: $(G_TOP_DIR)/ir/power_sources.toml
+
+# Setup slack at SS against the cost of a one-gate fix with a spare at the
+# reach, as for release 1.2
+.PHONY: spare-fix-slack-g1000
+$(G_SLICE_DIR)/final/fix_slack.txt: $(G_SLICE_FINAL).odb flow/lib/fix_slack.tcl
+	$(call logged,$(G_SLICE_DIR)/final/fix_slack.log,$(G_SLICE_ENV) FLOW_FIX_DB=$(G_SLICE_FINAL).odb \
+	  FLOW_FIX_SPEF=$(G_SLICE_FINAL).spef FLOW_FIX_COSTS='$(SLICE_SPARE_FIX_COSTS)' FLOW_FIX_OUT=$@ \
+	  $(call pnr_run,flow/lib/fix_slack.tcl))
+	@cat $@
+
+$(G_TOP_DIR)/final/fix_slack.txt: $(G_TOP_FINAL).odb flow/lib/fix_slack.tcl
+	$(call logged,$(G_TOP_DIR)/final/fix_slack.log,$(G_TOP_ENV) FLOW_FIX_DB=$(G_TOP_FINAL).odb \
+	  FLOW_FIX_SPEF=$(G_TOP_FINAL).spef FLOW_FIX_COSTS='$(TOP_SPARE_FIX_COSTS)' FLOW_FIX_OUT=$@ \
+	  $(call pnr_run,flow/lib/fix_slack.tcl))
+	@cat $@
+
+spare-fix-slack-g1000: $(G_SLICE_DIR)/final/fix_slack.txt $(G_TOP_DIR)/final/fix_slack.txt

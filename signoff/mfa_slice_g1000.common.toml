@@ -38,7 +38,7 @@ output_pct = [0, 30]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.07, 0.43]
+input_ns = [0.07, 0.47]
 output_ns = [0.01, 0.61]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -57,7 +57,7 @@ input_ns = [0.03, 0.68]
 
 [[timing.port]]
 name = ["copy0_ready", "copy1_ready", "frm_ready", "free_ready"]
-input_ns = [0.04, 0.53]
+input_ns = [0.04, 0.525]
 
 [[timing.port]]
 name = ["slice_id*", "cfg_*", "dbg_req_*"]
@@ -77,7 +77,7 @@ output_ns = [-0.04, 0.645]
 
 [[timing.port]]
 name = ["frm_valid", "frm_data*", "free_valid", "free_data*"]
-output_ns = [-0.03, 0.7]
+output_ns = [-0.03, 0.695]
 
 [[timing.port]]
 name = ["dbg_rsp_*", "dbg_idle", "dbg_init_busy"]

@@ -8,7 +8,7 @@ file mkdir $stage
 file delete $stage/figures.txt
 
 set corners {SS FF}
-flow_read_stage_at $build_root/spares/$top.odb $corners
+flow_read_stage_at $build_root/scan/$top.odb $corners
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 source flow/mfa_slice_g1000/clock.tcl

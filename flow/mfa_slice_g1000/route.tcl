@@ -7,7 +7,7 @@ file mkdir $stage
 file delete $stage/figures.txt
 
 set corners {SS FF}
-flow_read_stage_at $build_root/cts/$top.odb $corners
+flow_read_stage_at $build_root/spares/$top.odb $corners
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl

@@ -1,4 +1,4 @@
-# mfa_slice spare clusters on the placed and stitched slice
+# mfa_slice spare clusters on the slice with its clock tree
 
 source flow/mfa_slice_g1000/setup.tcl
 source flow/lib/spares.tcl
@@ -6,7 +6,7 @@ set stage $build_root/spares
 file mkdir $stage
 file delete $stage/figures.txt
 
-flow_read_stage $build_root/scan/$top.odb
+flow_read_stage $build_root/cts/$top.odb
 
 # Free rows
 # Fill goes in and comes out again, which writes the free row runs that the

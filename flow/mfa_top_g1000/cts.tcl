@@ -9,7 +9,7 @@ file mkdir $stage
 file delete $stage/figures.txt
 
 set corners {SS FF}
-flow_read_stage_at $build_root/spares/$top.odb $corners
+flow_read_stage_at $build_root/scan/$top.odb $corners
 read_sdc $::env(FLOW_SDC)
 set_wire_estimates
 set_wire_rc -clock -layer M5

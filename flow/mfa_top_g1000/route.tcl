@@ -7,7 +7,7 @@ file mkdir $stage
 file delete $stage/figures.txt
 
 set corners {SS FF}
-flow_read_stage_at $build_root/cts/$top.odb $corners
+flow_read_stage_at $build_root/spares/$top.odb $corners
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_wire_estimates
@@ -54,13 +54,13 @@ set_input_delay {*}[at_mean_arrival clk] -min -40 $chain_inputs
 
 # Data inputs of clk
 # The same earlier mean moves every data input of clk earlier in flat timing.
-# With the slice outline frozen, desc0_data[36] failed flat hold by 4.3 ps at
-# FF, where the mean came 35 ps before the top's registers' own. The repair
-# takes these inputs 20 ps early. At 35 ps early it put 170 ps of hold
-# buffers on free0_ready and took flat setup from +107 to +37 ps.
+# At 850 MHz the repair took these inputs 20 ps early. At 1 GHz that left 25
+# to 39 ps of flat hold slack at FF on them, while its hold buffers cost the
+# eligibility inputs their setup at SS (-8.6 ps in sign-off, six buffers), so
+# the grade takes them 5 ps early.
 set data_inputs [get_ports {desc0_valid desc0_data[*] desc1_valid desc1_data[*] elig_valid elig_vector[*]
   ucast*_credit frame_ready free0_ready free1_ready}]
-set_input_delay {*}[at_mean_arrival clk] -min -20 $data_inputs
+set_input_delay {*}[at_mean_arrival clk] -min -5 $data_inputs
 # The slews are repaired with a fifth of each limit in hand. Without it
 # eleven pins on the long nets over the slices came out of extraction over
 # the limit at the slow corner, by up to 137 ps.
@@ -107,6 +107,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $stage
 # the repair keeps a fifth of each limit in hand.
 unset_case_analysis $scan_ports
 repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5 \
+  -setup_margin $routed_setup_margin \
   -design_args {-slew_margin 20} -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 set_case_analysis 0 $scan_ports
 report_check_types -max_slew -max_capacitance -violators > $stage/electrical.txt

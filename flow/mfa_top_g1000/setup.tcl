@@ -19,3 +19,11 @@ set spare_tie_fanout 17
 # 7.67 mW of top logic) scaled to 1 GHz, plus 10% for what closure adds
 set slice_power_w [expr {0.018373 * 1.176 * 1.1}]
 set logic_power_w [expr {0.00767 * 1.176 * 1.1}]
+
+# Setup margin of the repair on the extracted routes
+# Sign-off's extraction read the first grade top's eligibility paths 4.5 ps
+# later than the flow's, so the last repair keeps 10 ps in hand. The repairs
+# at the tree and on the global routes aim at no slack: with 20 ps there the
+# repair at the tree took its target to be out of reach and stopped early
+# (-522.9 ps).
+set routed_setup_margin 10

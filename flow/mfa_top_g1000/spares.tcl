@@ -1,11 +1,11 @@
-# mfa_top spare clusters on the placed and stitched top
+# mfa_top spare clusters on the top with its clock tree
 
 source flow/mfa_top_g1000/setup.tcl
 set stage $build_root/spares
 file mkdir $stage
 file delete $stage/figures.txt
 
-flow_read_stage $build_root/scan/$top.odb
+flow_read_stage $build_root/cts/$top.odb
 
 # Free rows
 # Fill goes in and comes out again, which writes the free row runs that the
@@ -17,11 +17,29 @@ foreach flavour {L R SL} {
 filler_placement $fillers
 spares_remove_fill $stage/fillers.txt $stage/free.txt
 
+# Row-channel crossings
+# The routed ECO puts repeaters where the row channel crosses a column
+# channel, after the spares are placed, so each crossing gets a cluster of
+# its own. Its site stands 8 um east of the crossing, where the cluster's
+# hole in the channel blockage stays clear of the repeaters' sites.
+set block [ord::get_db_block]
+set slice_boxes {}
+foreach number {0 1 2 3 4} {
+  dict set slice_boxes $number [[$block findInst u_slice$number] getBBox]
+}
+set channel_y [expr {([[dict get $slice_boxes 0] yMax] + [[dict get $slice_boxes 4] yMin]) / 2}]
+set crossings {}
+foreach {west east} {0 1 1 2 2 3} {
+  set x [expr {([[dict get $slice_boxes $west] xMax] + [[dict get $slice_boxes $east] xMin]) / 2}]
+  lappend crossings [list [expr {$x + [flow_dbu 8.0]}] $channel_y]
+}
+
 # Clusters
 set seeds {}
 foreach pattern $spare_units {
   lappend seeds [spares_unit_seed $pattern]
 }
+lappend seeds {*}$crossings
 set contents [spares_read_cluster $spare_cluster]
 lassign [spares_place_clusters $stage $seeds $contents $spare_site_reach_um $spare_reach_um $spare_tie_master \
   $spare_tie_fanout] sites new_cells
