@@ -669,3 +669,101 @@ interface, now closed; W2, W6 to W9 are recorded with what covers them.
      - sound
      - none
      - sign-off run of ``mfa_top_eco3``, ``make flat-timing-eco3``
+
+Review of the release 2.0 speed grade
+-------------------------------------
+
+The plan of the 1 GHz grade (specification, section "Release 2.0: 1 GHz speed
+grade"), its limits and its constraints were reviewed from the requirements
+by a reader who had no part in them, before the layouts that count. The
+reader recomputed the budgets from the release 1.3 sign-off runs and flat
+timing, and timed the release 1.2 slice with the grade's constraints. X1 was
+high and is met by the layout; X2 to X5 were medium, X6 to X8 low. The three
+cases that the plan named itself are X1 (the kept eligibility budget), X3
+(the IR headroom) and X5 (the ``cells`` setting).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The eligibility inputs get 1,000 - 640 - 35 = 325 ps inside the block,
+       but release 1.3 used up to 338 ps there: ``elig_valid`` to
+       ``u_elig_broadcast.taken`` would come to -12.7 ps at 1 GHz, and the
+       vector bits pass an enable gate.
+     - high
+     - The first grade top failed sign-off there by 8.6 ps (``elig_vector[19]``
+       to ``u_elig_broadcast.vector[19]``, five endpoints), behind six hold
+       buffers. The grade's repair takes the data inputs 5 ps early for hold
+       instead of 20 ps (flat timing at FF had left 25 to 39 ps of hold slack
+       on them), which frees that setup. A capture register at the pins stays
+       the fallback (8 to 9 cycles against the limit of 10).
+     - sign-off check ``slack`` of ``mfa_top_g1000``; ``make flat-timing-g1000``
+       (hold at FF with the slices' registers in the mean)
+   * - X2
+     - The plan's list of failing paths contradicted its own table and named
+       ``elig_ready``, which passes (+31.5 ps).
+     - medium
+     - The specification gives the 163 endpoints of the top's sign-off run
+       (65 between registers, 80 behind the free lanes' readies, 15 behind
+       ``frame_ready``, 2 behind ``elig_valid``, 1 behind ``ucast1_credit``)
+       and the flat count apart.
+     - none needed (a figure of the plan)
+   * - X3
+     - The IR check at the first floorplan fails by construction: 1.97% x
+       1.176 x 1.1 = 2.54% against the top's 2.5%, worst at the outer
+       columns; the grid change was left unsized.
+     - medium
+     - The check ran on the grade's first placed top at 200 mW: 1.64% with
+       the 850 MHz grid, about 2.54% in sign-off's terms (the same trial read
+       1.27% at release 1.3's power, where sign-off read 1.97%). M8 straps
+       at half the mesh pitch read 0.75%; pairs of M7 straps every 5 um read
+       1.22% and take M7 tracks, and more feed points along each strap
+       changed nothing. The grade takes the M8 straps, before the first
+       route.
+     - ``make ir-top-g1000``; sign-off check ``ir`` of ``mfa_top_g1000``
+   * - X4
+     - The spare reach (20 um slice, 25 um top) is not derived again for
+       1 GHz: with the grade's constraints 16 to 19% of the slice's endpoints
+       and 4 to 5% of the top's have less slack than a one-gate fix at full
+       reach costs.
+     - medium
+     - The grade keeps the reach of release 1.2, and the share of endpoints
+       that such a fix cannot serve is measured on the grade's routed levels
+       and given in the run record.
+     - ``make spare-fix-slack-g1000``
+   * - X5
+     - The sign-off's size check reads ``cells`` as the planned size and
+       allows 1.5 times it, so with the setting at twice the plan a level
+       passes up to three times its plan (72,000 and 123,000 cells).
+     - medium
+     - The limits are locked and keep the convention of the 850 MHz ones. The
+       specification states the three-times ceiling, and the grade's counted
+       cells are held against the plan in the run record.
+     - sign-off check ``size``; cell counts in the run record
+   * - X6
+     - An RTL patch is capped by the chains: the scan ports fix 16 chains in
+       a slice and 36 at the top, so a patch can add at most 340 and 1,455
+       flops.
+     - low
+     - Stated in the specification.
+     - ``make own-final-g1000`` (scan shift through every chain)
+   * - X7
+     - The specification said the SRAMs take 10% on top of the 5%, while the
+       constraints take 10% in place of it.
+     - low
+     - The specification now says "in place of", and notes that the update
+       loop's budget takes 15%, which leaves a margin
+       (1,000 - 35 - 251 - 58 - 30 = 626 ps at 1 GHz).
+     - sign-off check ``slack`` of ``mfa_slice_g1000``
+   * - X8
+     - The first slice budgets were rounded neither to 5 nor to 10 ps
+       throughout.
+     - low
+     - Rounded to the nearest 5 ps, and later replaced by the rebudget from
+       flat timing.
+     - ``make port-budgets-g1000``

@@ -286,11 +286,12 @@ top-g1000-all: finish-top-g1000 check-final-top-g1000 check-spares-top-g1000 fla
 
 # Whole sign-off of the grade from a clean checkout: the slice to its views
 # and checks, then side by side the slice's sign-off run and the top's builds
-# and checks, then the top's sign-off run, which needs the slice's passing
-# run, and the grade's hand-off views
+# and checks (with the IR trial and the spares' fix slack for the record),
+# then the top's sign-off run, which needs the slice's passing run, and the
+# grade's hand-off views
 top-g1000-builds:
 	$(MAKE) top-g1000-all
-	$(MAKE) own-final-g1000 picture-final-g1000
+	$(MAKE) own-final-g1000 picture-final-g1000 ir-top-g1000 spare-fix-slack-g1000
 
 signoff-g1000:
 	$(MAKE) slice-g1000-all
