@@ -134,8 +134,8 @@ ci-spare-faults:
 # no unknown control output after reset, and a shift through every chain.
 # OWN_TOP, OWN_DESIGN, OWN_XCHECK and OWN_CHAINS name another finished top,
 # its design description, reset check and chain record, such as an ECO's,
-# OWN_SLICE and OWN_SLICE_CHAINS another slice and its chain record, and
-# OWN_DIR their folder.
+# OWN_SLICE and OWN_SLICE_CHAINS another slice and its chain record,
+# OWN_PERIOD_NS the bench's clk period, and OWN_DIR their folder.
 .PHONY: own-final signoff
 OWN_TOP ?= $(BUILD)/mfa_top/final/mfa_top.v
 OWN_SLICE ?= $(BUILD)/mfa_slice/final/mfa_slice.v
@@ -144,9 +144,10 @@ OWN_DIR ?= $(BUILD)
 OWN_XCHECK ?= tests/xcheck/xcheck_tb.sv
 OWN_CHAINS ?= $(BUILD)/mfa_top/scan/chains.txt
 OWN_SLICE_CHAINS ?= $(BUILD)/mfa_slice/scan/chains.txt
+OWN_PERIOD_NS ?= 1.176
 own-final:
 	$(PYTHON) scripts/one_gate_check.py $(OWN_TOP) $(OWN_SLICE)
-	bash tools/netlist_bench.sh $(OWN_DIR)/netsim $(OWN_TOP) $(OWN_SLICE) $(OWN_DESIGN)
+	bash tools/netlist_bench.sh $(OWN_DIR)/netsim $(OWN_TOP) $(OWN_SLICE) $(OWN_DESIGN) $(OWN_PERIOD_NS)
 	XCHECK_BENCH=$(OWN_XCHECK) bash tools/xcheck.sh netlist $(OWN_DIR)/xcheck $(OWN_DIR)/netsim/$(notdir $(OWN_TOP)) \
 	  $(OWN_DIR)/netsim/$(notdir $(OWN_SLICE))
 	$(PYTHON) scripts/scan_shift_check.py $(OWN_TOP) $(OWN_SLICE) \
