@@ -732,9 +732,11 @@ cases that the plan named itself are X1 (the kept eligibility budget), X3
        and 4 to 5% of the top's have less slack than a one-gate fix at full
        reach costs.
      - medium
-     - The grade keeps the reach of release 1.2, and the share of endpoints
-       that such a fix cannot serve is measured on the grade's routed levels
-       and given in the run record.
+     - The grade keeps the reach of release 1.2. Measured on the grade's
+       routed levels, such a fix does not fit 5.6 to 8.3% of the slice's
+       endpoints and 0.5 to 0.8% of the top's (NAND2, XOR2, AO22), against
+       0.3 to 1.6% and 0.2 to 0.3% at 850 MHz, so a fix in the slice's critical
+       cones needs a nearer spare.
      - ``make spare-fix-slack-g1000``
    * - X5
      - The sign-off's size check reads ``cells`` as the planned size and

@@ -1066,9 +1066,8 @@ Slice port budgets at 1 GHz
 
 The grade's slice constraints start from the 850 MHz budgets (section "Slice
 port budgets"). Each late figure is multiplied by 1000/1176 and rounded to
-the nearest 5 ps, so
-that the top keeps its share of the period, and the early figures stay, since
-hold does not scale with the clock. The last column is the worst that flat
+the nearest 5 ps, so that the top keeps its share of the period, and the early
+figures stay, since hold does not scale with the clock. The last column is the worst that flat
 timing of release 1.3 measured in each group, the latest over the eight
 slices at SS and the earliest over SS and FF.
 
@@ -1124,12 +1123,74 @@ slices at SS and the earliest over SS and FF.
      - 640 / 0
      - 520.8 / 32.6
 
-Only ``arr_ready`` is already later than its 1 GHz budget, by 62 ps. After
-the grade's first routed chip, one rebudget from its flat timing replaces
-these figures by the 850 MHz rule. Each group takes the worst figure over the
-eight slices, late at SS plus 20 ps and early at the worse of SS and FF less
-10 ps, rounded to 10 ps, and the registered reset, eligibility and BIST inputs
-get room. The table of that rebudget is added to this section when it is made.
+Only ``arr_ready`` was later than its 1 GHz budget in release 1.3, by 62 ps.
+The grade's first routed chip was then measured by flat timing, and the
+slice's own timing gave the most that each group could take. The second
+table shows both against these budgets: the top's side of every group lies
+61 to 195 ps inside its budget, and the slice keeps 20 to 263 ps. A rebudget
+by the 850 MHz rule (the worst figure over the eight slices plus 20 ps, and
+the registered reset, eligibility and BIST inputs with room) left the top's
+repair at the clock tree 99 ps short, with the slice-pin paths held to the
+new budgets, and one that put each budget midway between the two sides left
+it 523 ps short, when the repair took its target to be out of reach and
+stopped. So the rebudget keeps these budgets, which both sides meet, and the
+port budget check holds every layout of the grade to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget, late (ps)
+     - Top's side, flat timing (ps)
+     - Most the slice takes (ps)
+   * - ``rst_n``
+     - 725
+     - 530.4
+     - 834
+   * - ``arr_valid``, ``arr_data``
+     - 620
+     - 481.6
+     - 668
+   * - ``elig_valid``, ``elig_vector``
+     - 680
+     - 534.3
+     - 762
+   * - ready inputs
+     - 525
+     - 409.7
+     - 588
+   * - ``slice_id``, ``cfg_*``, ``dbg_req_*``
+     - 470
+     - 390.0
+     - 726
+   * - ``bist_*`` inputs
+     - 510
+     - 368.2
+     - 773
+   * - ``arr_ready``
+     - 630
+     - 568.6
+     - 686
+   * - ``copy0_*``, ``copy1_*`` outputs
+     - 645
+     - 551.1
+     - 678
+   * - ``frm_*``, ``free_*`` outputs
+     - 695
+     - 582.4
+     - 715
+   * - ``dbg_rsp_*``, ``dbg_idle``, ``dbg_init_busy``
+     - 610
+     - 474.7
+     - 669
+   * - ``bist_fail``
+     - 640
+     - 445.8
+     - 759
+
+The top's side is the latest over the eight slices at SS. The slice's figure
+is the budget plus the slice's worst setup slack of the group at SS, from
+its own timing with extracted parasitics.
 
 Power and IR drop
 ^^^^^^^^^^^^^^^^^
@@ -1157,14 +1218,20 @@ the others are projections from them.
 At 2.32% the top can take only about 8% more power before its drop reaches
 the share, and closure adds power (SLVT leakage, upsizing, hold buffers and
 repeaters). The drop is therefore checked at the grade's first floorplan, at
-the projected power plus 10%. In the grid (section "Power"), pairs of M7
-straps every 10 um join the slices' M6 pins and the top's M5 and M6 straps to
-2 um M8 and M9 straps, VDD every 25 um with VSS between, and each bump feeds
-its M9 strap at five points 4 um apart. If the check calls for it, the grid
-gets more M7 and M8 straps over the channels and more feed points under each
-bump, inside the fixed outline and before the first route. The outcome is
-recorded in the run record of the grade. The design review names the IR
-headroom as a case, covered by this check and by the sign-off's ir check.
+the projected power plus 10% (23.8 mW a slice and 9.9 mW of top logic). In
+the grid (section "Power"), pairs of M7 straps every 10 um join the slices'
+M6 pins and the top's M5 and M6 straps to 2 um M8 and M9 straps, VDD every
+25 um with VSS between, and each bump feeds its M9 strap at five points 4 um
+apart.
+
+The layout flow's IR run on the grade's first placed top read 1.64% with
+that grid. The same run at release 1.3's power read 1.27% where sign-off read
+1.97%, so sign-off would read about 2.54%, over the share. Inside the fixed
+outline, M8 straps at half the mesh pitch (12.5 um) read 0.75%, pairs of M7
+straps every 5 um read 1.22%, and more feed points along each strap read
+1.63%. M8 carries no signal, so the grade doubles the M8 straps and keeps M7
+for the far row's wires. The design review names the IR headroom as a case,
+covered by this run and by the sign-off's ir check.
 
 Means of closure
 ^^^^^^^^^^^^^^^^
@@ -1188,9 +1255,23 @@ The scan ports fix the number of chains, so such a patch can add at most 340
 flops to a slice (16 chains of 400, 6,060 flops today) and 1,455 at the top
 (36 chains, 12,945 flops).
 
+The locked testbench runs at the grade's clock unchanged, with one
+exception that lies in the bench rather than the design. Its run ``regs``
+sweeps the cycle in which a ``STATUS`` write clears ``credit_err``, and each
+step waits for an ``apb_pclk`` edge between a quarter and three quarters of
+a ``clk`` period after a ``clk`` edge. With ``apb_pclk`` at exactly ten
+``clk`` periods every edge lands at the same phase, 0.8 of a period, so the
+run cannot start its sweep at 1.000 ns. In the chip the two clocks are
+asynchronous and their phase walks. The same bench passes at 0.990 ns and at
+1.176 ns, and all its runs on the grade's routed netlists at 0.990 ns stand
+in for that run.
+
 The spare plan of release 1.2 (section "Release 1.2: spare cells") is built
-into the grade's placement rather than added by a later ECO, and the spare
-check holds the reach to 20 um in the slice and 25 um at the top. Scan and
+into the grade's placement rather than added by a later ECO. The clusters
+are placed after the clock tree, before routing, so that the port buffers
+and tree cells are within reach, and the top gets a cluster at each crossing
+of the row and column channels, where its routed ECO puts repeaters. The
+spare check holds the reach to 20 um in the slice and 25 um at the top. Scan and
 BIST are as at 850 MHz, with full scan and clock gating, scan shift through
 all 164 chains, and the March test on all 32 macros within 12,000 cycles.
 

@@ -408,3 +408,63 @@ worst of SS and FF.
      - 0
      - 
      - ``eco3_credit_err``
+   * - release 2.0 attempt 1, the 850 MHz flows at 1 GHz (51273a1)
+     - slice
+     - sign-off ``slack`` and ``electrical`` only
+     - +32.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 58.4% utilization
+     - ``g1000_speed_grade``
+   * - release 2.0 attempt 1, the 850 MHz flows at 1 GHz (51273a1)
+     - top
+     - sign-off ``power``, ``ir``, ``slack``, ``clocks`` only; slack fails at ``elig_vector[19]``
+     - -8.6
+     - -20.1
+     - +12.5
+     - 0
+     - 0
+     - 73,373 cells, 28.0% utilization
+     - ``g1000_speed_grade``
+   * - release 2.0, IR trials on the first placed top at 200 mW
+     - top
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.64% (850 MHz grid), 0.75% (M8 at 12.5 um)
+     - ``g1000_speed_grade``
+   * - release 2.0 attempt 2, spares after placement, M8 doubled
+     - both
+     - routed; sign-off ``slack`` and ``electrical`` pass, spare check fails at both levels
+     - +14.8 top; flat +5.2
+     - 0
+     - +11.3 top; flat +10.4
+     - 0
+     - 0
+     - top 74,728 cells
+     - ``g1000_speed_grade``
+   * - release 2.0 rebudget, the top's side plus 20 ps
+     - top
+     - global route
+     - -52.6 (tree -99.1)
+     - -321.2
+     - +7.9
+     - 0
+     - 
+     - 
+     - ``g1000_speed_grade``
+   * - release 2.0 rebudget, midway between the sides
+     - top
+     - clock tree
+     - -523.6
+     - -32,634.0
+     - +14.8
+     - 
+     - 
+     - 
+     - ``g1000_speed_grade``
