@@ -810,3 +810,51 @@ part of the design:
   shift mode, which the specification leaves undefined. Slice mutant 21 is
   caught since by the slice's run ``records`` (27 of 30). Slice mutants 26, 28,
   29 and control 109 change no outcome that the specification bounds.
+
+The 1 GHz grade
+---------------
+
+Release 2.0 is the same block at 1 GHz (``mfa_top_g1000`` with
+``mfa_slice_g1000``). Its outline, ports, pin order, pins and bump positions
+are those above, so a chip floorplanned around release 1.3 takes it
+unchanged. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - ``clk`` in ``func`` and ``bist``
+     - 1,176 ps
+     - 1,000 ps
+   * - descriptor and unicast lanes, late budget
+     - 470 ps
+     - 400 ps (the block keeps 565 ps)
+   * - frame descriptor, late budget
+     - 530 ps
+     - 451 ps (514 ps)
+   * - buffer frees, late budget
+     - 590 ps
+     - 502 ps (463 ps)
+   * - eligibility vector, late budget
+     - 640 ps
+     - 640 ps (325 ps)
+   * - top's registers behind the ``clk`` pin at SS
+     - 484.8 ps
+     - 491.2 ps (40.4 ps of skew, 14.6 ps at the port registers)
+   * - power on the workload
+     - 154.7 mW
+     - 182.5 mW
+   * - static drop at the top (share 2.5%)
+     - 1.97%
+     - 1.63%
+   * - M8 straps of the mesh
+     - every 25 um
+     - every 12.5 um
+
+The chip's neighbours on the south edge run at the same 1 GHz clock. The
+early budgets stay 0 ps, the APB and scan ports keep 30% of their 10 ns
+clocks, and the resets stay asynchronous. The hand-off views of the grade
+come from ``make handoff HANDOFF_RELEASE=2.0`` into ``build/handoff-2.0/``,
+with the grade's chain and spare lists.

@@ -1,6 +1,52 @@
 Lydney-MFA release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a 1 GHz speed grade of release 1.3 (configurations
+``mfa_slice_g1000`` and ``mfa_top_g1000``). Its function, ports, pin order,
+memories, outline and floorplan are release 1.3's, and ``clk`` runs at
+1.000 ns in ``func`` and ``bist``. The south-edge budgets keep their share
+of the period (descriptor and unicast lanes 400 ps, frame descriptor 451 ps,
+buffer frees 502 ps), the eligibility vector keeps 640 ps, and the slice's
+port budgets are the top's 850 MHz share of each. ``ID`` reads 0x4D46_4103,
+as in release 1.3.
+
+Both levels were built again from RTL in flows of their own. The spare
+clusters of release 1.2 are part of the grade's placement, after the clock
+tree, with one cluster at each crossing of the row and column channels. The
+M8 straps of the supply mesh come at 12.5 um instead of 25 um, because the
+IR check at the first floorplan projected 2.54% at the grade's power plus
+10%, over the top's 2.5%. The top's repair asks less hold padding on the
+data inputs (5 ps instead of 20 ps), which took the eligibility inputs from
+-8.6 ps to a pass, and keeps 10 ps of setup in hand on the extracted routes.
+The RTL is release 1.3's.
+
+Release 2.0 was built by one uninterrupted ``make signoff-g1000`` of commit
+e013f89 from an empty build folder (record ``g1000_speed_grade``). The
+sign-off command ended in SIGNOFF PASS on ``mfa_slice_g1000`` (28 passed)
+and SIGNOFF OPEN on ``mfa_top_g1000`` (25 passed, with bench, coverage,
+mutants and gatesim open as below). Setup and hold meet in every mode and
+corner: the slice +37.6 and +12.6 ps, the top by the slice views +13.8 and
++7.5 ps, and flat timing of the chip +30.3 ps setup at SS and +9.0 ps hold at
+FF, with every slice pin inside its port budget. Power on the workload is
+21.66 mW a slice and 182.5 mW in all, and the static drop 0.20% in the slice
+and 1.63% at the top (1.97% at 850 MHz on the old mesh). SLVT cells are 2.5%
+of the slice and 7.0% of the top. The spare check passes at both levels (30
+and 61 clusters, reach 19.60 and 23.87 um), one gate holds on every macro,
+the reset check finds no unknown control output, and all 164 chains shift.
+``signoff run --release`` passed on ``mfa_slice_g1000`` (29 passed).
+
+The locked testbench's run ``regs`` cannot pass at exactly 1.000 ns. Its sweep
+of the ``credit_err`` clear waits for an ``apb_pclk`` edge between a quarter
+and three quarters of a ``clk`` period after a ``clk`` edge, and with
+``apb_pclk`` at exactly ten ``clk`` periods every edge lands at 0.8 of one, so
+the run stops at cycle 26,363 before it checks anything. The same run passes
+at 0.990 ns and at 1.176 ns, and all twelve runs pass on the routed netlists
+at 0.990 ns (``make own-final-g1000``). ``signoff/pending`` lists the run,
+so the top's verdict is open rather than passed.
+
 Release 1.3
 -----------
 

@@ -1247,6 +1247,12 @@ placement or global route:
   ``free1_ready`` path at +19.0 ps passes six),
 * the one slice port rebudget at 1 GHz from flat timing.
 
+The grade met with release 1.3's RTL. Its repairs chose the threshold
+voltages and sizes (SLVT 2.5% of the slice's cells and 7.0% of the top's),
+and the eligibility inputs, the one class that missed at first, met once the
+repair stopped padding the data inputs' hold beyond what flat timing needs.
+The clock tree stayed the 850 MHz one (484 ps of insertion at SS).
+
 The RTL changes only where a report shows that no change of the
 implementation meets a path, as a further patch after release 1.3's.
 Eligibility to first copy then stays within 10 cycles, the locked testbench
@@ -1264,15 +1270,17 @@ a ``clk`` period after a ``clk`` edge. With ``apb_pclk`` at exactly ten
 run cannot start its sweep at 1.000 ns. In the chip the two clocks are
 asynchronous and their phase walks. The same bench passes at 0.990 ns and at
 1.176 ns, and all its runs on the grade's routed netlists at 0.990 ns stand
-in for that run.
+in for that run. The sign-off's coverage, mutants and netlist simulations
+need that run too, so they stay open at 1 GHz, and release 1.3's figures on
+the same RTL and bench stand in for coverage and mutants.
 
 The spare plan of release 1.2 (section "Release 1.2: spare cells") is built
 into the grade's placement rather than added by a later ECO. The clusters
 are placed after the clock tree, before routing, so that the port buffers
 and tree cells are within reach, and the top gets a cluster at each crossing
 of the row and column channels, where its routed ECO puts repeaters. The
-spare check holds the reach to 20 um in the slice and 25 um at the top. Scan and
-BIST are as at 850 MHz, with full scan and clock gating, scan shift through
+spare check holds the reach to 20 um in the slice and 25 um at the top.
+Scan and BIST are as at 850 MHz, with full scan and clock gating, scan shift through
 all 164 chains, and the March test on all 32 macros within 12,000 cycles.
 
 Slice port budgets

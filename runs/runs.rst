@@ -468,3 +468,13 @@ worst of SS and FF.
      - 
      - 
      - ``g1000_speed_grade``
+   * - release 2.0 attempt 3 and the clean ``make signoff-g1000`` of e013f89
+     - both
+     - SIGNOFF PASS ``mfa_slice_g1000`` (28); SIGNOFF OPEN ``mfa_top_g1000`` (25 passed; bench, coverage, mutants, gatesim open at run ``regs``)
+     - +37.6 slice, +13.8 top (views); flat +30.3
+     - 0
+     - +12.6 slice, +7.5 top; flat +9.0
+     - 0
+     - 0
+     - top 74,451 placed cells, 28.3% utilization; slice 28,347
+     - ``g1000_speed_grade``

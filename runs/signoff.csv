@@ -97,3 +97,35 @@ mfa_top_eco3,setup_slack_ns,0.018972
 mfa_top_eco3,synth_cells,41030
 mfa_top_eco3,timed_endpoints,82207
 mfa_top_eco3,wire_length_um,1.21892e+06
+mfa_slice_g1000,bench_arrivals_per_cycle,2
+mfa_slice_g1000,bench_copies_per_cycle,4
+mfa_slice_g1000,bench_elig_to_copy_cycles,8
+mfa_slice_g1000,cell_area_um2,4442.98
+mfa_slice_g1000,core_area_um2,9701.42
+mfa_slice_g1000,die_area_um2,10131.6
+mfa_slice_g1000,excepted_endpoints,0
+mfa_slice_g1000,exceptions,2
+mfa_slice_g1000,hold_slack_ns,0.01262
+mfa_slice_g1000,period_ns,1
+mfa_slice_g1000,power_mw,21.658
+mfa_slice_g1000,setup_slack_ns,0.037609
+mfa_slice_g1000,synth_cells,23039
+mfa_slice_g1000,timed_endpoints,37455
+mfa_slice_g1000,wire_length_um,170438
+mfa_top_g1000,bench_arrivals_per_cycle,2
+mfa_top_g1000,bench_bist_cycles,5129
+mfa_top_g1000,bench_copies_per_cycle,4
+mfa_top_g1000,bench_elig_to_copy_cycles,8
+mfa_top_g1000,cell_area_um2,10395.9
+mfa_top_g1000,core_area_um2,120676
+mfa_top_g1000,die_area_um2,121395
+mfa_top_g1000,excepted_endpoints,372
+mfa_top_g1000,exceptions,16
+mfa_top_g1000,hold_slack_ns,0.007524
+mfa_top_g1000,max_delays_ns,1
+mfa_top_g1000,period_ns,1
+mfa_top_g1000,power_mw,182.47
+mfa_top_g1000,setup_slack_ns,0.013837
+mfa_top_g1000,synth_cells,44506
+mfa_top_g1000,timed_endpoints,82193
+mfa_top_g1000,wire_length_um,1.26545e+06
