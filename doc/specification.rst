@@ -1090,7 +1090,7 @@ slices at SS and the earliest over SS and FF.
      - 800 / 30
      - 680 / 30
      - 608.4 / 50.8
-      * - ``copy0_ready``, ``copy1_ready``, ``frm_ready``, ``free_ready``
+   * - ``copy0_ready``, ``copy1_ready``, ``frm_ready``, ``free_ready``
      - 620 / 40
      - 525 / 40
      - 483.8 / 57.8
@@ -1110,7 +1110,7 @@ slices at SS and the earliest over SS and FF.
      - 760 / -40
      - 645 / -40
      - 611.7 / -12.0
-      * - ``frm_*``, ``free_*`` outputs
+   * - ``frm_*``, ``free_*`` outputs
      - 820 / -30
      - 695 / -30
      - 651.4 / -3.6
