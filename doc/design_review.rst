@@ -700,8 +700,9 @@ cases that the plan named itself are X1 (the kept eligibility budget), X3
        to ``u_elig_broadcast.vector[19]``, five endpoints), behind six hold
        buffers. The grade's repair takes the data inputs 5 ps early for hold
        instead of 20 ps (flat timing at FF had left 25 to 39 ps of hold slack
-       on them), which frees that setup. A capture register at the pins stays
-       the fallback (8 to 9 cycles against the limit of 10).
+       on them), which frees that setup: the grade's top meets sign-off at
+       +13.8 ps setup and +7.5 ps hold, and flat timing at +12.4 ps hold in
+       func at FF. No capture register at the pins was needed.
      - sign-off check ``slack`` of ``mfa_top_g1000``; ``make flat-timing-g1000``
        (hold at FF with the slices' registers in the mean)
    * - X2
@@ -724,7 +725,7 @@ cases that the plan named itself are X1 (the kept eligibility budget), X3
        at half the mesh pitch read 0.75%; pairs of M7 straps every 5 um read
        1.22% and take M7 tracks, and more feed points along each strap
        changed nothing. The grade takes the M8 straps, before the first
-       route.
+       route, and sign-off read 1.63% at 182.5 mW.
      - ``make ir-top-g1000``; sign-off check ``ir`` of ``mfa_top_g1000``
    * - X4
      - The spare reach (20 um slice, 25 um top) is not derived again for

@@ -1251,7 +1251,8 @@ The grade met with release 1.3's RTL. Its repairs chose the threshold
 voltages and sizes (SLVT 2.5% of the slice's cells and 7.0% of the top's),
 and the eligibility inputs, the one class that missed at first, met once the
 repair stopped padding the data inputs' hold beyond what flat timing needs.
-The clock tree stayed the 850 MHz one (484 ps of insertion at SS).
+The clock tree stayed the 850 MHz one (491.2 ps of insertion at SS, 14.6 ps
+of skew at the port registers).
 
 The RTL changes only where a report shows that no change of the
 implementation meets a path, as a further patch after release 1.3's.
