@@ -478,3 +478,13 @@ worst of SS and FF.
      - 0
      - top 74,451 placed cells, 28.3% utilization; slice 28,347
      - ``g1000_speed_grade``
+   * - release 1.3, clean make signoff of e013f89, after the grade's changes
+     - both
+     - SIGNOFF PASS ``mfa_slice`` (28), ``mfa_slice_eco2`` (29), ``mfa_top_eco3`` (30), hand-off
+     - +19.0 top (views); flat +42.6
+     - 0
+     - +10.6 top; flat +9.2
+     - 
+     - 0
+     - as 2ee5f26
+     - ``g1000_speed_grade``

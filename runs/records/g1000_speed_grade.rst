@@ -254,6 +254,22 @@ the view's session took them out of timing but left the view's arc as it
 was, so the timing model computes the arc its own way, and the view stays
 the pessimistic side by up to 49.9 ps at FF. ``signoff/pending`` lists it.
 
+Release 1.3 after the grade
+---------------------------
+
+The grade changed files that release 1.3's build reads (the Makefile's
+include, ``ci.mk``, ``handoff.mk``, ``tools/netlist_bench.sh``), each keeping
+the 850 MHz defaults. One clean ``make signoff`` of commit e013f89 from an
+empty build folder then ended with status 0 in 7,802 s (with the grade's runs
+beside it, and its top's sign-off run held for 11 minutes while the grade's
+ran, so that the two never shared the memory): SIGNOFF PASS on ``mfa_slice``
+(28), ``mfa_slice_eco2`` (29) and ``mfa_top_eco3`` (30), flat timing +42.6
+ps setup and +9.2 ps hold with 117.0 and 106.2 ps of clock-pin slew, the port
+budgets, the own checks, and the 1.3 hand-off's 25 checks. Its figures equal
+the release 1.3 column of the README (top +19.0 and +10.6 ps, 1.97%, 154.65
+mW, 40,970 cells). Later commits change the grade's make file and
+``signoff/pending`` rows of the grade alone.
+
 What went unchecked
 -------------------
 
