@@ -36,7 +36,12 @@ and 1.63% at the top (1.97% at 850 MHz on the old mesh). SLVT cells are 2.5%
 of the slice and 7.0% of the top. The spare check passes at both levels (30
 and 61 clusters, reach 19.60 and 23.87 um), one gate holds on every macro,
 the reset check finds no unknown control output, and all 164 chains shift.
-``signoff run --release`` passed on ``mfa_slice_g1000`` (29 passed).
+``signoff run --release`` passed on ``mfa_slice_g1000`` (29 passed), and
+on ``mfa_top_g1000`` it failed at the same four checks (26 passed), since a
+release takes no pending row. Release 1.3 passed one clean ``make signoff``
+again after the grade's changes to files its build reads, with the same
+figures, and ``make eco3-mutants`` caught all 14 hand-written mutants of its
+new logic in that run's build.
 
 The locked testbench's run ``regs`` cannot pass at exactly 1.000 ns. Its sweep
 of the ``credit_err`` clear waits for an ``apb_pclk`` edge between a quarter

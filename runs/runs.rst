@@ -488,3 +488,13 @@ worst of SS and FF.
      - 0
      - as 2ee5f26
      - ``g1000_speed_grade``
+   * - release 2.0, ``--release`` in the clean run's build of e013f89
+     - both
+     - SIGNOFF PASS ``mfa_slice_g1000`` (29); SIGNOFF FAIL ``mfa_top_g1000`` (26 passed, record 19 of 19; bench, coverage, mutants, gatesim at run ``regs``, no pending row in a release)
+     - +37.6 slice, +13.8 top
+     - 0
+     - +12.6 slice, +7.5 top
+     - 
+     - 0
+     - 
+     - ``g1000_speed_grade``

@@ -268,7 +268,20 @@ ps setup and +9.2 ps hold with 117.0 and 106.2 ps of clock-pin slew, the port
 budgets, the own checks, and the 1.3 hand-off's 25 checks. Its figures equal
 the release 1.3 column of the README (top +19.0 and +10.6 ps, 1.97%, 154.65
 mW, 40,970 cells). Later commits change the grade's make file and
-``signoff/pending`` rows of the grade alone.
+``signoff/pending`` rows of the grade alone. In that run's build, ``make
+eco3-mutants`` caught all 14 hand-written mutants of release 1.3's logic
+(each through the bench's run ``regs``), the first time in a clean build.
+
+Release runs
+------------
+
+In the counting run's build, ``signoff run --release`` passed on
+``mfa_slice_g1000`` (29 passed). On ``mfa_top_g1000`` it ended SIGNOFF FAIL
+with 26 passed (record 19 of 19) and bench, coverage, mutants and gatesim failed, the same
+four items at run ``regs``, because a release run takes no pending row.
+
+CI (``.ci/run`` from a clean clone with an empty home folder) passed in
+1,512 s on e013f89, beside the sign-off runs, and in 1,105 s on 282c031.
 
 What went unchecked
 -------------------
