@@ -550,11 +550,12 @@ a solid and then a checkerboard background. It is started and read over APB:
      - ``clk`` cycles of the last run
 
 A run overwrites the frame records, so it needs an empty block. A start is
-taken right after reset, or while the block holds no frame, record, hand-off
-or descriptor. Any other start ends with ``apb_pslverr``, no run starts, and
-the results of the last run stay. The block holds the descriptor lanes for
-8 cycles before it decides, so a descriptor taken just before the write makes
-the start refused. To test a block that has carried traffic:
+taken right after reset, or while the block holds no frame, record, hand-off,
+free word or descriptor. Any other start ends with ``apb_pslverr``, no run
+starts, and the results of the last run stay. The block holds the descriptor
+lanes for 8 cycles before it decides, and a descriptor still held at the check
+(any with a non-empty fanout) makes the start refused. To test a block that has
+carried traffic:
 
 1. Stop sending descriptors.
 2. Write 1 to ``CTRL`` and read ``STATUS`` until ``idle`` (bit 0) is 1, then

@@ -413,9 +413,11 @@ registered next to the lane counts first, so the bit reads 1 from the second
 Rates and latency
 ~~~~~~~~~~~~~~~~~
 
-With fanout sets spread evenly over the slices, the block takes two descriptors
-a cycle and sends four copies a cycle. A shrinking eligibility vector reaches the
-first shrink copy at the ``ucast`` edge in at most 10 cycles, counted from the
+With descriptors dealt to the slices in turn, the block takes two descriptors a
+cycle and sends four copies a cycle. With 512 fanout sets hashed to slices at
+random it takes about 1.99 a cycle, as the staging model of the specification
+(1.997) predicts. A shrinking eligibility vector reaches each slice's first
+shrink copy at the ``ucast`` edge in at most 10 cycles, counted from the
 cycle in which the vector is taken, when the lane has credit and the slice holds
 no shrink copy of an earlier shrink. Ordinary copies, frame descriptors and the
 record updates of takes do not hold a shrink copy back.
@@ -431,6 +433,11 @@ Order
   egress restore order across these ports.
 * Free words from one slice leave in the order in which the slice releases them,
   across both free lanes; between slices the order is free.
+* A slice can return a frame's cells some cycles after its last hand-off is
+  taken, so its free words need not follow the order in which its frames
+  completed.
+* The two free lanes are served in turn, so a lane that stays not ready stops,
+  in time, the free words of every slice and then the block.
 * Cells of one queue arriving in one cycle on both lanes are taken in lane order,
   lane 0 first.
 
@@ -446,6 +453,11 @@ Where requests meet
      - lane 0's cell is appended first, then lane 1's
    * - A descriptor and the idle sweep on one queue in one cycle
      - the cell is appended and the queue's age restarts; the sweep closes nothing
+   * - A descriptor already taken at the ports, and a sweep visit that closes
+       its queue's partial frame before the cell reaches the queue
+     - the frame closes first and the cell starts the next one. A taken cell
+       reaches its queue some cycles later, and longer while the slice is held
+       back
    * - A cell with another fanout or class, or an empty fanout, on a queue with a
        partial frame
      - the partial frame closes first, then the cell is handled
@@ -469,8 +481,11 @@ Where requests meet
      - each slice sends at most one shrink copy a cycle, oldest frame first
        and, within a frame, lowest destination first. The new shrink's copies
        join that order, so they can leave ahead of copies of the earlier shrink
-   * - Close with no free frame record
-     - the close waits, and the slice stops taking arrivals until a record is freed
+   * - Close with no free frame record, or of a frame with copies while every
+       copy set is in use
+     - the close waits, and the slice stops taking arrivals until one is freed,
+       so while the lanes have no credit a slice's frame descriptors can wait
+       too
    * - A free word and a hand-off of the same slice taken in one cycle
      - the hand-off counts as taken before the free word
    * - ``DBG_QUEUE`` read of a queue that is receiving cells
@@ -479,9 +494,9 @@ Where requests meet
      - a free word enters a lane only when the other lane holds no free word of
        its slice, so one slice's free words leave in release order
    * - ``BIST_CTRL.start`` while BIST runs
-     - ignored
-   * - ``BIST_CTRL.start`` while a frame, record, hand-off or descriptor is
-       held in the block
+     - ignored, without ``apb_pslverr``
+   * - ``BIST_CTRL.start`` while a frame, record, hand-off, free word or
+       descriptor is held in the block
      - refused with ``apb_pslverr`` (see `BIST`_). No run starts, and the held
        work carries on unchanged
    * - ``BIST_CTRL.start`` while the slices clear their queue state after a
@@ -489,9 +504,9 @@ Where requests meet
      - the run starts, and the clear starts again from the first word once
        the run is over
    * - ``BIST_CTRL.start`` and descriptors offered around the same cycle
-     - a descriptor taken before the lanes close for the check is seen by it,
-       and the start is refused. A later one waits until the run and its clear
-       are over
+     - a descriptor still held at the check (any with a non-empty fanout) makes
+       the start refused. A later one waits until the run and its clear are
+       over
    * - ``DBG_QUEUE`` write while BIST runs or the slices clear their queue
        state
      - ``DBG_STATE``, ``DBG_RESIDUE_LO`` and ``DBG_RESIDUE_HI`` read zero,
@@ -522,8 +537,9 @@ Registers
 
 The APB slave answers every access with one wait state or more; ``apb_pready``
 rises once the access has been carried out in the ``clk`` domain. Addresses not
-listed answer with ``apb_pslverr`` and read zero. Writes to read-only registers
-are ignored without an error. The reset values hold after ``rst_n``.
+listed answer with ``apb_pslverr`` and read zero. Bits not listed read zero, and
+writes to them are ignored. Writes to read-only registers are ignored without an
+error. The reset values hold after ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +570,8 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - 7:0
      - RW
      - 16
-     - interval: cycles between sweep steps; 0 stops the sweep outside a drain
+     - interval: cycles between sweep steps, at least 2 for a queue not held in
+       the slice's flops; 0 stops the sweep outside a drain
    * - 
      - 
      - 9:8
@@ -567,8 +584,8 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - 0
      - RO
      - 
-     - idle: no partial or closed frame, record or hand-off is held anywhere in
-       the block
+     - idle: no partial or closed frame, record, hand-off or free word is held
+       anywhere in the block, and no slice is clearing
    * - 
      - 
      - 1
@@ -608,7 +625,7 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - 0
      - start: writing 1 starts a BIST run if the block is empty and otherwise
        ends with ``apb_pslverr`` (see `BIST`_). A write while BIST runs is
-       ignored. Reads as bist_busy
+       ignored, without ``apb_pslverr``. Reads as bist_busy
    * - 0x014
      - BIST_FAIL
      - 31:0
@@ -621,7 +638,8 @@ are ignored without an error. The reset values hold after ``rst_n``.
      - 15:0
      - RO
      - 0
-     - ``clk`` cycles of the last run, from start to done
+     - ``clk`` cycles of the last run, from start to done; while a run goes on,
+       the cycles of that run so far
    * - 0x01C
      - UCAST_CREDITS
      - 3:0
@@ -698,9 +716,9 @@ about 5,200 cycles and sets one sticky fail bit per macro, readable in
 state after it, the descriptor ``ready`` outputs are low and no frame closes.
 
 March C- overwrites the frame records, so a run needs an empty block. The start
-is taken only while no partial or closed frame, record, hand-off or descriptor
-is held anywhere in the block. A slice that is clearing its queue state after a
-reset or an earlier run holds nothing and counts as empty. In practice software
+is taken only while no partial or closed frame, record, hand-off, free word or
+descriptor is held anywhere in the block. A slice that is clearing its queue
+state after a reset or an earlier run holds nothing and counts as empty. In practice software
 starts BIST right after reset, or drains the block and waits for
 ``STATUS.idle`` to read 1. Any other start is refused. The write then ends with
 ``apb_pslverr`` and no run starts, so ``bist_busy`` stays 0 and ``bist_done``,
@@ -709,9 +727,11 @@ starts BIST right after reset, or drains the block and waits for
 
 The check is made 8 ``clk`` cycles after the write reaches the register file.
 The descriptor lanes are held during those cycles, so a descriptor taken just
-before the write has reached the idle flags by the time of the check, and the
-start is refused. If the run starts, the lanes stay held until the clear after
-it is done. Descriptors offered meanwhile wait at the ports and are handled
+before the write has reached the idle flags by the time of the check. A
+descriptor still held at the check (any with a non-empty fanout) makes the start
+refused. An empty-fanout cell is returned at once, so the start is taken once
+its free word has left. If the run starts, the lanes stay held until the clear
+after it is done. Descriptors offered meanwhile wait at the ports and are handled
 normally afterwards. A refused start holds the lanes for the 8 cycles only.
 
 Resets
@@ -726,8 +746,9 @@ Resets
      - Ports meanwhile
    * - ``rst_n``
      - 64 ``clk`` cycles
-     - every ``clk``-domain flop: frames, records, credits (back to 8), the
-       eligibility vector, registers, BIST results
+     - every ``clk``-domain flop but the fail and compare flops of the slices'
+       SRAM wrappers: frames, records, credits (back to 8), the eligibility
+       vector, registers, ``BIST_FAIL`` and the other BIST results
      - ``desc*_ready``, ``elig_ready`` low; ``ucast*_valid``, ``frame_valid``,
        ``free*_valid`` low; APB accesses answer with ``apb_pslverr`` and have no
        effect
@@ -746,8 +767,11 @@ synchronizer in their own domain. After ``rst_n`` is released, each slice
 writes zero to all 256 queue-state and residue words (``init_busy``), which
 takes 256 cycles. The same clear follows every BIST run. Descriptor ready stays
 low until the clear is done, and a debug read during the clear returns zero
-words. An APB transfer in progress when ``apb_presetn`` is asserted
-is abandoned: a write either takes effect or not, and the order is free. An APB
+words. ``elig_ready`` is high within 6 ``clk`` cycles of the release, and
+``desc0_ready`` and ``desc1_ready`` within 270, once the clear is done. An access
+that starts within 4 ``apb_pclk`` cycles of the release of ``rst_n`` can still
+end with ``apb_pslverr``. An APB transfer in progress when ``apb_presetn`` is
+asserted is abandoned: a write either takes effect or not, and the order is free. An APB
 transfer in progress when ``rst_n`` is asserted ends with ``apb_pslverr``,
 unless its acknowledge had already crossed into ``apb_pclk`` (a window of about
 three ``apb_pclk`` cycles), in which case it completes normally. ``CTRL.drain``
@@ -787,7 +811,9 @@ on both sides, so each slice input has a two-entry skid buffer.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the top's reset pipeline, active low
+     - synchronous reset from the top's reset pipeline, active low, registered at
+       the pin. The outputs can stay high for three ``clk`` cycles after it
+       falls
    * - ``slice_id``
      - in
      - 3
@@ -910,7 +936,9 @@ on both sides, so each slice input has a two-entry skid buffer.
    * - ``bist_fail``
      - out
      - 4
-     - sticky fail bit per macro (0 residue, 1 queue state, 2 bank 0, 3 bank 1)
+     - sticky fail bit per macro (0 residue, 1 queue state, 2 bank 0, 3 bank 1);
+       cleared by ``bist_clear``, not by ``rst_n``; defined from the first
+       ``bist_clear``
    * - ``scan_en``, ``scan_mode``
      - in
      - 1

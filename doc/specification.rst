@@ -200,8 +200,9 @@ Rates and latency
 -----------------
 
 Two descriptor lanes give two arrivals a cycle. With evenly spread fanout sets
-each slice takes 0.25 a cycle against a capacity of one, so the per-slice
-staging buffers in the dispatcher rarely fill.
+each slice takes 0.25 a cycle against a capacity of about one arrival a cycle
+for queues held in flops, and one every two cycles for others, so the
+per-slice staging buffers in the dispatcher rarely fill.
 
 ``desc0_ready`` and ``desc1_ready`` are registered, so the dispatcher grants
 credits ahead. A slice's credit is held for at least three cycles (column
@@ -368,7 +369,11 @@ that were in the block are lost as with any reset.
 ``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the APB slave. Each is
 asserted asynchronously and released through a two-flop synchronizer in its own
 domain. ASAP7 has no scan flop with an asynchronous reset, so every other flop
-takes a synchronous reset from the synchronizer, pipelined to the slices. The
+with a reset takes a synchronous reset from the synchronizer, pipelined to the
+slices. The fail and compare flops of the SRAM wrappers have none and are
+cleared by ``bist_clear``, which the BIST controller pulses at the start of
+every run. ``BIST_FAIL`` is the controller's own register and reads 0 after
+``rst_n``. The
 two flops of each reset synchronizer are the only flops that are not scan flops.
 In ``scan_mode`` the synchronizer output follows the reset port, so reset is
 under port control during test.
