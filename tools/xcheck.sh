@@ -2,15 +2,18 @@
 # Four-state reset check in Poppy, from the project root:
 #   tools/xcheck.sh rtl [+xcheck_inject]
 #   tools/xcheck.sh netlist FOLDER NETLIST... [+xcheck_inject]
-# XCHECK_BENCH names another copy of the check's bench, such as an ECO's.
+# XCHECK_BENCH names another copy of the check's bench, such as an ECO's,
+# and XCHECK_RTL another copy of the RTL for the rtl mode.
 set -eu
 bench=${XCHECK_BENCH:-tests/xcheck/xcheck_tb.sv}
+rtl=${XCHECK_RTL:-rtl}
 threads="--threads 4 --build-threads 4"
 mode=$1
 shift
 case $mode in
   rtl)
-    exec poppy sim -f tests/xcheck/xcheck.f -y rtl -y tb/models +libext+.sv --top xcheck_tb --seed 1 $threads "$@"
+    models=$(grep -v '^tests/xcheck/' tests/xcheck/xcheck.f)
+    exec poppy sim $models "$bench" -y "$rtl" -y tb/models +libext+.sv --top xcheck_tb --seed 1 $threads "$@"
     ;;
   netlist)
     folder=$1
