@@ -7,53 +7,42 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-flow-g1000 ci-own ci-own-faults ci-spare-faults
 
-# The grade's flow runs beside the function checks; both read its patched
+# The grade's flow runs beside the function checks; both read the patched
 # copy, which is made first.
 ci:
-	$(MAKE) g1000-src
+	$(MAKE) src
 	$(MAKE) -j2 ci-function ci-flow-g1000
 	$(MAKE) ci-flow ci-own ci-own-faults
 	@echo "CI PASS"
 
-# Function: lock, design description, bench, coverage and mutants of 1.0,
-# the bench of the release 1.1 ECO on its patched copy, the lock and design
-# description of the release 1.2 configurations, whose function and bench are
-# 1.0's slice and 1.1's top, and the bench of release 1.3 on its copy with
-# both patches, and the lock and design description of the release 2.0 grade,
-# whose function and bench are release 1.3's
+# Function: lock, design description, bench, coverage and mutants of release
+# 1.4's top, lock, design description and bench of its slice, and the lock and
+# design description of the 1 GHz grade, whose function and bench are 1.4's.
+# The ECO releases 1.1 to 1.3 are not built here (see the README).
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF) run signoff/mfa_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function/mfa_top \
+	$(SIGNOFF) run signoff/$(R_TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function/$(R_TOP) \
 	  | tee $(CI_DIR)/function_top.txt
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_top.txt
-	$(SIGNOFF) run signoff/mfa_slice.toml --only lock,design,bench --out $(CI_DIR)/function/mfa_slice \
+	$(SIGNOFF) run signoff/$(R_SLICE).toml --only lock,design,bench --out $(CI_DIR)/function/$(R_SLICE) \
 	  | tee $(CI_DIR)/function_slice.txt
 	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_slice.txt
-	$(MAKE) eco1-src
-	$(SIGNOFF) run signoff/mfa_top_eco1.toml --only lock,design,bench --out $(CI_DIR)/function/mfa_top_eco1 \
-	  | tee $(CI_DIR)/function_eco1.txt
-	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_eco1.txt
-	$(foreach level,mfa_slice_eco2 mfa_top_eco2,$(SIGNOFF) run signoff/$(level).toml --only lock,design \
-	  --out $(CI_DIR)/function/$(level) | tee $(CI_DIR)/function_$(level).txt && \
-	  ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_$(level).txt &&) true
-	$(MAKE) eco3-src
-	$(SIGNOFF) run signoff/mfa_top_eco3.toml --only lock,design,bench --out $(CI_DIR)/function/mfa_top_eco3 \
-	  | tee $(CI_DIR)/function_eco3.txt
-	@! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_eco3.txt
-	$(MAKE) g1000-src
 	$(foreach level,mfa_slice_g1000 mfa_top_g1000,$(SIGNOFF) run signoff/$(level).toml --only lock,design \
 	  --out $(CI_DIR)/function/$(level) | tee $(CI_DIR)/function_$(level).txt && \
 	  ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_DIR)/function_$(level).txt &&) true
 
-# Slice flow through global placement, with its equivalence proof and early
-# sign-off; the top's early sign-off on its synthesized netlist, which reads the
-# slice's timing views, so those are built first in a make of their own
+# Slice flow through global placement, with the floorplan check, its
+# equivalence proof and early sign-off; the top's early sign-off on its
+# synthesized netlist, which reads the slice's timing views, so those are
+# built first in a make of their own
 ci-flow:
-	$(MAKE) ci-slice
-	$(MAKE) views-slice
-	$(MAKE) early-top TOP_EARLY=synth
+	$(MAKE) place-slice-r14
+	$(PYTHON) scripts/flow_figure_check.py $(R_SLICE_DIR)/scan/figures.txt constraint_gaps=0
+	$(MAKE) check-slice-r14 early-slice-r14 equiv-slice-r14
+	$(MAKE) views-slice-r14
+	$(MAKE) early-top-r14
 
-# The same for the release 2.0 grade: its slice through global placement and
+# The same for the 1 GHz grade: its slice through global placement and
 # spares with equivalence and early sign-off, and its top's early sign-off on
 # the synthesized netlist, which reads the grade slice's views
 ci-flow-g1000:
@@ -64,11 +53,12 @@ ci-flow-g1000:
 	$(MAKE) early-top-g1000
 
 # The project's own checks on the design
-ci-own: synth-slice
+CI_XCHECK := XCHECK_RTL=$(SRC)/rtl XCHECK_BENCH=$(SRC)/tests/xcheck/xcheck_tb.sv
+ci-own: $(R_SLICE_PLACED).odb
 	@mkdir -p $(CI_DIR)
-	$(PYTHON) scripts/one_gate_check.py $(SLICE_NETLIST)
-	bash tools/xcheck.sh rtl
-	$(PYTHON) scripts/scan_shift_check.py $(SLICE_DIR)/scan/$(SLICE).v --chains $(SLICE_DIR)/scan/chains.txt \
+	$(PYTHON) scripts/one_gate_check.py $(R_SLICE_NETLIST)
+	$(CI_XCHECK) bash tools/xcheck.sh rtl
+	$(PYTHON) scripts/scan_shift_check.py $(R_SLICE_DIR)/scan/$(SLICE).v --chains $(R_SLICE_DIR)/scan/chains.txt \
 	  --out $(CI_DIR)/scan_slice
 
 # Each own check must fail on its bad inputs
@@ -81,15 +71,15 @@ ci-own-faults:
 	    echo "one-gate check passed the bad input $$case"; exit 1; \
 	  fi; \
 	done
-	@if bash tools/xcheck.sh rtl +xcheck_inject > $(CI_DIR)/xcheck_inject.log 2>&1; then \
+	@if $(CI_XCHECK) bash tools/xcheck.sh rtl +xcheck_inject > $(CI_DIR)/xcheck_inject.log 2>&1; then \
 	  echo "reset check passed a forced X"; exit 1; fi
 	$(PYTHON) scripts/scan_shift_check.py --self-test --out $(CI_DIR)/scan_self_test
 	@sed 's/\(u_residue.g_macro.u_macro fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' \
-	  $(SLICE_DIR)/scan/$(SLICE).def > $(CI_DIR)/unmirrored.def
-	@! cmp -s $(CI_DIR)/unmirrored.def $(SLICE_DIR)/scan/$(SLICE).def
-	@if $(MAKE) check-slice SLICE_CHECK_DEF=$(CI_DIR)/unmirrored.def > $(CI_DIR)/floorplan_fault.log 2>&1; then \
+	  $(R_SLICE_PLACED).def > $(CI_DIR)/unmirrored.def
+	@! cmp -s $(CI_DIR)/unmirrored.def $(R_SLICE_PLACED).def
+	@if $(MAKE) check-slice-r14 R_SLICE_CHECK_DEF=$(CI_DIR)/unmirrored.def > $(CI_DIR)/floorplan_fault.log 2>&1; then \
 	  echo "floorplan check passed an unmirrored macro"; exit 1; fi
-	@if $(PYTHON) scripts/synth_cell_report.py $(SLICE_NETLIST) --max-slvt-pct 0.01 > /dev/null 2>&1; then \
+	@if $(PYTHON) scripts/synth_cell_report.py $(R_SLICE_NETLIST) --max-slvt-pct 0.01 > /dev/null 2>&1; then \
 	  echo "threshold voltage report passed an SLVT share over its limit"; exit 1; fi
 	$(PYTHON) scripts/port_budget_check.py --sdc tests/cases/port_budget/budgets.sdc \
 	  --slow tests/cases/port_budget/slow.txt --fast tests/cases/port_budget/fast.txt > /dev/null
@@ -136,7 +126,7 @@ ci-spare-faults:
 # its design description, reset check and chain record, such as an ECO's,
 # OWN_SLICE and OWN_SLICE_CHAINS another slice and its chain record,
 # OWN_PERIOD_NS the bench's clk period, and OWN_DIR their folder.
-.PHONY: own-final signoff
+.PHONY: own-final
 OWN_TOP ?= $(BUILD)/mfa_top/final/mfa_top.v
 OWN_SLICE ?= $(BUILD)/mfa_slice/final/mfa_slice.v
 OWN_DESIGN ?= design.json
@@ -154,18 +144,10 @@ own-final:
 	  --top mfa_top --out $(OWN_DIR)/scan/mfa_top --chains $(OWN_CHAINS) \
 	  $(foreach s,0 1 2 3 4 5 6 7,--chains $(OWN_SLICE_CHAINS),u_slice$(s),$(shell echo $$((36 + 16 * $(s)))))
 
-# Full sign-off from a clean checkout: the 1.0 slice to GDS and the 1.2 spare
-# ECO on it; then side by side the sign-off runs of both slices and the top's
-# builds (the routed 1.0 top, the 1.1 ECO on it, the 1.2 spare ECO on that and
-# the 1.3 metal-only ECO on the 1.2 top, each with flat timing, port budgets,
-# the placed-design check and the own netlist checks); then the sign-off
-# command on the 1.3 top, which needs the 1.2 slice's passing run, and the
-# hand-off views of release 1.3. The command writes the record only in a run
-# of its own, so a release is a second call with SIGNOFF_FLAGS=--release.
-# signoff-earlier then signs off the tops of releases 1.2, 1.1 and 1.0 on
-# their own targets. A top's run takes up to half of the machine's memory, and
+# Sign-off runs. A top's run takes up to half of the machine's memory, and
 # one of two top runs started side by side was killed, so top runs go one at
-# a time.
+# a time. Builds in other folders that share the machine can name one lock
+# file in SIGNOFF_LOCK, which their top runs then take in turn.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS_mfa_slice ?= 4
 SIGNOFF_JOBS_mfa_slice_eco2 ?= 4
@@ -173,41 +155,19 @@ SIGNOFF_JOBS_mfa_top ?= 6
 SIGNOFF_JOBS_mfa_top_eco1 ?= 6
 SIGNOFF_JOBS_mfa_top_eco2 ?= 6
 SIGNOFF_JOBS_mfa_top_eco3 ?= 6
+SIGNOFF_JOBS_mfa_slice_r14 ?= 4
+SIGNOFF_JOBS_mfa_top_r14 ?= 6
 SIGNOFF_JOBS_mfa_slice_g1000 ?= 4
 SIGNOFF_JOBS_mfa_top_g1000 ?= 6
-.PHONY: signoff-builds signoff-earlier
-signoff:
-	$(MAKE) slice-all
-	$(MAKE) slice-eco2-all
-	$(MAKE) -j3 signoff-mfa_slice signoff-mfa_slice_eco2 signoff-builds
-	$(MAKE) signoff-mfa_top_eco3
-	$(MAKE) handoff
-
-signoff-builds:
-	$(MAKE) top-all
-	$(MAKE) port-budgets
-	$(MAKE) own-final
-	$(MAKE) eco1-all
-	$(MAKE) own-final-eco1 check-final-eco1
-	$(MAKE) top-eco2-all
-	$(MAKE) own-final-eco2 picture-final-eco2 spare-fix-slack
-	$(MAKE) eco3-all
-	$(MAKE) own-final-eco3 picture-final-eco3
-
-signoff-earlier:
-	$(MAKE) signoff-mfa_top_eco2
-	$(MAKE) signoff-mfa_top_eco1
-	$(MAKE) signoff-mfa_top
-
 # The sign-off command on one level; its verdict is the last line of
 # build/signoff/LEVEL.txt. The slice goes first, because the top's levels
 # check needs the slice's own passing run, and a top run started beside it
 # failed there.
 SIGNOFF_LEVELS := mfa_slice mfa_slice_eco2 mfa_top mfa_top_eco1 mfa_top_eco2 mfa_top_eco3 \
-  mfa_slice_g1000 mfa_top_g1000
+  mfa_slice_r14 mfa_top_r14 mfa_slice_g1000 mfa_top_g1000
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$* \
+	$(if $(and $(SIGNOFF_LOCK),$(findstring _top,$*)),flock $(SIGNOFF_LOCK)) $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_$*) --out $(BUILD)/signoff/$* \
 	  > $(BUILD)/signoff/$*.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +fail' $(BUILD)/signoff/$*.txt; exit $$status

@@ -1,12 +1,13 @@
 # ---------------------------------------------------------------------------
 # Hand-off of both signed-off levels to the chip, in build/handoff/. The
-# release is 1.3, the metal-only ECO on the top's spares with the 1.2 slice,
-# with each level's chain list and spare-cell list (the fix's spares marked as
-# used). HANDOFF_RELEASE=1.2, 1.1 or 1.0 builds that release's views into
-# build/handoff-1.2/, build/handoff-1.1/ or build/handoff-1.0/, and
-# HANDOFF_RELEASE=2.0 the 1 GHz grade's into build/handoff-2.0/.
+# release is 1.4, both levels laid out from the patched RTL with their spare
+# cells, with each level's chain list and spare-cell list.
+# HANDOFF_RELEASE=2.1 builds the 1 GHz grade's views into build/handoff-2.1/.
+# The views of releases 1.0 to 1.3 come from their ECO builds, which make
+# signoff no longer runs; HANDOFF_RELEASE=1.3, 1.2, 1.1 or 1.0 builds them
+# into build/handoff-1.3/ and so on from a build folder that holds them.
 
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF := $(BUILD)/handoff-1.0
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
@@ -19,8 +20,16 @@ HANDOFF_TOP_FINAL := $(TOP_ECO2_FINAL)
 HANDOFF_SLICE_FINAL := $(SLICE_ECO2_FINAL)
 HANDOFF_SLICE_VIEWS := $(SLICE_ECO2_VIEWS)
 HANDOFF_SPARES := $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv
-else ifeq ($(HANDOFF_RELEASE),2.0)
-HANDOFF := $(BUILD)/handoff-2.0
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF := $(BUILD)/handoff-1.3
+HANDOFF_TOP_FINAL := $(ECO3_FINAL)
+HANDOFF_SLICE_FINAL := $(SLICE_ECO2_FINAL)
+HANDOFF_SLICE_VIEWS := $(SLICE_ECO2_VIEWS)
+HANDOFF_SPARES := $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv
+HANDOFF_TOP_CHAINS := $(ECO3_CHAINS)
+HANDOFF_TOP_USED := --used $(ECO3_DIR)/eco/used.txt
+else ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF := $(BUILD)/handoff-2.1
 HANDOFF_TOP_FINAL := $(G_TOP_FINAL)
 HANDOFF_SLICE_FINAL := $(G_SLICE_FINAL)
 HANDOFF_SLICE_VIEWS := $(G_SLICE_VIEWS)
@@ -35,12 +44,16 @@ HANDOFF_TOP_CLUSTERS = $(call g_spare_clusters,$(G_TOP_DIR))
 HANDOFF_SLICE_CLUSTERS = $(call g_spare_clusters,$(G_SLICE_DIR))
 else
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP_FINAL := $(ECO3_FINAL)
-HANDOFF_SLICE_FINAL := $(SLICE_ECO2_FINAL)
-HANDOFF_SLICE_VIEWS := $(SLICE_ECO2_VIEWS)
+HANDOFF_TOP_FINAL := $(R_TOP_FINAL)
+HANDOFF_SLICE_FINAL := $(R_SLICE_FINAL)
+HANDOFF_SLICE_VIEWS := $(R_SLICE_VIEWS)
 HANDOFF_SPARES := $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv
-HANDOFF_TOP_CHAINS := $(ECO3_CHAINS)
-HANDOFF_TOP_USED := --used $(ECO3_DIR)/eco/used.txt
+HANDOFF_TOP_CHAINS := $(R_TOP_DIR)/scan/chains.txt
+HANDOFF_SLICE_CHAINS := $(R_SLICE_DIR)/scan/chains.txt
+HANDOFF_TOP_DIR := $(R_TOP_DIR)
+HANDOFF_SLICE_DIR := $(R_SLICE_DIR)
+HANDOFF_TOP_CLUSTERS = $(call r_spare_clusters,$(R_TOP_DIR))
+HANDOFF_SLICE_CLUSTERS = $(call r_spare_clusters,$(R_SLICE_DIR))
 endif
 HANDOFF_TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
 HANDOFF_SLICE_FINAL ?= $(SLICE_FINAL)
@@ -171,8 +184,8 @@ $(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(TOP)/$(TOP).
 $(foreach suffix,gds v spef,$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(SLICE).$(suffix),$(HANDOFF_SLICE_FINAL).$(suffix))))
 $(foreach view,$(SLICE).lef $(HANDOFF_CORNERS:%=$(SLICE)_%.lib),$(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(view),$(HANDOFF_SLICE_VIEWS)/$(view))))
 
-# Chain lists: the stitcher's records, with the new flops of the 1.3 fix at the
-# top. The own scan shift check holds each record against the traced chains.
+# Chain lists: the stitcher's records, in release 1.3 with the fix's new
+# flops. The own scan shift check holds each record against the traced chains.
 $(eval $(call handoff_copy,$(HANDOFF)/$(TOP)/$(TOP).chains.txt,$(HANDOFF_TOP_CHAINS)))
 $(eval $(call handoff_copy,$(HANDOFF)/$(SLICE)/$(SLICE).chains.txt,$(HANDOFF_SLICE_CHAINS)))
 

@@ -59,7 +59,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=records"
+      "+test=records",
+      "+test=sweep_interval1",
+      "+test=sweep_drain",
+      "+test=sweep_interval2"
     ],
     "instance": "dut.u_slice0"
   },

@@ -81,7 +81,11 @@
       "+test=sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=regs"
+      "+test=regs",
+      "+test=sweep_interval1",
+      "+test=sweep_drain",
+      "+test=sweep_interval2",
+      "+test=reset_valids"
     ]
   },
   "spec": "doc/specification.rst",

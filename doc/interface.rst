@@ -458,6 +458,11 @@ Where requests meet
      - the frame closes first and the cell starts the next one. A taken cell
        reaches its queue some cycles later, and longer while the slice is held
        back
+   * - Arriving cells and sweep visits or debug reads that need a slice's SRAM
+       port in the same cycles
+     - they take turns, so while the slice has room to close frames a cell
+       waits a few cycles at most, and every partial frame still closes
+       within a sweep round of its last cell
    * - A cell with another fanout or class, or an empty fanout, on a queue with a
        partial frame
      - the partial frame closes first, then the cell is handled

@@ -969,6 +969,44 @@ can still be built from spares within 4 um (a flop, ``NAND2x1``, ``AO22x1``,
 ``INVx3``). The repeaters took four of the 62 ``BUFx4``, where ``BUFx2``
 would have served (its 60 um segment has a slew of 121 ps at SS).
 
+Release 1.4: arrivals beside the sweep, and valids in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 repairs two faults of release 1.3's RTL. Its function, ports,
+registers (``ID`` still reads 0x4D46_4103), pin order, memories, outline,
+floorplan, constraints and limits are release 1.3's.
+
+The frame packer picks one operation a cycle among an arrival and the
+background visits (a debug read, else a sweep visit), which take turns. A
+sweep visit of a queue that is not held in the slots writes its words back,
+so stage two holds the single SRAM port in the next cycle, and an arrival
+that also misses the slots cannot issue then. The turn passes to a waiting
+background visit only when the arrival issued or found the port free, so a
+sweep that asks in every cycle (``CTRL.drain``, ``SWEEP.interval`` 1) cannot
+starve arrivals. Stage two never holds the port two cycles running, so the
+background still gets its turn in the next cycle.
+
+The output merge enters reset two ``clk`` edges after the reset
+synchronizer, behind the root and region registers of the reset pipeline.
+Its seven valid outputs (``ucast0_valid`` to ``ucast3_valid``,
+``frame_valid``, ``free0_valid``, ``free1_valid``) take the synchronizer's
+output, as the ready outputs do, so every valid is low from the first edge
+after ``rst_n`` falls. What the merges do in the edges before their own
+reset is cleared with them.
+
+The repair and its four bench runs (``sweep_interval1``, ``sweep_drain``,
+``sweep_interval2``, ``reset_valids``) stand as a third patch after those of
+releases 1.1 and 1.3. Each run fails on release 1.3's RTL (``make
+eco4-tests-before``) and passes on release 1.4's. Both levels are laid out
+again from the patched RTL at 850 MHz as ``mfa_slice_r14`` and
+``mfa_top_r14``, with the 1 GHz grade's flow structure: the spare clusters
+of release 1.2 placed after the clock tree, with one at each crossing of the
+row and column channels, and the M8 straps at 12.5 um. The 850 MHz
+constraints and the top's 20 ps of hold padding on the data inputs are
+release 1.0's. The ECO stages of releases 1.1 to 1.3 are no longer part of
+the build. The 1 GHz grade is built from the same patched RTL as release
+2.1, with the flows and constraints of release 2.0.
+
 Release 2.0: 1 GHz speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

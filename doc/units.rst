@@ -198,7 +198,9 @@ Top
 ``mfa_output_merge`` takes the eight slices' ``copy0_``, ``copy1_``, ``frm_`` and
 ``free_`` ports as flattened vectors (slice ``s`` in bits ``[s*W +: W]``) and
 drives the block's ``ucast*``, ``frame_`` and ``free*`` ports, and ``idle``. Its
-first register stage is the top end of each slice port.
+first register stage is the top end of each slice port. From release 1.4 it also takes
+the reset synchronizer's output (``sync_rst_n``), which holds its valid
+outputs low while ``rst_n`` is asserted.
 
 ``mfa_bist_controller`` ports: ``clk``, ``rst_n``, ``start``, ``busy``,
 ``done``, ``cycles[15:0]``, ``fail[31:0]``, ``slice_fail[31:0]`` (from the

@@ -1,22 +1,8 @@
 # ---------------------------------------------------------------------------
-# Release 2.0: the 1 GHz speed grade of release 1.3, both levels from RTL to
+# Release 2.1: the 1 GHz speed grade of release 1.4, both levels from RTL to
 # GDS in flows of their own (flow/mfa_slice_g1000, flow/mfa_top_g1000), with
 # the grade's constraints and build folders. Included by the Makefile after
-# the 850 MHz rules, whose macros and variables it uses.
-
-# Grade stage: flow/LEVEL/STAGE.tcl on the module MODULE, into
-# build/LEVEL/STAGE/MODULE.odb, or build/LEVEL/FOLDER/ where given
-# $(call grade_stage,LEVEL,MODULE,STAGE,INPUT,OTHER_INPUTS,ENVIRONMENT[,FOLDER])
-define grade_stage
-$(BUILD)/$(1)/$(or $(7),$(3))/inputs.sha: $(4) FORCE
-	@$$(STAMP) $$@ $(4) $(5) flow/$(1)/$(3).tcl flow/$(1)/setup.tcl $$(FLOW_LIB) \
-	  --setting "$$(PNR_VERSION)" --setting "$$(THREADS)" --setting "$(6)"
-
-$(BUILD)/$(1)/$(or $(7),$(3))/$(2).odb: $(BUILD)/$(1)/$(or $(7),$(3))/inputs.sha
-	@rm -f $$(@D)/figures.txt
-	$$(call logged,$$(@D)/$(3).log,$(6) FLOW_BUILD=$(BUILD)/$(1) $$(call pnr_run,flow/$(1)/$(3).tcl))
-	@$$(PYTHON) scripts/flow_log_check.py $$(@D)/$(3).log
-endef
+# the 850 MHz rules and release 1.4's, whose macros and variables it uses.
 
 # ---------------------------------------------------------------------------
 # Slice
@@ -31,15 +17,16 @@ G_SLICE_FINAL := $(G_SLICE_DIR)/final/$(SLICE)
 .PHONY: synth-slice-g1000 place-slice-g1000 cts-slice-g1000 route-slice-g1000 finish-slice-g1000 \
   views-slice-g1000 slice-g1000-all report-slice-g1000
 
-# Synthesis of release 1.0's slice RTL at the grade's clock
-$(G_SLICE_DIR)/synth/inputs.sha: FORCE
+# Synthesis of release 1.4's slice RTL at the grade's clock
+G_SLICE_FILES = $(shell $(PYTHON) scripts/flow_design_files.py $(SRC)/$(G_SLICE).json)
+$(G_SLICE_DIR)/synth/inputs.sha: $(SRC)/design.sha FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(SLICE_FILES) $(G_SLICE_SDCS) $(SYNTH_SCRIPT) \
+	@$(STAMP) $@ $(G_SLICE_FILES) $(G_SLICE_SDCS) $(SYNTH_SCRIPT) \
 	  --setting "$(SYNTH_VERSION)" --setting "$(SLOW_LIBS)" --setting "$(SYNTH_DONT_USE)"
 
 $(G_SLICE_NETLIST): $(G_SLICE_DIR)/synth/inputs.sha
 	@rm -rf $(@D)/stages $(@D)/figures.txt
-	@printf '%s\n' $(SLICE_FILES) > $(@D)/files.f
+	@printf '%s\n' $(G_SLICE_FILES) > $(@D)/files.f
 	$(call logged,$(@D)/synth.log,$(call synth_run,$(SLICE),$(@D)/files.f,constraints/$(G_SLICE).func.sdc,$(@D),))
 	@$(PYTHON) scripts/synth_cell_report.py $@ --max-slvt-pct $(SLVT_MAX_PCT) > $(@D)/cell_report.txt
 
@@ -49,15 +36,15 @@ synth-slice-g1000: $(G_SLICE_NETLIST)
 G_SLICE_ENV := FLOW_NETLIST=$(G_SLICE_NETLIST) FLOW_SDC=constraints/$(G_SLICE).func.sdc FLOW_PYTHON=$(PYTHON)
 G_SLICE_FLOW := flow/$(G_SLICE)/clock.tcl flow/$(SLICE)/setup.tcl $(G_SLICE_SDCS)
 G_SLICE_CORNER_FLOW := $(G_SLICE_FLOW) $(FAST_LIBS) $(PNR_HOOKS) flow/lib/tree.tcl
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),floorplan,$(G_SLICE_NETLIST),$(G_SLICE_FLOW),$(G_SLICE_ENV)))
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),grid,$(G_SLICE_DIR)/floorplan/$(SLICE).odb,$(G_SLICE_FLOW),$(G_SLICE_ENV)))
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),place,$(G_SLICE_DIR)/grid/$(SLICE).odb,$(G_SLICE_FLOW),$(G_SLICE_ENV)))
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),scan,$(G_SLICE_DIR)/place/$(SLICE).odb,$(G_SLICE_FLOW),$(G_SLICE_ENV)))
+$(eval $(call release_stage,$(G_SLICE),$(SLICE),floorplan,$(G_SLICE_NETLIST),$(G_SLICE_FLOW),$(G_SLICE_ENV)))
+$(eval $(call release_stage,$(G_SLICE),$(SLICE),grid,$(G_SLICE_DIR)/floorplan/$(SLICE).odb,$(G_SLICE_FLOW),$(G_SLICE_ENV)))
+$(eval $(call release_stage,$(G_SLICE),$(SLICE),place,$(G_SLICE_DIR)/grid/$(SLICE).odb,$(G_SLICE_FLOW),$(G_SLICE_ENV)))
+$(eval $(call release_stage,$(G_SLICE),$(SLICE),scan,$(G_SLICE_DIR)/place/$(SLICE).odb,$(G_SLICE_FLOW),$(G_SLICE_ENV)))
 G_SLICE_SPARE_FLOW := flow/lib/spares.tcl scripts/spare_sites.py flow/$(SLICE_ECO2)/cluster.txt
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),cts,$(G_SLICE_PLACED).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV)))
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),spares,$(G_SLICE_DIR)/cts/$(SLICE).odb,$(G_SLICE_FLOW) $(G_SLICE_SPARE_FLOW),$(G_SLICE_ENV)))
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),route,$(G_SLICE_DIR)/spares/$(SLICE).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV)))
-$(eval $(call grade_stage,$(G_SLICE),$(SLICE),finish,$(G_SLICE_DIR)/route/$(SLICE).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV),final))
+$(eval $(call release_stage,$(G_SLICE),$(SLICE),cts,$(G_SLICE_PLACED).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV)))
+$(eval $(call release_stage,$(G_SLICE),$(SLICE),spares,$(G_SLICE_DIR)/cts/$(SLICE).odb,$(G_SLICE_FLOW) $(G_SLICE_SPARE_FLOW),$(G_SLICE_ENV)))
+$(eval $(call release_stage,$(G_SLICE),$(SLICE),route,$(G_SLICE_DIR)/spares/$(SLICE).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV)))
+$(eval $(call release_stage,$(G_SLICE),$(SLICE),finish,$(G_SLICE_DIR)/route/$(SLICE).odb,$(G_SLICE_CORNER_FLOW),$(G_SLICE_ENV),final))
 
 place-slice-g1000: $(G_SLICE_PLACED).odb
 cts-slice-g1000: $(G_SLICE_DIR)/cts/$(SLICE).odb
@@ -92,12 +79,10 @@ $(G_SLICE_VIEWS)/$(SLICE).lef: $(G_SLICE_VIEWS)/inputs.sha
 views-slice-g1000: $(G_SLICE_VIEWS)/$(SLICE).lef
 
 # ---------------------------------------------------------------------------
-# Top, on release 1.3's RTL: release 1.1's patch, then release 1.3's, applied
-# to a copy
+# Top, on release 1.4's patched copy
 
 G_TOP := mfa_top_g1000
 G_TOP_DIR := $(BUILD)/$(G_TOP)
-G_TOP_SRC := $(G_TOP_DIR)/src
 G_TOP_SDCS := constraints/$(G_TOP).common.sdc constraints/$(G_TOP).ports.sdc $(TOP_MODES:%=constraints/$(G_TOP).%.sdc)
 G_TOP_NETLIST := $(G_TOP_DIR)/synth/$(TOP).v
 G_TOP_PLACED := $(G_TOP_DIR)/scan/$(TOP)
@@ -108,34 +93,23 @@ G_TOP_SLICE_LIB := $(G_SLICE_VIEWS)/$(SLICE)_SS.lib
 G_TOP_SLICE_FAST_LIB := $(G_SLICE_VIEWS)/$(SLICE)_FF.lib
 $(G_TOP_SLICE_LIB) $(G_TOP_SLICE_FAST_LIB) $(G_SLICE_VIEWS)/figures.txt: $(G_TOP_SLICE_LEF) ;
 
-.PHONY: g1000-src synth-top-g1000 place-top-g1000 cts-top-g1000 route-top-g1000 finish-top-g1000 \
+.PHONY: synth-top-g1000 place-top-g1000 cts-top-g1000 route-top-g1000 finish-top-g1000 \
   report-top-g1000 top-g1000-all
-
-$(G_TOP_SRC)/design.json: $(ECO1_PATCH) $(ECO3_PATCH) designs/$(G_TOP).json scripts/eco_design.py $(TOP_FILES) \
-    $(wildcard tb/*.sv tb/*.svh tb/models/*.sv tests/unit/* tests/xcheck/*)
-	rm -rf $(G_TOP_SRC)
-	mkdir -p $(G_TOP_SRC)
-	cp -r --parents rtl tb tests/unit tests/xcheck $(G_TOP_SRC)/
-	patch -p1 -s -d $(G_TOP_SRC) < $(ECO1_PATCH)
-	patch -p1 -s -d $(G_TOP_SRC) < $(ECO3_PATCH)
-	$(PYTHON) scripts/eco_design.py designs/$(G_TOP).json --prefix $(G_TOP_SRC) --out $@
-
-g1000-src: $(G_TOP_SRC)/design.json
 
 $(G_TOP_PIN_ORDER): scripts/top_pin_order.py doc/interface.rst
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/top_pin_order.py --out $@
 
 # Synthesis with the slices as black boxes
-G_TOP_FILES = $(shell $(PYTHON) scripts/flow_design_files.py $(G_TOP_SRC)/design.json)
-$(G_TOP_DIR)/synth/inputs.sha: $(G_TOP_SRC)/design.json $(G_TOP_SLICE_LIB) FORCE
+G_TOP_FILES = $(shell $(PYTHON) scripts/flow_design_files.py $(SRC)/$(G_TOP).json)
+$(G_TOP_DIR)/synth/inputs.sha: $(SRC)/design.sha $(G_TOP_SLICE_LIB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(G_TOP_SRC)/design.json $(G_TOP_FILES) $(G_TOP_SDCS) $(G_TOP_SLICE_LIB) $(SYNTH_SCRIPT) \
+	@$(STAMP) $@ $(G_TOP_FILES) $(G_TOP_SDCS) $(G_TOP_SLICE_LIB) $(SYNTH_SCRIPT) \
 	  --setting "$(SYNTH_VERSION)" --setting "$(SLOW_LIBS)" --setting "$(SYNTH_DONT_USE)"
 
 $(G_TOP_NETLIST): $(G_TOP_DIR)/synth/inputs.sha
 	@rm -rf $(@D)/stages $(@D)/figures.txt
-	@$(PYTHON) scripts/flow_design_files.py $(G_TOP_SRC)/design.json > $(@D)/files.f
+	@printf '%s\n' $(G_TOP_FILES) > $(@D)/files.f
 	$(call logged,$(@D)/synth.log,$(call synth_run,$(TOP),$(@D)/files.f,constraints/$(G_TOP).func.sdc,$(@D),$(SLICE)))
 	@$(PYTHON) scripts/synth_cell_report.py $@ --max-slvt-pct $(SLVT_MAX_PCT) > $(@D)/cell_report.txt
 # private, so that the slice's own stages, built as prerequisites, keep theirs
@@ -149,10 +123,10 @@ G_TOP_ENV := FLOW_NETLIST=$(G_TOP_NETLIST) FLOW_SDC=constraints/$(G_TOP).func.sd
   FLOW_SLOW_LIBS='$(SLOW_LIBS) $(G_TOP_SLICE_LIB)' FLOW_FAST_LIBS='$(FAST_LIBS) $(G_TOP_SLICE_FAST_LIB)'
 G_TOP_FLOW := $(G_TOP_SDCS) $(G_TOP_PIN_ORDER) $(G_TOP_SLICE_LEF) $(G_TOP_SLICE_LIB) flow/$(G_TOP)/chains.tcl \
   flow/$(TOP)/setup.tcl $(TOP_REPAIR_SETTINGS)
-$(eval $(call grade_stage,$(G_TOP),$(TOP),floorplan,$(G_TOP_NETLIST),$(G_TOP_FLOW),$(G_TOP_ENV)))
-$(eval $(call grade_stage,$(G_TOP),$(TOP),grid,$(G_TOP_DIR)/floorplan/$(TOP).odb,$(G_TOP_FLOW),$(G_TOP_ENV)))
-$(eval $(call grade_stage,$(G_TOP),$(TOP),place,$(G_TOP_DIR)/grid/$(TOP).odb,$(G_TOP_FLOW),$(G_TOP_ENV)))
-$(eval $(call grade_stage,$(G_TOP),$(TOP),scan,$(G_TOP_DIR)/place/$(TOP).odb,$(G_TOP_FLOW),$(G_TOP_ENV)))
+$(eval $(call release_stage,$(G_TOP),$(TOP),floorplan,$(G_TOP_NETLIST),$(G_TOP_FLOW),$(G_TOP_ENV)))
+$(eval $(call release_stage,$(G_TOP),$(TOP),grid,$(G_TOP_DIR)/floorplan/$(TOP).odb,$(G_TOP_FLOW),$(G_TOP_ENV)))
+$(eval $(call release_stage,$(G_TOP),$(TOP),place,$(G_TOP_DIR)/grid/$(TOP).odb,$(G_TOP_FLOW),$(G_TOP_ENV)))
+$(eval $(call release_stage,$(G_TOP),$(TOP),scan,$(G_TOP_DIR)/place/$(TOP).odb,$(G_TOP_FLOW),$(G_TOP_ENV)))
 $(foreach stage,floorplan grid place scan,$(G_TOP_DIR)/$(stage)/inputs.sha): $(G_TOP_PIN_ORDER) $(G_TOP_SLICE_LEF)
 
 # Slice port budgets at the grade, and the grade slice's clock latency
@@ -166,11 +140,11 @@ $(G_TOP_SLICE_BUDGETS): scripts/slice_budget_table.py scripts/port_budget_check.
 G_TOP_CORNER_FLOW := $(G_TOP_FLOW) $(FAST_LIBS) $(G_TOP_SLICE_FAST_LIB) $(PNR_HOOKS)
 $(G_TOP_DIR)/cts/inputs.sha $(G_TOP_DIR)/route/inputs.sha: $(G_TOP_SLICE_BUDGETS)
 G_TOP_SPARE_FLOW := flow/lib/spares.tcl scripts/spare_sites.py flow/$(TOP_ECO2)/cluster.txt
-$(eval $(call grade_stage,$(G_TOP),$(TOP),cts,$(G_TOP_PLACED).odb,$(G_TOP_CORNER_FLOW) $(G_TOP_BUDGET_FLOW) flow/$(G_TOP)/clock.tcl flow/lib/tree.tcl,$(G_TOP_ENV) $(G_TOP_BUDGET_ENV)))
-$(eval $(call grade_stage,$(G_TOP),$(TOP),spares,$(G_TOP_DIR)/cts/$(TOP).odb,$(G_TOP_FLOW) $(G_TOP_SPARE_FLOW),$(G_TOP_ENV)))
-$(eval $(call grade_stage,$(G_TOP),$(TOP),route,$(G_TOP_DIR)/spares/$(TOP).odb,$(G_TOP_CORNER_FLOW) $(G_TOP_BUDGET_FLOW),$(G_TOP_ENV) $(G_TOP_BUDGET_ENV)))
-$(eval $(call grade_stage,$(G_TOP),$(TOP),route_eco,$(G_TOP_DIR)/route/$(TOP).odb,$(G_TOP_CORNER_FLOW),$(G_TOP_ENV)))
-$(eval $(call grade_stage,$(G_TOP),$(TOP),finish,$(G_TOP_DIR)/route_eco/$(TOP).odb,$(G_TOP_CORNER_FLOW),$(G_TOP_ENV),final))
+$(eval $(call release_stage,$(G_TOP),$(TOP),cts,$(G_TOP_PLACED).odb,$(G_TOP_CORNER_FLOW) $(G_TOP_BUDGET_FLOW) flow/$(G_TOP)/clock.tcl flow/lib/tree.tcl,$(G_TOP_ENV) $(G_TOP_BUDGET_ENV)))
+$(eval $(call release_stage,$(G_TOP),$(TOP),spares,$(G_TOP_DIR)/cts/$(TOP).odb,$(G_TOP_FLOW) $(G_TOP_SPARE_FLOW),$(G_TOP_ENV)))
+$(eval $(call release_stage,$(G_TOP),$(TOP),route,$(G_TOP_DIR)/spares/$(TOP).odb,$(G_TOP_CORNER_FLOW) $(G_TOP_BUDGET_FLOW),$(G_TOP_ENV) $(G_TOP_BUDGET_ENV)))
+$(eval $(call release_stage,$(G_TOP),$(TOP),route_eco,$(G_TOP_DIR)/route/$(TOP).odb,$(G_TOP_CORNER_FLOW),$(G_TOP_ENV)))
+$(eval $(call release_stage,$(G_TOP),$(TOP),finish,$(G_TOP_DIR)/route_eco/$(TOP).odb,$(G_TOP_CORNER_FLOW),$(G_TOP_ENV),final))
 
 # The final GDS, with the grade slice's merged in
 $(G_TOP_FINAL).gds: $(G_TOP_FINAL).odb $(G_SLICE_FINAL).odb scripts/top_gds_merge.py
@@ -275,14 +249,14 @@ port-budgets-g1000: $(G_FLAT_BUDGETS)
 # clk periods every edge lands at 0.8 of one. At 0.990 ns the edges walk
 # through the phases as those of two asynchronous clocks do. bench-1ghz-g1000
 # runs the same bench at 1.000 ns, where run regs misses (signoff/pending).
-G_OWN := OWN_TOP=$(G_TOP_FINAL).v OWN_SLICE=$(G_SLICE_FINAL).v OWN_DESIGN=$(G_TOP_SRC)/design.json \
-  OWN_XCHECK=$(G_TOP_SRC)/tests/xcheck/xcheck_tb.sv OWN_CHAINS=$(G_TOP_DIR)/scan/chains.txt \
+G_OWN := OWN_TOP=$(G_TOP_FINAL).v OWN_SLICE=$(G_SLICE_FINAL).v OWN_DESIGN=$(SRC)/$(G_TOP).json \
+  OWN_XCHECK=$(SRC)/tests/xcheck/xcheck_tb.sv OWN_CHAINS=$(G_TOP_DIR)/scan/chains.txt \
   OWN_SLICE_CHAINS=$(G_SLICE_DIR)/scan/chains.txt
 own-final-g1000: $(G_TOP_FINAL).gds
 	$(MAKE) own-final $(G_OWN) OWN_PERIOD_NS=0.990 OWN_DIR=$(G_TOP_DIR)
 
 bench-1ghz-g1000: $(G_TOP_FINAL).gds
-	bash tools/netlist_bench.sh $(G_TOP_DIR)/bench_1ghz $(G_TOP_FINAL).v $(G_SLICE_FINAL).v $(G_TOP_SRC)/design.json 1.0
+	bash tools/netlist_bench.sh $(G_TOP_DIR)/bench_1ghz $(G_TOP_FINAL).v $(G_SLICE_FINAL).v $(SRC)/$(G_TOP).json 1.0
 .PHONY: bench-1ghz-g1000
 
 # The routed grade from its merged GDS, spares in black
@@ -307,10 +281,11 @@ top-g1000-builds:
 	-$(MAKE) bench-1ghz-g1000
 
 signoff-g1000:
+	$(MAKE) src
 	$(MAKE) slice-g1000-all
 	$(MAKE) -j2 signoff-$(G_SLICE) top-g1000-builds
 	$(MAKE) signoff-$(G_TOP)
-	$(MAKE) handoff HANDOFF_RELEASE=2.0
+	$(MAKE) handoff HANDOFF_RELEASE=2.1
 
 # IR trial on the placed top at the grade's projected power
 .PHONY: ir-top-g1000

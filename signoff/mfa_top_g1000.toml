@@ -1,7 +1,7 @@
-# Release 2.0: the top at the 1 GHz grade, from release 1.3's RTL (both
-# patches applied to a copy by make g1000-src), with the grade slice's views
+# Release 2.1: the top at the 1 GHz grade, from release 1.4's RTL (the three
+# patches applied to a copy by make src), with the grade slice's views
 include = ["signoff/mfa_top_g1000.limits.toml", "signoff/mfa_top_g1000.common.toml"]
-design = "build/mfa_top_g1000/src/design.json"
+design = "build/src/mfa_top_g1000.json"
 patience = 4
 
 [vars]
