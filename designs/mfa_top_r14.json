@@ -81,11 +81,7 @@
       "+test=sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=regs",
-      "+test=sweep_interval1",
-      "+test=sweep_drain",
-      "+test=sweep_interval2",
-      "+test=reset_valids"
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

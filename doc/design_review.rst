@@ -770,3 +770,124 @@ cases that the plan named itself are X1 (the kept eligibility budget), X3
      - Rounded to the nearest 5 ps, and later replaced by the rebudget from
        flat timing.
      - ``make port-budgets-g1000``
+
+Review of the release 1.4 repair
+--------------------------------
+
+The repair of release 1.4 (specification, section "Release 1.4: arrivals
+beside the sweep, and valids in reset") was reviewed from the two faults and
+the RTL by a reader who had no part in it, before the layouts that count. The
+reader worked the frame packer's turn against every stage-two state, ran a
+unit bench of ``mfa_frame_packer`` of its own for 100,000 cycles a setting
+(a sweep in every cycle, random arrivals, debug reads and back-pressure),
+checked every other arbiter and turn of the RTL for the same cause, and every
+top-level output against ``rst_n``. The bench runs were written from the
+faults' descriptions by another engineer, who reported Y10 and Y11. No fault
+was found in the repair; Y2, Y3, Y9 and Y10 are recorded with what covers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - Can any of arrivals, sweep visits and debug reads still starve?
+     - none
+     - No. A cycle in which stage two holds the port needs a slot hit to
+       issue, and a hit never takes the port, so the port is never held two
+       cycles running. An arrival blocked only by the port keeps its turn for
+       one cycle, and the background gets its turn in the next. In the
+       reader's bench with a sweep in every cycle the longest arrival wait
+       was 5 cycles (240 on release 1.3), the longest debug wait 3 and the
+       longest sweep wait 6.
+     - bench runs ``sweep_interval1``, ``sweep_drain``, ``sweep_interval2``
+   * - Y2
+     - With the close queue held back, an arrival blocked by close room while
+       the port is free still hands the turn over, and the sweep, which needs
+       close room too, tends to take each freed entry. With ``close_ready``
+       high one cycle in ten the reader measured arrival waits of 134 to 275
+       cycles (84 to 95 if the turn passed only when the background could
+       have issued).
+     - low
+     - Kept: both are bounded by the back-pressure, sweep hits run at most 8
+       in a row, and sweeps stop closing once the partial frames are gone.
+       The tighter condition adds a compare to the turn's input and is not
+       needed for the faults.
+     - listed here
+   * - Y3
+     - The repair rests on stage two never holding the port two cycles
+       running; a later stage-two state that did would reopen the starving.
+     - low
+     - The packer's comment states it. No assertion holds it in the slice's
+       unit bench.
+     - bench runs ``sweep_*``
+   * - Y4
+     - Does a turn handed over without a grant occur elsewhere?
+     - none
+     - No. The packer's victim round robin, the pair merges' far-side turns,
+       the frame and free merges' turns, the copy allocator's three turns and
+       the refcount engine's record and park pointers each move only on a
+       grant that was taken. The fixed priorities (debug before sweep, the
+       bitmap clear, the refcount events and releases, the output FIFO, the
+       splitter, column control) hold nothing back for ever.
+     - none needed
+   * - Y5
+     - Are other outputs active while ``rst_n`` is low?
+     - none
+     - The readies were gated already and the seven valids are now. Data
+       outputs mean nothing without valid, and ``scan_out`` carries test data.
+       ``apb_pready`` takes ``apb_presetn``'s synchronizer; ``apb_pslverr``
+       and ``apb_prdata`` are sampled only with it.
+     - bench run ``reset_valids``
+   * - Y6
+     - The gate in ``scan_mode`` and shift.
+     - none
+     - In ``scan_mode`` the synchronizer's output follows the ``rst_n`` pin,
+       so the gate is redundant there. It adds a path from ``rst_n`` to the
+       valids in ``scan_mode``, which case analysis closes in func and bist
+       as for the readies.
+     - sign-off checks ``constrained``, ``exceptions``
+   * - Y7
+     - The merges' handshakes with ``frame_ready`` and ``free*_ready`` are
+       not gated, so for up to three edges they pop words that the receivers
+       never saw.
+     - none
+     - Everything they change is cleared by their own reset at the third
+       edge and the slices' at the fourth, and the credit counts return to 8.
+     - bench run ``reset_valids`` (the run continues after each reset)
+   * - Y8
+     - The valids' paths to the ports gain an AND gate, and the
+       synchronizer's output now spans the whole south edge.
+     - low
+     - Timed by the layouts.
+     - sign-off check ``slack``; ``make flat-timing-r14``,
+       ``port-budgets-r14``
+   * - Y9
+     - The merge's unit bench ties ``sync_rst_n`` to ``rst_n`` and never
+       exercises the gate.
+     - low
+     - Kept; only the chip bench covers the rule.
+     - bench run ``reset_valids``
+   * - Y10
+     - The bench's per-edge check of the ports in reset skips the first four
+       edges (``RESET_GRACE``), where release 1.3's valids were high.
+     - low
+     - Kept in the shared monitor; run ``reset_valids`` checks from the
+       first edge on.
+     - bench run ``reset_valids``
+   * - Y11
+     - No row of "Where requests meet" said how arriving cells and sweep
+       visits share the port.
+     - low
+     - Row added to the interface specification.
+     - bench runs ``sweep_*``
+   * - Y12
+     - Comments and names of the first draft: the merge's comment said the
+       merges leave reset late and named ready inputs, and ``_q`` named
+       outputs that are not flops here.
+     - low
+     - Reworded and renamed before the layouts that count.
+     - none needed

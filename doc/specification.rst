@@ -994,9 +994,12 @@ output, as the ready outputs do, so every valid is low from the first edge
 after ``rst_n`` falls. What the merges do in the edges before their own
 reset is cleared with them.
 
-The repair and its four bench runs (``sweep_interval1``, ``sweep_drain``,
+The repair and its four bench cases (``sweep_interval1``, ``sweep_drain``,
 ``sweep_interval2``, ``reset_valids``) stand as a third patch after those of
-releases 1.1 and 1.3. Each run fails on release 1.3's RTL (``make
+releases 1.1 and 1.3. The top's bench runs the three sweep cases after its
+run ``sweep`` and ``reset_valids`` after its run ``resets``, since the
+sign-off takes at most twelve runs, and the slice's bench runs the sweep
+cases on their own. Each case fails on release 1.3's RTL (``make
 eco4-tests-before``) and passes on release 1.4's. Both levels are laid out
 again from the patched RTL at 850 MHz as ``mfa_slice_r14`` and
 ``mfa_top_r14``, with the 1 GHz grade's flow structure: the spare clusters

@@ -124,7 +124,49 @@ diff --git a/tb/mfa_tb.sv b/tb/mfa_tb.sv
  
      function automatic void finish_run();
        $display("run %s: %0d arrivals, %0d frame descriptors, %0d copies, %0d free words, %0d queues compared, %0d cycles",
-@@ -152,6 +153,10 @@
+@@ -131,7 +132,9 @@
+       $finish;
+     endfunction
+ 
+-    task automatic run(string name);
++    // Model and receivers as at the start of a run, also between the parts
++    // of a run
++    task automatic restart();
+       for (int key = 0; key < 2048; key++) begin
+         queues[key].used = 1'b0;
+       end
+@@ -139,19 +142,39 @@
+       model_forget_eligibility();
+       receivers_reset();
+       receivers_open();
++    endtask
++
++    task automatic run(string name);
++      restart();
+       case (name)
+         "workload":   test_workload();
+         "elig":       test_elig();
+         "bist":       test_bist();
+         "bist_fault": test_bist_fault();
+-        "resets":     test_resets();
++        "resets": begin
++          test_resets();
++          restart();
++          test_reset_valids();
++        end
+         "collisions": test_collisions();
+         "cases":      test_cases();
+         "stress":     test_stress();
+-        "sweep":      test_sweep();
++        "sweep": begin
++          test_sweep();
++          restart();
++          test_sweep_interval1();
++          restart();
++          test_sweep_drain();
++          restart();
++          test_sweep_interval2();
++        end
          "random":     test_random();
          "regs":       test_regs();
          "records":    test_records();
