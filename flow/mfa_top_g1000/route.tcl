@@ -11,6 +11,27 @@ flow_read_stage_at $build_root/spares/$top.odb $corners
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_wire_estimates
+
+# Data outputs of clk
+# In the flat design the slices' registers join the mean clock arrival, which
+# then comes earlier, and every output budget ends earlier with it: 22.3 ps at
+# SS for elig_ready, whose flat arrival through the reset synchronizer's
+# output also came 8 ps later than here. That output missed flat setup by
+# 15.2 ps while this repair read +15.1 ps. The repairs in this session take
+# each output budget 30 ps shorter, by sourcing the port budgets again.
+set output_budget_shift 30
+set core_outside [at_mean_arrival clk]
+rename set_output_delay sdc_set_output_delay
+proc set_output_delay {args} {
+  set max [lsearch -exact $args -max]
+  if {$max >= 0} {
+    lset args $max+1 [expr {[lindex $args $max+1] + $::output_budget_shift}]
+  }
+  sdc_set_output_delay {*}$args
+}
+source [file dirname $::env(FLOW_SDC)]/mfa_top_g1000.ports.sdc
+rename set_output_delay {}
+rename sdc_set_output_delay set_output_delay
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
