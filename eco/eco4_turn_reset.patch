@@ -135,7 +135,7 @@ diff --git a/tb/mfa_tb.sv b/tb/mfa_tb.sv
        for (int key = 0; key < 2048; key++) begin
          queues[key].used = 1'b0;
        end
-@@ -139,19 +142,39 @@
+@@ -139,19 +142,44 @@
        model_forget_eligibility();
        receivers_reset();
        receivers_open();
@@ -149,12 +149,17 @@ diff --git a/tb/mfa_tb.sv b/tb/mfa_tb.sv
          "bist":       test_bist();
          "bist_fault": test_bist_fault();
 -        "resets":     test_resets();
+-        "collisions": test_collisions();
 +        "resets": begin
 +          test_resets();
 +          restart();
 +          test_reset_valids();
 +        end
-         "collisions": test_collisions();
++        "collisions": begin
++          test_collisions();
++          restart();
++          test_slot_train();
++        end
          "cases":      test_cases();
          "stress":     test_stress();
 -        "sweep":      test_sweep();
@@ -174,6 +179,7 @@ diff --git a/tb/mfa_tb.sv b/tb/mfa_tb.sv
 +        "sweep_drain":     test_sweep_drain();
 +        "sweep_interval2": test_sweep_interval2();
 +        "reset_valids":    test_reset_valids();
++        "slot_train":      test_slot_train();
          default:      fail($sformatf("unknown test %s", name));
        endcase
        finish_run();
@@ -600,6 +606,61 @@ diff --git a/tb/mfa_tb_sweep_tests.svh b/tb/mfa_tb_sweep_tests.svh
 +  compare_queues("reset_valids end", 8);
 +  drain_all("reset_valids drain");
 +endtask
+diff --git a/tb/mfa_tb_tests.svh b/tb/mfa_tb_tests.svh
+--- a/tb/mfa_tb_tests.svh
++++ b/tb/mfa_tb_tests.svh
+@@ -1045,6 +1045,51 @@
+   compare_queues("collisions drained", 8);
+ endtask
+ 
++// Eight-cell frames from queues held in the packer's slots, past sequence 4 in
++// slot 0 first and then in slots 1 to 11. The sweep is off, so every queue
++// keeps its slot until the drain.
++task automatic test_slot_train();
++  logic [63:0] slot_set [8][12];
++  logic [10:0] key;
++
++  power_on(1'b1, 1'b1, 64'hFFFF_FFFF_FFFF_FFFF);
++  for (int slice = 0; slice < 8; slice++) begin
++    for (int q = 0; q < 12; q++) begin
++      slot_set[slice][q] = set_in_slice(slice, 3'(q), 3);
++    end
++  end
++
++  // One queue per slice in slot 0
++  for (int c = 0; c < 52; c++) begin
++    for (int slice = 0; slice < 8; slice += 2) begin
++      send_pair(slot_set[slice][0], 3'd0, slot_set[slice + 1][0], 3'd0);
++    end
++  end
++  settle("slot train");
++  for (int slice = 0; slice < 8; slice++) begin
++    key = queue_key(slot_set[slice][0], 3'd0);
++    check_queue(key, "slot train");
++    if (queues[key].seq_number != 6 || queues[key].count != 4) begin
++      fail($sformatf("slot train: model of queue %03h at sequence %0d count %0d, not 6 and 4",
++                     key, queues[key].seq_number, queues[key].count));
++    end
++  end
++
++  // Slots 1 to 11, taken in order by their first cells
++  for (int c = 0; c < 52; c++) begin
++    for (int q = 0; q < 12; q++) begin
++      for (int slice = 0; slice < 8; slice += 2) begin
++        send_pair(slot_set[slice][q], 3'(q), slot_set[slice + 1][q], 3'(q));
++      end
++    end
++  end
++  settle("slot fill");
++  check_idle("slot fill");
++  compare_queues("slot fill", 8);
++  drain_all("slot drain");
++  compare_queues("slot drained", 8);
++endtask
++
+ task automatic test_cases();
+   int          expected_index;
+   int          number;
 diff --git a/tests/unit/merge_tb.sv b/tests/unit/merge_tb.sv
 --- a/tests/unit/merge_tb.sv
 +++ b/tests/unit/merge_tb.sv
