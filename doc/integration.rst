@@ -11,19 +11,19 @@ tester. Both levels are signed off at SS, TT and FF in the modes ``func``,
 the interface specification, and this page gives what the chip needs around
 that.
 
-These notes describe release 1.3, which adds the sticky bit
-``STATUS.credit_err`` for a receiver that returns more than 8 credits and
-moves the ``ID`` revision to 03. It went in as a metal-only ECO on the routed
-top of release 1.2, built from that release's spare cells, so the slice and
-every base layer of the top are release 1.2's. Release 1.2 added the clusters
-of spare cells to both levels, and release 1.1 the read-only register
-``UCAST_CREDITS`` (0x01C) as an ECO on the routed top of release 1.0. Every
-change kept the outline, ports, pins, pin order, the clock tree (the two new
-flops of 1.3 aside) and the M8 and M9 supply mesh of release 1.0, so a chip
-floorplanned around release 1.0 takes release 1.3 unchanged. The hand-off
-views (``make handoff``) come from the 1.3 top's database and the 1.2
-slice's, and the figures below are from the clean run of release 1.3 (record
-``eco3_credit_err``) unless a section names an earlier release. While
+These notes describe release 1.4. It has the function of release 1.3
+(``UCAST_CREDITS`` at 0x01C, the sticky bit ``STATUS.credit_err``, ``ID``
+revision 03) with two repairs: arrivals keep moving beside a sweep that asks
+for the SRAM port in every cycle, and every valid output is low from the
+first edge after ``rst_n`` falls. Both levels were laid out again from RTL,
+with the clusters of spare cells placed in the flow. The outline, ports,
+pins, pin order, bumps and M9 straps are those of release 1.0, so a chip
+floorplanned around release 1.0 takes release 1.4 unchanged. Inside the
+block the M8 straps now come every 12.5 um, and the clock tree, the chains
+and the spare clusters are new. The hand-off views (``make handoff``) come
+from the 1.4 databases, and the figures below are from the clean run of
+release 1.4 (record ``r14_turn_reset``) unless a section names an earlier
+release. While
 bring-up software looks for a stopped unicast lane, ``UCAST_CREDITS`` shows
 each lane's credit count as the block holds it, and ``STATUS.credit_err``
 whether a receiver has returned a credit too many since the bit was last
@@ -372,21 +372,17 @@ timed with 35 ps of setup and 8 ps of hold uncertainty on both, which must
 cover the chip's jitter at the pins.
 
 The block has its own clock tree. At SS, the top's registers sit on average
-483.9 ps behind the ``clk`` pin, with 36.3 ps of skew among them, and the
-registers on port paths sit within 10.7 ps of that mean (release 1.1's clean
-run, record ``eco1_ucast_credits``; release 1.0 read 478.6, 36.2 and 10.7 ps).
-The ECO kept every cell of the tree. The mean still moved by 5.3 ps, because
-the incremental route reroutes nets beside the tree and can touch its wires
-(1,488 nets were rerouted in all). The slices' trees are balanced to the top's
-registers by delay buffers in the top's tree. Because the port
-budgets count from this mean arrival, the chip must clock its own registers on
-these interfaces at the same time, treating the ``clk`` pin as having 483.9 ps
-of insertion at SS. Any skew between the chip's registers and the block's mean
+467.7 ps behind the ``clk`` pin, with 40.9 ps of skew among them, and the
+registers on port paths sit within 19.1 ps of that mean. The slices' trees
+are balanced to the top's registers by delay buffers in the top's tree.
+Because the port budgets count from this mean arrival, the chip must clock
+its own registers on these interfaces at the same time, treating the ``clk``
+pin as having 467.7 ps of insertion at SS. Any skew between the chip's registers and the block's mean
 comes out of the budgets above. The hand-off Liberty views time the ports of
 the routed top at each corner for the chip's own timing.
 
-The worst slew at any clock pin in flat timing of the chip is 117.0 ps at SS
-and 106.2 ps at FF, against the library's 320 ps (release 1.1's clean run).
+The worst slew at any clock pin in flat timing of the chip is 101.4 ps at SS
+and 77.2 ps at FF, against the library's 320 ps.
 
 Resets
 ------
@@ -595,15 +591,14 @@ slices each bring their own to the 164 scan ports:
      - ``apb_pclk``
    * - 35:1
      - top chains 1 to 35
-     - 367 to 369 (chains 1 and 23 hold the two flops of release 1.3)
+     - 366 to 370
      - ``clk``
    * - 36 + 16s + i
      - chain i (0 to 15) of slice s (0 to 7)
      - 378 or 379
      - ``clk``
 
-The top's chains hold 12,939 flops (12,937 before release 1.3) and each
-slice's 6,060. The longest chain
+The top's chains hold 12,939 flops and each slice's 6,060. The longest chain
 has 379 flops, so a full load takes 379 shift cycles, 3.79 us at 100 MHz.
 
 .. list-table::
@@ -634,12 +629,9 @@ timed modes.
 The scan stage of each level writes its chain list, flop by flop from the scan
 input to the scan output. Each flop drives the next one's scan input from its
 QN output, since the kit's scan flops have no Q, so a pattern generator should
-take the chains from the netlist rather than from the lists alone. Release
-1.3 stitches ``credit_lost`` into chain 23 and ``credit_err`` into chain 1,
-which each gain one flop and one inversion, and the hand-off's chain lists
-(``mfa_top.chains.txt``, ``mfa_slice.chains.txt``) hold them in place. A shift
-through all 164 chains of the final netlists passes against those lists
-(record ``eco3_credit_err``).
+take the chains from the netlist rather than from the lists alone. A shift
+through all 164 chains of the final netlists passes against the hand-off's
+chain lists (``mfa_top.chains.txt``, ``mfa_slice.chains.txt``).
 
 Hand-off views
 --------------
@@ -687,17 +679,15 @@ one.
    * - port budgets
      - ``mfa_slice``
      - the slice pins' budgets as numbers, for flat timing of the chip. In
-       flat timing of the release 1.3 layout every slice pin is inside its
-       budgets in ``func`` and ``bist``, as in release 1.2 (record
-       ``eco3_credit_err``).
+       flat timing of the release 1.4 layout every slice pin is inside its
+       budgets in ``func`` and ``bist``.
    * - chain lists (``mfa_top.chains.txt``, ``mfa_slice.chains.txt``)
      - ``mfa_top``, ``mfa_slice``
      - the flops of each chain from scan input to scan output (see Scan)
    * - spare-cell list (``mfa_top.spares.tsv``, ``mfa_slice.spares.tsv``)
      - ``mfa_top``, ``mfa_slice``
      - planning a metal-only ECO: every spare and tie cell with its cell,
-       place, orientation, centre, tie net, cluster and, at the top, whether
-       release 1.3 used it (see Spare cells)
+       place, orientation, centre, tie net and cluster (see Spare cells)
    * - check report
      - all
      - the checks of the views against the routed design
@@ -734,8 +724,9 @@ A cluster holds two ``SDFHx1`` scan flops, an ``ICGx1`` clock gate,
 ``INVx1``, ``INVx3``, ``BUFx2`` (two at the top), ``BUFx4``, ``NAND2x1``,
 ``NOR2x1``, ``XOR2x1``, ``XNOR2x1``, ``AOI21x1``, ``OAI21x1`` and
 ``AO22x1``, all RVT, with every input tied low through one of the cluster's
-two ``TIELOx1`` cells and every output open. The slice has 30 clusters and
-the top 62, one of them in a channel with its own taps. The specification's
+two ``TIELOx1`` cells and every output open. The slice has 29 clusters and
+the top 66, of which the three at the crossings of the row and column
+channels have taps of their own. No spare is used in release 1.4. The specification's
 section "Release 1.2: spare cells" gives the mix, the reach and how far a fix
 can reach at SS.
 
@@ -758,9 +749,6 @@ Each level's spare-cell list in the hand-off has one line per cell:
      - the nets on the spare's inputs (``spare_cNN_tie_J_low``), or ``-``
    * - ``cluster``
      - the cluster number
-   * - ``used``
-     - at the top, ``yes`` for the 19 spares that the release 1.3 fix took
-       (their inputs are on its nets) and ``no`` for the rest
 
 A slice's list is in the slice's own coordinates; a slice cell's place in the
 chip follows from the instance's placement in the top's DEF. To plan a fix,
@@ -773,10 +761,9 @@ clock pin joins a leaf net of its domain's tree, and hold is timed again; for
 scan the flop either stays off the chains or is stitched into a chain of its
 domain, which makes that chain one longer and inverts it once more, so the
 chain list and the test patterns change. The project's sign-off of such a fix
-keeps the base layers with the frozen check's ``base_layers``. Release 1.3 is such a fix: it took 19 spares of the top, among them the last
-``AO22x1`` and ``NOR2x1`` within 25 um of the unicast lane counts, so a later
-fix there reaches about 40 um for those types (specification, section
-"Spares after the fix").
+keeps the base layers with the frozen check's ``base_layers``. A list of a
+release built by such a fix adds a column ``used``, which marks the spares
+that the fix took.
 
 Estimates and unchecked items
 -----------------------------
@@ -803,29 +790,30 @@ part of the design:
 * The simulations of the routed netlists (bench, March test, reset and scan
   shift) run without delays, so they judge function only. Timing rests on
   flat timing and the sign-off command.
-* In the clean rebuild's sign-off runs the bench catches 28 of 30 mutants of
-  the top and 26 of 30 of the slice, and 20 of 20 and 19 of 20 of the control
-  draws. The run records *Top mutants and bench sequences* and *Slice mutants
-  and the workload run* give the reasoning that leaves each survivor. Top
-  mutants 1 and 22 show only after a clock edge with ``scan_en`` high outside
-  shift mode, which the specification leaves undefined. Slice mutant 21 is
-  caught since by the slice's run ``records`` (27 of 30). Slice mutants 26, 28,
-  29 and control 109 change no outcome that the specification bounds.
+* In release 1.4's sign-off runs the bench catches 28 of 30 mutants of the
+  top and 27 of 30 of the slice, and 20 of 20 and 19 of 20 of the control
+  draws. Top mutants 1 and 23 change nothing at the ports: the first is
+  equivalent, since stage two of the packer selects one slot at a time, and
+  the second leaves a stale vector in an eligibility replica through a reset,
+  where no frame can close until a new vector has replaced it (record
+  ``r14_turn_reset``). Slice mutants 26, 28, 29 and control 109 change no
+  outcome that the specification bounds (record *Slice mutants and the
+  workload run*).
 
 The 1 GHz grade
 ---------------
 
-Release 2.0 is the same block at 1 GHz (``mfa_top_g1000`` with
-``mfa_slice_g1000``). Its outline, ports, pin order, pins and bump positions
-are those above, so a chip floorplanned around release 1.3 takes it
-unchanged. What differs for the chip:
+Release 2.1 is the same block at 1 GHz (``mfa_top_g1000`` with
+``mfa_slice_g1000``), built from release 1.4's RTL. Its outline, ports, pin
+order, pins and bump positions are those above, so a chip floorplanned around
+release 1.4 takes it unchanged. What differs for the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-     - Release 2.0
+     - Release 1.4
+     - Release 2.1
    * - ``clk`` in ``func`` and ``bist``
      - 1,176 ps
      - 1,000 ps
@@ -842,20 +830,17 @@ unchanged. What differs for the chip:
      - 640 ps
      - 640 ps (325 ps)
    * - top's registers behind the ``clk`` pin at SS
-     - 484.8 ps
-     - 491.2 ps (40.4 ps of skew, 14.6 ps at the port registers)
+     - 467.7 ps
+     - 485.9 ps (33.4 ps of skew, 11.7 ps at the port registers)
    * - power on the workload
-     - 154.7 mW
-     - 182.5 mW
+     - 153.5 mW
+     - 181.9 mW
    * - static drop at the top (share 2.5%)
-     - 1.97%
+     - 1.38%
      - 1.63%
-   * - M8 straps of the mesh
-     - every 25 um
-     - every 12.5 um
 
 The chip's neighbours on the south edge run at the same 1 GHz clock. The
 early budgets stay 0 ps, the APB and scan ports keep 30% of their 10 ns
 clocks, and the resets stay asynchronous. The hand-off views of the grade
-come from ``make handoff HANDOFF_RELEASE=2.0`` into ``build/handoff-2.0/``,
+come from ``make handoff HANDOFF_RELEASE=2.1`` into ``build/handoff-2.1/``,
 with the grade's chain and spare lists.

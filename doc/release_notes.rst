@@ -1,6 +1,55 @@
 Lydney-MFA release notes
 ========================
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1 GHz speed grade of release 1.4, built with the flows,
+constraints and limits of release 2.0 from release 1.4's patched RTL. The
+grade's route stage takes each output budget 30 ps shorter in its repairs,
+because flat timing of the first build missed by 15.2 ps at ``elig_ready``,
+whose reset gating now shares the synchronizer's output with the seven
+valids. One uninterrupted
+``make signoff-g1000`` of commit f07ce16 from an empty build folder ended in
+SIGNOFF PASS on ``mfa_slice_g1000`` (28 passed, +30.2 ps setup, +12.6 ps
+hold) and SIGNOFF OPEN on ``mfa_top_g1000`` (25 passed, +15.3 ps setup and
++10.9 ps hold by the slice views), with flat timing at +16.0 ps setup and
++13.4 ps hold and every check of the hand-off passing. The top's bench,
+coverage, mutants and gatesim stay open at the locked bench's run ``regs``,
+as in release 2.0 (record ``r14_turn_reset``).
+
+Release 1.4
+-----------
+
+Release 1.4 repairs two faults of release 1.3. Arrivals that missed the frame
+packer's slots could wait for ever while the sweep asked for the SRAM port in
+every cycle (``CTRL.drain``, ``SWEEP.interval`` 1, and interval 2 in step with
+the visits), so partial frames stayed open and ``STATUS.idle`` never rose
+during a drain. The seven valid outputs stayed high for three edges after
+``rst_n`` was asserted, and each such edge spent a receiver's credit. The
+packer now hands the turn to the sweep only after an arrival has issued or
+found the port free, and the valids take the reset synchronizer's output. The
+ports, registers (``ID`` still reads 0x4D46_4103), pin order, outline,
+floorplan, constraints and limits are release 1.3's.
+
+The repair and four bench cases are a third patch after those of releases
+1.1 and 1.3. Each case fails on release 1.3's RTL. Both levels were laid out
+again from the patched RTL, as ``mfa_slice_r14`` and ``mfa_top_r14``, with the
+spare clusters placed in the flow after the clock tree and the M8 straps at
+12.5 um, so the metal-only ECO stages of releases 1.1 to 1.3 are no longer
+built. They run at commit 53c7fa2.
+
+One uninterrupted ``make signoff`` of commit 3beb363 from an empty build
+folder took 5,978 s and ended in SIGNOFF PASS on ``mfa_slice_r14`` (28
+passed) and ``mfa_top_r14`` (29 passed), record ``r14_turn_reset``. The slice
+meets at +101.2 ps setup and +12.7 ps hold, the top by the slice views at
++46.6 and +13.6 ps, and flat timing of the chip at +45.5 ps setup at SS and
++13.2 ps hold at FF, with every slice pin inside its port budget. Power on
+the workload is 18.25 mW a slice and 153.5 mW in all, and the static drop
+0.17% in the slice and 1.38% at the top. The top's bench catches 28 of 30
+mutants and 20 of 20 in control logic, and both survivors change nothing at
+the ports (record ``r14_turn_reset``). The hand-off views pass every check.
+
 Release 2.0
 -----------
 
@@ -605,7 +654,9 @@ Known limitations
 Earlier results
 ---------------
 
-Releases 1.0, 1.1 and 1.2 stay buildable and keep their own sign-off targets.
+Releases 1.0 to 1.3 and 2.0 build and sign off at commit 53c7fa2 (``make
+signoff``, ``make signoff-earlier`` and ``make signoff-g1000``), whose tree
+holds their ECO stages and the grade's RTL of release 1.3.
 Release 1.1 added the read-only register ``UCAST_CREDITS`` (record
 ``eco1_ucast_credits``) and release 1.2 the spare clusters of both levels
 (record ``eco2_spare_cells``). The bench and the function of release 1.2 are
@@ -634,7 +685,7 @@ from one uninterrupted ``make signoff`` of commit c8a06e7 from an empty build
 folder (record ``eco2_spare_cells``), the release 1.1 column from that of
 commit 5d8ceb0 (record ``eco1_ucast_credits``), and the release 1.0 column
 from the clean rebuild of commit cc5fc2d (record ``clean_rebuild``). The
-README gives release 1.3's figures beside the same targets.
+section below gives release 1.3's and 2.0's figures beside the same targets.
 
 .. list-table::
    :header-rows: 1
@@ -818,4 +869,166 @@ README gives release 1.3's figures beside the same targets.
      - 34.0 s
      - 26.8 s
      - 26.8 s
+     - top sign-off run
+
+Results of releases 1.3 and 2.0
+-------------------------------
+
+The release 1.3 column comes from the clean ``make signoff`` of commit
+2ee5f26 (record ``eco3_credit_err``), and the release 2.0 column from the
+clean ``make signoff-g1000`` of commit e013f89 (record
+``g1000_speed_grade``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3 (2ee5f26)
+     - Release 2.0 (e013f89)
+     - Run
+   * - Arrivals a cycle, sustained
+     - at least 2.0
+     - 2.00
+     - 2.00
+     - bench run ``workload``, RTL and routed netlists
+   * - Copies a cycle, sustained
+     - at least 4.0
+     - 4.00
+     - 4.00
+     - bench run ``workload``, RTL and routed netlists
+   * - Eligibility change to first copy
+     - at most 10 cycles
+     - 8
+     - 8
+     - bench runs ``workload`` and ``elig``
+   * - March C- on all 32 macros, top-level netlist
+     - at most 12,000 cycles
+     - 5,129
+     - 5,129
+     - bench run ``bist`` on the routed netlists (``make own-final``)
+   * - One gate on each functional SRAM path and the update loop
+     - 1
+     - 1 on every path of all 32 macros
+     - 1 on every path of all 32 macros
+     - ``scripts/one_gate_check.py`` on the routed netlists
+   * - Bench runs on the routed netlists
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12 at 0.990 ns; 11 of 12 at 1.000 ns, where run ``regs`` misses (open)
+     - ``make own-final``, ``own-final-eco1``, ``own-final-eco2``, ``own-final-eco3``
+   * - Control outputs after reset, four-state
+     - none unknown
+     - 0 in 3,000 cycles (``ID`` 0x4D46_4103)
+     - 0 in 3,000 cycles (``ID`` 0x4D46_4103)
+     - ``tools/xcheck.sh`` on the routed netlists
+   * - Scan shift through every chain of the routed top
+     - all 164 chains
+     - 164 of 164 (chains 1 and 23 one flop longer; 602 tied spare flops off the chains)
+     - 164 of 164 (602 tied spare flops off the chains)
+     - ``scripts/scan_shift_check.py``
+   * - Slice setup and hold, extracted, every mode, SS, TT and FF
+     - 0 ps
+     - +103.9 ps setup, +12.5 ps hold (the 1.2 slice)
+     - +37.6 ps setup, +12.6 ps hold
+     - slice sign-off run
+   * - Top setup and hold by the slice views
+     - 0 ps
+     - +19.0 ps setup, +10.6 ps hold
+     - +13.8 ps setup, +7.5 ps hold
+     - top sign-off run
+   * - Worst path that the ECO added, routed, SS
+     - 0 ps
+     - +120.5 ps setup, +28.7 ps hold at FF, through the fix (+62.8 and +24.4 ps at global route; a flag set in the return's own cycle missed by 271.8 ps)
+     - not an ECO: both levels built from RTL
+     - ``make eco1-all``, ``eco3-all`` (records ``eco1_ucast_credits``, ``eco3_credit_err``)
+   * - Flat setup and hold, extracted, func, bist and shift, SS and FF
+     - 0 ps
+     - +42.6 ps setup (func SS), +9.2 ps hold (func FF)
+     - +30.3 ps setup (func SS), +12.4 ps hold (func FF), +9.0 ps hold in shift at FF
+     - ``make flat-timing``, ``flat-timing-eco1``, ``flat-timing-eco2``, ``flat-timing-eco3``
+   * - Slew at every clock pin, flat, every mode, SS and FF
+     - the library's 320 ps (the SDC sets none)
+     - 117.0 ps at SS, 106.2 ps at FF
+     - 110.8 ps at SS, 89.4 ps at FF
+     - ``make flat-timing``, ``flat-timing-eco1``, ``flat-timing-eco2``, ``flat-timing-eco3``
+   * - Slice port budgets against the chip, SS and FF
+     - every pin within its budget
+     - every pin in func and bist, as in 1.2
+     - every pin in func and bist, against the 1 GHz budgets (closest group the arrival outputs, 592.7 of 630 ps)
+     - ``make port-budgets``, ``port-budgets-eco1``, ``port-budgets-eco2``, ``port-budgets-eco3``
+   * - Frozen layout after the ECO
+     - ports, pins, pin order, outline, placement, clock tree, M8 and M9 unchanged
+     - all kept, base layers too (logic changes with the function); 0 cells added, removed, moved or resized; 70 nets rerouted (57 changed by the fix)
+     - not an ECO
+     - sign-off check ``frozen`` (goals of 1.1: 400, 230, 0, 0 and 1,700; of 1.2: slice 480, 0, 0, 0 and 250, top 1,061, 0, 0, 0 and 1,300; of 1.3: 0, 0, 0, 0 and 150)
+   * - Spare cells, share of the level's placed cells
+     - near 1 to 2%
+     - 19 of the top's 930 spares used, from 12 clusters, and one freed cell; the 1,054 spare and tie cells stay
+     - slice 30 clusters, 420 spares and 60 ties (1.7%); top 61 clusters, 915 spares and 122 ties (1.4%); none used
+     - ``make check-spares-slice``, ``check-spares-top``, ``check-spares-eco3``
+   * - Reach from every standard cell to a spare of each type
+     - 20 um slice, 25 um top (the specification's spare plan)
+     - unused spares 41.4 um (24.2 um before the fix); the last ``AO22x1`` and ``NOR2x1`` near the lane counts are used
+     - 19.60 um slice, 23.87 um top
+     - ``make check-spares-slice``, ``check-spares-top``, ``check-spares-eco3``
+   * - Clock insertion and skew at the registers, SS
+     - port-register skew as the sign-off's clocks check bounds it
+     - slice as in 1.2; top 484.8 ps insertion, 36.3 ps skew, 10.7 ps at the port registers
+     - slice 210.6 ps insertion, 34.4 ps skew, 28.1 ps at the port registers; top 491.2 ps, 40.4 ps and 14.6 ps
+     - sign-off runs
+   * - Static IR drop
+     - 0.5% slice, 2.5% top
+     - 0.17% slice, 1.97% top
+     - 0.20% slice, 1.63% top (M8 straps every 12.5 um)
+     - sign-off runs
+   * - Power on the workload
+     -
+     - 18.4 mW a slice, 154.7 mW in all
+     - 21.66 mW a slice, 182.5 mW in all
+     - sign-off runs
+   * - Routing
+     - no overflow, no DRC
+     - 0 router markers, sign-off DRC clean on the windows it draws
+     - 0 router markers, sign-off DRC clean on the windows it draws
+     - layout stages, sign-off runs
+   * - Outline
+     - at most 10,132 um2 slice, 121,396 um2 top
+     - unchanged
+     - unchanged (10,131.6 um2 slice, 121,395.4 um2 top)
+     - sign-off runs (goals)
+   * - Slice cells
+     - plan 24,000, limit 48,000
+     - the 1.2 slice
+     - 23,039 synthesized, 28,347 placed with the spares
+     - slice sign-off run
+   * - Top cells
+     - plan 41,000, limit 82,000
+     - 40,970 counted by sign-off (41,030 synthesized), 72,067 placed (unchanged)
+     - 44,206 counted by sign-off (44,506 synthesized), 74,451 placed with the spares; 228,206 in all levels
+     - top sign-off run
+   * - Scan chains
+     - at most 400 flops
+     - top 36 x at most 369; chains 1 and 23 take the two new flops (368 and 369)
+     - slice 16 x at most 379, top 36 x at most 370
+     - ``make check-final-slice``, ``check-final-top``, ``check-final-eco1``, ``check-final-slice-eco2``, ``check-final-top-eco2``, ``check-final-eco3``
+   * - SLVT share of the final netlists
+     - at most 35%
+     - slice 0.2%, top 3.9%
+     - slice 2.5%, top 7.0%
+     - ``scripts/synth_cell_report.py``
+   * - Mutants caught (all, control)
+     - 26 of 30, 14 of 20
+     - top 28 of 30 and 20 of 20 on the patched RTL; 14 of 14 hand-written mutants of the new logic (``make eco3-mutants``, in the clean build of e013f89)
+     - slice 27 of 30, 18 of 20; top open at 1.000 ns (run ``regs``), release 1.3's 28 of 30 and 20 of 20 on the same RTL
+     - sign-off runs (records ``top_mutants_bench``, ``slice_mutants_bench``)
+   * - Coverage, lines and branches
+     - 90%
+     - top 99.2% and 98.6%
+     - top open at 1.000 ns (run ``regs``), release 1.3's 99.2% and 98.6% on the same RTL
+     - sign-off runs
+   * - Bench runs, all twelve, simulated time in the RTL
+     - 40 s (the sign-off's note)
+     - 28.4 s
+     - not judged at 1.000 ns (run ``regs`` stops at cycle 26,363)
      - top sign-off run

@@ -1008,7 +1008,10 @@ row and column channels, and the M8 straps at 12.5 um. The 850 MHz
 constraints and the top's 20 ps of hold padding on the data inputs are
 release 1.0's. The ECO stages of releases 1.1 to 1.3 are no longer part of
 the build. The 1 GHz grade is built from the same patched RTL as release
-2.1, with the flows and constraints of release 2.0.
+2.1, with the flows and constraints of release 2.0. Its route stage takes
+each output budget 30 ps shorter in its repairs, because flat timing, where
+the slices' registers pull the mean clock arrival earlier, ends the budgets
+about 22 ps sooner than the top's own timing.
 
 Release 2.0: 1 GHz speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -498,3 +498,63 @@ worst of SS and FF.
      - 0
      - 
      - ``g1000_speed_grade``
+   * - release 1.4, development build of the e0ddf5f scripts (RTL comments as drafted)
+     - both
+     - slice SIGNOFF PASS ``mfa_slice_r14`` (28); top to flat timing and own checks
+     - flat +45.5
+     - 0
+     - flat +13.2
+     - 0
+     - 0
+     - 
+     - ``r14_turn_reset``
+   * - release 1.4, clean ``make signoff`` and ``signoff-g1000`` of e0ddf5f
+     - both
+     - stopped: CI's design check failed on 16 bench runs (at most 12)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_turn_reset``
+   * - release 1.4, clean ``make signoff`` of 3beb363
+     - both
+     - SIGNOFF PASS ``mfa_slice_r14`` (28), ``mfa_top_r14`` (29), hand-off
+     - +101.2 slice, +46.6 top (views); flat +45.5
+     - 0
+     - +12.7 slice, +13.6 top; flat +13.2
+     - 0
+     - 0
+     - top 70,755 placed cells; slice 27,690
+     - ``r14_turn_reset``
+   * - release 2.1, clean ``make signoff-g1000`` of 3beb363
+     - both
+     - SIGNOFF PASS ``mfa_slice_g1000`` (28); flat timing failed at ``elig_ready``
+     - flat -15.2
+     - -15.2
+     - flat +13.6
+     - 0
+     - 0
+     - 
+     - ``r14_turn_reset``
+   * - release 2.1, the route stage of f07ce16 on that build's layouts
+     - top
+     - route to flat timing and port budgets
+     - +23.0 (layout); flat +16.0
+     - 0
+     - flat +13.4
+     - 0
+     - 0
+     - 
+     - ``r14_turn_reset``
+   * - release 2.1, clean ``make signoff-g1000`` of f07ce16
+     - both
+     - SIGNOFF PASS ``mfa_slice_g1000`` (28); SIGNOFF OPEN ``mfa_top_g1000`` (25 passed; bench, coverage, mutants, gatesim open at run ``regs``); hand-off
+     - +30.2 slice, +15.3 top (views); flat +16.0
+     - 0
+     - +12.6 slice, +10.9 top; flat +13.4
+     - 0
+     - 0
+     - top 75,790 placed cells; slice 27,760
+     - ``r14_turn_reset``

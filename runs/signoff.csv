@@ -29,6 +29,36 @@ mfa_slice_eco2,setup_slack_ns,0.103852
 mfa_slice_eco2,synth_cells,22836
 mfa_slice_eco2,timed_endpoints,37445
 mfa_slice_eco2,wire_length_um,173233
+mfa_slice_g1000,bench_arrivals_per_cycle,2
+mfa_slice_g1000,bench_copies_per_cycle,4
+mfa_slice_g1000,bench_elig_to_copy_cycles,8
+mfa_slice_g1000,cell_area_um2,4420.77
+mfa_slice_g1000,core_area_um2,9701.42
+mfa_slice_g1000,die_area_um2,10131.6
+mfa_slice_g1000,excepted_endpoints,0
+mfa_slice_g1000,exceptions,2
+mfa_slice_g1000,hold_slack_ns,0.01264
+mfa_slice_g1000,period_ns,1
+mfa_slice_g1000,power_mw,21.5794
+mfa_slice_g1000,setup_slack_ns,0.030215
+mfa_slice_g1000,synth_cells,23041
+mfa_slice_g1000,timed_endpoints,37451
+mfa_slice_g1000,wire_length_um,167420
+mfa_slice_r14,bench_arrivals_per_cycle,2
+mfa_slice_r14,bench_copies_per_cycle,4
+mfa_slice_r14,bench_elig_to_copy_cycles,8
+mfa_slice_r14,cell_area_um2,4394.95
+mfa_slice_r14,core_area_um2,9701.42
+mfa_slice_r14,die_area_um2,10131.6
+mfa_slice_r14,excepted_endpoints,0
+mfa_slice_r14,exceptions,2
+mfa_slice_r14,hold_slack_ns,0.012712
+mfa_slice_r14,period_ns,1.176
+mfa_slice_r14,power_mw,18.2454
+mfa_slice_r14,setup_slack_ns,0.101166
+mfa_slice_r14,synth_cells,22831
+mfa_slice_r14,timed_endpoints,37455
+mfa_slice_r14,wire_length_um,172736
 mfa_top,bench_arrivals_per_cycle,2
 mfa_top,bench_bist_cycles,5129
 mfa_top,bench_copies_per_cycle,4
@@ -97,35 +127,37 @@ mfa_top_eco3,setup_slack_ns,0.018972
 mfa_top_eco3,synth_cells,41030
 mfa_top_eco3,timed_endpoints,82207
 mfa_top_eco3,wire_length_um,1.21892e+06
-mfa_slice_g1000,bench_arrivals_per_cycle,2
-mfa_slice_g1000,bench_copies_per_cycle,4
-mfa_slice_g1000,bench_elig_to_copy_cycles,8
-mfa_slice_g1000,cell_area_um2,4442.98
-mfa_slice_g1000,core_area_um2,9701.42
-mfa_slice_g1000,die_area_um2,10131.6
-mfa_slice_g1000,excepted_endpoints,0
-mfa_slice_g1000,exceptions,2
-mfa_slice_g1000,hold_slack_ns,0.01262
-mfa_slice_g1000,period_ns,1
-mfa_slice_g1000,power_mw,21.658
-mfa_slice_g1000,setup_slack_ns,0.037609
-mfa_slice_g1000,synth_cells,23039
-mfa_slice_g1000,timed_endpoints,37455
-mfa_slice_g1000,wire_length_um,170438
 mfa_top_g1000,bench_arrivals_per_cycle,2
 mfa_top_g1000,bench_bist_cycles,5129
 mfa_top_g1000,bench_copies_per_cycle,4
 mfa_top_g1000,bench_elig_to_copy_cycles,8
-mfa_top_g1000,cell_area_um2,10395.9
+mfa_top_g1000,cell_area_um2,10574.1
 mfa_top_g1000,core_area_um2,120676
 mfa_top_g1000,die_area_um2,121395
 mfa_top_g1000,excepted_endpoints,372
 mfa_top_g1000,exceptions,16
-mfa_top_g1000,hold_slack_ns,0.007524
+mfa_top_g1000,hold_slack_ns,0.01091
 mfa_top_g1000,max_delays_ns,1
 mfa_top_g1000,period_ns,1
-mfa_top_g1000,power_mw,182.47
-mfa_top_g1000,setup_slack_ns,0.013837
-mfa_top_g1000,synth_cells,44506
-mfa_top_g1000,timed_endpoints,82193
-mfa_top_g1000,wire_length_um,1.26545e+06
+mfa_top_g1000,power_mw,181.924
+mfa_top_g1000,setup_slack_ns,0.015276
+mfa_top_g1000,synth_cells,44207
+mfa_top_g1000,timed_endpoints,82204
+mfa_top_g1000,wire_length_um,1.26397e+06
+mfa_top_r14,bench_arrivals_per_cycle,2
+mfa_top_r14,bench_bist_cycles,5129
+mfa_top_r14,bench_copies_per_cycle,4
+mfa_top_r14,bench_elig_to_copy_cycles,8
+mfa_top_r14,cell_area_um2,10019.4
+mfa_top_r14,core_area_um2,120676
+mfa_top_r14,die_area_um2,121395
+mfa_top_r14,excepted_endpoints,372
+mfa_top_r14,exceptions,16
+mfa_top_r14,hold_slack_ns,0.013582
+mfa_top_r14,max_delays_ns,1.176
+mfa_top_r14,period_ns,1.176
+mfa_top_r14,power_mw,153.486
+mfa_top_r14,setup_slack_ns,0.046595
+mfa_top_r14,synth_cells,41159
+mfa_top_r14,timed_endpoints,82195
+mfa_top_r14,wire_length_um,1.24371e+06
