@@ -49,6 +49,9 @@ the workload is 18.25 mW a slice and 153.5 mW in all, and the static drop
 0.17% in the slice and 1.38% at the top. The top's bench catches 28 of 30
 mutants and 20 of 20 in control logic, and both survivors change nothing at
 the ports (record ``r14_turn_reset``). The hand-off views pass every check.
+``signoff run --release`` on the same layouts, with a bench part added to
+run ``collisions`` after the counting run, passed on ``mfa_slice_r14`` (29
+passed) and ``mfa_top_r14`` (30 passed, record 19 of 19).
 
 Release 2.0
 -----------

@@ -558,3 +558,13 @@ worst of SS and FF.
      - 0
      - top 75,790 placed cells; slice 27,760
      - ``r14_turn_reset``
+   * - release 1.4, ``--release`` in the clean run's build of 3beb363 with the bench of 6abcb8a
+     - both
+     - SIGNOFF PASS ``mfa_slice_r14`` (29), ``mfa_top_r14`` (30, record 19 of 19)
+     - +101.2 slice, +46.6 top
+     - 0
+     - +12.7 slice, +13.6 top
+     - 
+     - 0
+     - 
+     - ``r14_turn_reset``

@@ -243,6 +243,21 @@ on two controls that drop bit 2 of a held slot's own sequence (slot 0 and slot
 11: ``frame 10101: key 771 count 8 class 0 sequence 0, expected ... sequence
 4``). No sequential equivalence proof of the packer was run.
 
+In the counting run's build, after ``make src`` took the bench of commit
+6abcb8a (the RTL unchanged), ``signoff run --release`` passed on both levels
+with the layouts of the counting run:
+
+.. code-block:: text
+
+   SIGNOFF PASS mfa_slice_r14: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mfa_top_r14: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's coverage stayed at 99.2% of lines and 98.6% of branches, the
+mutants at 28 of 30 (survivors 1 and 23) and 20 of 20, and the RTL bench took
+30.5 s of simulation. The twelve runs passed on the routed netlists with
+that bench too.
+
 What went unchecked
 -------------------
 
@@ -252,3 +267,6 @@ layouts. The ECO stages of releases 1.1 to 1.3 were not run on this commit.
 The merge's unit bench ties ``sync_rst_n`` to ``rst_n`` and does not exercise
 the gate (design review, Y9). ``ID`` still reads 0x4D46_4103, so software
 cannot tell release 1.4 from 1.3 by it.
+
+CI (``.ci/run`` from a clean clone with an empty home folder) passed in
+1,313 s on 3beb363 and in 1,177 s on 0546648, beside the sign-off runs.
