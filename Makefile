@@ -246,7 +246,7 @@ ci-slice: place-slice
 -include flow/mfa_top/eco1.mk
 -include flow/spares.mk
 -include flow/mfa_top/eco3.mk
--include flow/r14.mk
+-include flow/r15.mk
 -include flow/g1000.mk
 include ci.mk
 include handoff.mk

@@ -16,8 +16,8 @@ ci:
 	@echo "CI PASS"
 
 # Function: lock, design description, bench, coverage and mutants of release
-# 1.4's top, lock, design description and bench of its slice, and the lock and
-# design description of the 1 GHz grade, whose function and bench are 1.4's.
+# 1.5's top, lock, design description and bench of its slice, and the lock and
+# design description of the 1 GHz grade, whose function and bench are 1.5's.
 # The ECO releases 1.1 to 1.3 are not built here (see the README).
 ci-function:
 	@mkdir -p $(CI_DIR)
@@ -36,11 +36,11 @@ ci-function:
 # synthesized netlist, which reads the slice's timing views, so those are
 # built first in a make of their own
 ci-flow:
-	$(MAKE) place-slice-r14
+	$(MAKE) place-slice-r15
 	$(PYTHON) scripts/flow_figure_check.py $(R_SLICE_DIR)/scan/figures.txt constraint_gaps=0
-	$(MAKE) check-slice-r14 early-slice-r14 equiv-slice-r14
-	$(MAKE) views-slice-r14
-	$(MAKE) early-top-r14
+	$(MAKE) check-slice-r15 early-slice-r15 equiv-slice-r15
+	$(MAKE) views-slice-r15
+	$(MAKE) early-top-r15
 
 # The same for the 1 GHz grade: its slice through global placement and
 # spares with equivalence and early sign-off, and its top's early sign-off on
@@ -77,7 +77,7 @@ ci-own-faults:
 	@sed 's/\(u_residue.g_macro.u_macro fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' \
 	  $(R_SLICE_PLACED).def > $(CI_DIR)/unmirrored.def
 	@! cmp -s $(CI_DIR)/unmirrored.def $(R_SLICE_PLACED).def
-	@if $(MAKE) check-slice-r14 R_SLICE_CHECK_DEF=$(CI_DIR)/unmirrored.def > $(CI_DIR)/floorplan_fault.log 2>&1; then \
+	@if $(MAKE) check-slice-r15 R_SLICE_CHECK_DEF=$(CI_DIR)/unmirrored.def > $(CI_DIR)/floorplan_fault.log 2>&1; then \
 	  echo "floorplan check passed an unmirrored macro"; exit 1; fi
 	@if $(PYTHON) scripts/synth_cell_report.py $(R_SLICE_NETLIST) --max-slvt-pct 0.01 > /dev/null 2>&1; then \
 	  echo "threshold voltage report passed an SLVT share over its limit"; exit 1; fi
@@ -157,6 +157,8 @@ SIGNOFF_JOBS_mfa_top_eco2 ?= 6
 SIGNOFF_JOBS_mfa_top_eco3 ?= 6
 SIGNOFF_JOBS_mfa_slice_r14 ?= 4
 SIGNOFF_JOBS_mfa_top_r14 ?= 6
+SIGNOFF_JOBS_mfa_slice_r15 ?= 4
+SIGNOFF_JOBS_mfa_top_r15 ?= 6
 SIGNOFF_JOBS_mfa_slice_g1000 ?= 4
 SIGNOFF_JOBS_mfa_top_g1000 ?= 6
 # The sign-off command on one level; its verdict is the last line of
@@ -164,7 +166,7 @@ SIGNOFF_JOBS_mfa_top_g1000 ?= 6
 # check needs the slice's own passing run, and a top run started beside it
 # failed there.
 SIGNOFF_LEVELS := mfa_slice mfa_slice_eco2 mfa_top mfa_top_eco1 mfa_top_eco2 mfa_top_eco3 \
-  mfa_slice_r14 mfa_top_r14 mfa_slice_g1000 mfa_top_g1000
+  mfa_slice_r14 mfa_top_r14 mfa_slice_r15 mfa_top_r15 mfa_slice_g1000 mfa_top_g1000
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
 	@mkdir -p $(BUILD)/signoff

@@ -1,13 +1,13 @@
 # ---------------------------------------------------------------------------
 # Hand-off of both signed-off levels to the chip, in build/handoff/. The
-# release is 1.4, both levels laid out from the patched RTL with their spare
+# release is 1.5, both levels laid out from the patched RTL with their spare
 # cells, with each level's chain list and spare-cell list.
-# HANDOFF_RELEASE=2.1 builds the 1 GHz grade's views into build/handoff-2.1/.
+# HANDOFF_RELEASE=2.2 builds the 1 GHz grade's views into build/handoff-2.2/.
 # The views of releases 1.0 to 1.3 come from their ECO builds, which make
 # signoff no longer runs; HANDOFF_RELEASE=1.3, 1.2, 1.1 or 1.0 builds them
 # into build/handoff-1.3/ and so on from a build folder that holds them.
 
-HANDOFF_RELEASE ?= 1.4
+HANDOFF_RELEASE ?= 1.5
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF := $(BUILD)/handoff-1.0
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
@@ -28,8 +28,8 @@ HANDOFF_SLICE_VIEWS := $(SLICE_ECO2_VIEWS)
 HANDOFF_SPARES := $(HANDOFF)/$(TOP)/$(TOP).spares.tsv $(HANDOFF)/$(SLICE)/$(SLICE).spares.tsv
 HANDOFF_TOP_CHAINS := $(ECO3_CHAINS)
 HANDOFF_TOP_USED := --used $(ECO3_DIR)/eco/used.txt
-else ifeq ($(HANDOFF_RELEASE),2.1)
-HANDOFF := $(BUILD)/handoff-2.1
+else ifeq ($(HANDOFF_RELEASE),2.2)
+HANDOFF := $(BUILD)/handoff-2.2
 HANDOFF_TOP_FINAL := $(G_TOP_FINAL)
 HANDOFF_SLICE_FINAL := $(G_SLICE_FINAL)
 HANDOFF_SLICE_VIEWS := $(G_SLICE_VIEWS)

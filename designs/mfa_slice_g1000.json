@@ -62,7 +62,8 @@
       "+test=records",
       "+test=sweep_interval1",
       "+test=sweep_drain",
-      "+test=sweep_interval2"
+      "+test=sweep_interval2",
+      "+test=bist_start_sweep"
     ],
     "instance": "dut.u_slice0"
   },

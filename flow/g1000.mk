@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# Release 2.1: the 1 GHz speed grade of release 1.4, both levels from RTL to
+# Release 2.2: the 1 GHz speed grade of release 1.5, both levels from RTL to
 # GDS in flows of their own (flow/mfa_slice_g1000, flow/mfa_top_g1000), with
 # the grade's constraints and build folders. Included by the Makefile after
-# the 850 MHz rules and release 1.4's, whose macros and variables it uses.
+# the 850 MHz rules and release 1.5's, whose macros and variables it uses.
 
 # ---------------------------------------------------------------------------
 # Slice
@@ -17,7 +17,7 @@ G_SLICE_FINAL := $(G_SLICE_DIR)/final/$(SLICE)
 .PHONY: synth-slice-g1000 place-slice-g1000 cts-slice-g1000 route-slice-g1000 finish-slice-g1000 \
   views-slice-g1000 slice-g1000-all report-slice-g1000
 
-# Synthesis of release 1.4's slice RTL at the grade's clock
+# Synthesis of release 1.5's slice RTL at the grade's clock
 G_SLICE_FILES = $(shell $(PYTHON) scripts/flow_design_files.py $(SRC)/$(G_SLICE).json)
 $(G_SLICE_DIR)/synth/inputs.sha: $(SRC)/design.sha FORCE
 	@mkdir -p $(@D)
@@ -79,7 +79,7 @@ $(G_SLICE_VIEWS)/$(SLICE).lef: $(G_SLICE_VIEWS)/inputs.sha
 views-slice-g1000: $(G_SLICE_VIEWS)/$(SLICE).lef
 
 # ---------------------------------------------------------------------------
-# Top, on release 1.4's patched copy
+# Top, on release 1.5's patched copy
 
 G_TOP := mfa_top_g1000
 G_TOP_DIR := $(BUILD)/$(G_TOP)
@@ -285,7 +285,7 @@ signoff-g1000:
 	$(MAKE) slice-g1000-all
 	$(MAKE) -j2 signoff-$(G_SLICE) top-g1000-builds
 	$(MAKE) signoff-$(G_TOP)
-	$(MAKE) handoff HANDOFF_RELEASE=2.1
+	$(MAKE) handoff HANDOFF_RELEASE=2.2
 
 # IR trial on the placed top at the grade's projected power
 .PHONY: ir-top-g1000
