@@ -1,6 +1,6 @@
 # mfa_top ECO on the routed top: a repeater at a channel crossing for each
-# long net into a slice pin whose slew is near its limit, and those nets
-# routed again
+# long net into a slice pin whose slew is near its limit, a repeater halfway
+# along any other net with a slow load, and those nets routed again
 
 source flow/mfa_top_g1000/setup.tcl
 source $::env(FLOW_PNR_HOOKS)
@@ -78,6 +78,95 @@ foreach net [$block getNets] {
   }
 }
 flow_figure $stage repeated_pins [llength $candidates]
+
+# Other slow pins
+# Any other input pin that the route stage's repair left over 80% of its
+# limit gets a repeater about halfway along its net. In release 1.5's first
+# build one such pin, at the end of a 220 um net from the row channel down to
+# the south strip, read 297 ps here and 344 ps in sign-off's extraction. The
+# repeater goes to the place outside the slices and the channels' blockages
+# that is nearest to halfway with the least detour, and is legalized with
+# every other cell held. A pin with no such place within a quarter of the
+# net's length of halfway, such as the load of a net along the row channel,
+# takes a repeater at a channel crossing as above, or is reported if no
+# crossing lies between.
+set other_fraction 0.8
+set repeated_pins [lmap candidate $candidates { lindex $candidate 0 }]
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { flow_microns $value }] \
+  core_x0 core_y0 core_x1 core_y1
+set hard_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend hard_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { flow_microns $value }]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend hard_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { flow_microns $value }]
+}
+proc route_eco_free {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 1.0 && $x < $x1 + 1.0 && $y > $y0 - 1.0 && $y < $y1 + 1.0} {
+      return 0
+    }
+  }
+  return 1
+}
+set others {}
+set others_left {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set pin_name [get_full_name $pin]
+  if {[lsearch -exact $repeated_pins $pin_name] >= 0} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $other_fraction * $slew_limit} continue
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set load [[$block findInst [file dirname $pin_name]] findITerm [file tail $pin_name]]
+  lassign [$load getAvgXY] found pin_x pin_y
+  lassign [lmap value [list $driver_x $driver_y $pin_x $pin_y] { flow_microns $value }] driver_x driver_y pin_x pin_y
+  set length [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  set x_low [expr {max(min($driver_x, $pin_x) - 10.0, $core_x0)}]
+  set x_high [expr {min(max($driver_x, $pin_x) + 10.0, $core_x1)}]
+  set y_low [expr {max(min($driver_y, $pin_y) - 10.0, $core_y0)}]
+  set y_high [expr {min(max($driver_y, $pin_y) + 10.0, $core_y1)}]
+  set place ""
+  set best 1e9
+  for {set x $x_low} {$x <= $x_high} {set x [expr {$x + 2.0}]} {
+    for {set y $y_low} {$y <= $y_high} {set y [expr {$y + 2.0}]} {
+      set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set to_pin [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      set cost [expr {abs($to_driver - $to_pin) + $to_driver + $to_pin - $length}]
+      if {$cost < $best && [route_eco_free $x $y $hard_boxes]} {
+        set best $cost
+        set place [list $x $y]
+      }
+    }
+  }
+  if {$place ne "" && $best <= $length / 2.0} {
+    lappend others [list $pin_name $slew $place]
+    continue
+  }
+  set crossing ""
+  foreach x $crossing_x {
+    if {($x - $driver_x) * ($pin_x - $x) <= 0} continue
+    if {$crossing eq "" || abs($x - ($driver_x + $pin_x) / 2) < abs($crossing - ($driver_x + $pin_x) / 2)} {
+      set crossing $x
+    }
+  }
+  if {$crossing ne ""} {
+    lappend candidates [list $pin_name $slew $crossing]
+    puts "route_eco: $pin_name [format %.1f $slew] ps, no free place near halfway, to the crossing at [format %.1f $crossing]"
+  } else {
+    puts "route_eco: $pin_name [format %.1f $slew] ps left, no free place near halfway and no crossing"
+    lappend others_left $pin_name
+  }
+}
+flow_figure $stage other_left_pins [llength $others_left]
 
 # Repeaters
 # Each repeater takes a row of its own in the crossing, with a tap beside it,
@@ -161,6 +250,40 @@ dict for {x names} $new_cells {
     }
   }
 }
+# Repeaters of the other slow pins
+set other_cells {}
+foreach other $others {
+  lassign $other pin_name slew place
+  set pin [get_pins $pin_name]
+  set old_net [get_full_name [get_nets -of_objects $pin]]
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin -location $place \
+    -buffer_name eco_repeater -net_name eco_repeater]
+  lappend other_cells [get_full_name $buffer]
+  lappend touched $old_net [get_full_name [get_nets -of_objects $pin]]
+  puts "route_eco: $pin_name [format %.1f $slew] ps, repeater [get_full_name $buffer] near [format %.1f [lindex $place 0]] [format %.1f [lindex $place 1]]"
+}
+flow_figure $stage other_repeated_pins [llength $other_cells]
+if {[llength $other_cells]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $other_cells [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $other_cells {
+    lassign [[$block findInst $name] getLocation] x y
+    puts "route_eco: $name placed at [format %.3f [flow_microns $x]] [format %.3f [flow_microns $y]]"
+  }
+  foreach other $others {
+    lappend candidates [lrange $other 0 1]
+  }
+}
+
 global_connect
 check_placement -verbose
 flow_check_supplies VDD VSS
@@ -168,7 +291,7 @@ flow_check_supplies VDD VSS
 # Routes of the touched nets
 if {[llength $touched]} {
   global_route -start_incremental
-  foreach name $touched {
+  foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
