@@ -891,3 +891,122 @@ was found in the repair; Y2, Y3, Y9 and Y10 are recorded with what covers them.
      - low
      - Reworded and renamed before the layouts that count.
      - none needed
+
+Review of the release 1.5 repair
+--------------------------------
+
+The repair of release 1.5 (specification, section "Release 1.5: the packer's
+reset at a BIST start") was reviewed from the fault and the RTL by a reader
+who had no part in it, before the layouts that count. The reader walked the
+cycles at the start and the end of a run for every unit that reads an SRAM's
+read data, ran two slice benches of its own at the slice pins (starts against
+a sweep in every cycle, and starts in the middle of traffic) on release 1.4's
+and 1.5's RTL, and ran the one-gate check, the scan shift check and the timing
+of the new pin path on the first layouts. The bench case ``bist_start_sweep``
+was written from the fault's description by another engineer. No fault was
+found in the repair. Z2, Z4, Z5 and Z8 are recorded with what covers them.
+
+In the table, T0 is the first cycle with the ``bist_active`` pin high and T1
+the first with its registered copy high, in which the wrappers pass the test
+data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Does anything in the packer still act on the BIST data at the start?
+     - none
+     - No. In T1 the packer, its close queue and its empty register are in
+       reset, so a push from a sweep visit or arrival issued in T0 is
+       dropped, and the slots and the partial-frame count clear. A write-back
+       in T1 reaches no macro, because the wrappers' address and control
+       muxes are on the test side with no BIST operation. In the reader's
+       bench, 26 of 56 starts closed a frame from the pattern on release
+       1.4 and none on release 1.5.
+     - bench case ``bist_start_sweep``
+   * - Z2
+     - A debug request made three or four cycles before T0 is answered with
+       the live words in T0 or T1, while the pin is already high, which the
+       slice port table's first wording ("while ``bist_active`` is high")
+       did not allow.
+     - low
+     - The slice port table now states the rule by the cycle of the request,
+       and the top's condition on ``bist_active``. At the top the case cannot
+       arise, because the register file completes a ``DBG_QUEUE`` write only
+       with its answer and waits 8 cycles before the start.
+     - the reader's slice bench; no chip-level case can produce it
+   * - Z3
+     - At the end of a run, can a visit read the March data left in the
+       residue and queue-state macros?
+     - none
+     - No. The packer is still in reset in the first cycle after the copy
+       falls. From then the skid buffer stays in reset and the sweep and
+       debug visits wait until the clear has written all 256 words, which
+       it does back to back.
+     - bench case ``bist_start_sweep`` (traffic after the last run)
+   * - Z4
+     - The write-data selects of the bitmap update unit and the record
+       banks take ``bist_active`` through a register, so in T1 a macro's
+       write data is not yet the looped-back pattern.
+     - low
+     - Safe because the BIST controller raises ``bist_valid`` a cycle after
+       ``bist_active``. The slice port table now says so.
+     - bench runs ``bist``, ``bist_fault``
+   * - Z5
+     - The record banks are protected only by the start check: a bank read
+       issued in T0 would load the release registers from the pattern in
+       T1, and ``init`` does not clear them. Started in the middle of
+       traffic at the slice pins, the reader's bench saw one free word from
+       a record that March had overwritten.
+     - low
+     - Kept. At the top the start needs every slice idle or clearing, and
+       between the check and T0 nothing can enter a hand-off: the lanes are
+       held, no debug read is outstanding, and sweep visits find no partial
+       frame. The slice port table now states the condition.
+     - the start check (bench runs ``bist`` and ``regs``); no bench
+       assertion looks inside the slices, since the same bench runs on the
+       netlists
+   * - Z6
+     - The one-gate rule for the macro paths.
+     - none
+     - Holds. The front reset is not a ``bist_*`` register, so the new gate
+       on the debug words is no test gate. The check passes on the
+       synthesized slice.
+     - ``scripts/one_gate_check.py`` (CI and the own checks)
+   * - Z7
+     - Scan and ``scan_mode``.
+     - none
+     - The slice's resets reach its flops through the scan flops
+       ``reset_n`` and ``front_reset_n``; the repair only adds the
+       ``bist_active`` pin register to the front reset's input cone.
+     - scan shift check, sign-off checks ``crossings``, ``constrained``
+   * - Z8
+     - The arrival skid buffer now enters reset in T1, so a cell taken at
+       the slice pins from T-1 to T1 would be lost (T0 to T2 before).
+     - low
+     - Not reachable at the top, where the lanes are held and the
+       dispatcher is empty before the start. The slice port table states
+       the condition.
+     - bench runs ``bist``, ``regs``
+   * - Z9
+     - A refused start.
+     - none
+     - The pin never rises for a refused start, so the front reset does
+       not change then. Outside a run it is the inverse of the copy, as
+       before.
+     - bench runs ``regs``, ``bist``
+   * - Z10
+     - The bench case places each start by holding ``apb_pclk`` high before
+       the write, because with ``clk`` at 1.0 or 1.25 ns the APB grid never
+       drifts and a plain wait reaches only 2 of the 16 sweep phases. A
+       start in the same cycle as a debug read cannot be made through APB.
+     - low
+     - Kept. The clock keeps its period and only its high phase is
+       stretched, which the asynchronous APB domain allows. The same-cycle
+       debug read is covered by the reader's slice bench only.
+     - bench case ``bist_start_sweep``

@@ -894,9 +894,9 @@ on both sides, so each slice input has a two-entry skid buffer.
    * - ``dbg_rsp_valid``
      - out
      - 1
-     - one-cycle response, at most 16 cycles after the request. While
-       ``bist_active`` is high or the slice clears its queue state, the
-       response carries zero words
+     - one-cycle response, at most 16 cycles after the request. A request
+       made while ``bist_active`` is high or while the slice clears its queue
+       state is answered with zero words
    * - ``dbg_rsp_state``
      - out
      - 32
@@ -917,7 +917,10 @@ on both sides, so each slice input has a two-entry skid buffer.
    * - ``bist_active``
      - in
      - 1
-     - selects the test side of every SRAM mux
+     - selects the test side of every SRAM mux. The top raises it only while
+       the slice reports ``dbg_idle`` or ``dbg_init_busy``, with ``arr_valid`` low from three cycles
+       before and no debug request in the four cycles before, and raises
+       ``bist_valid`` no earlier than the next cycle
    * - ``bist_valid``
      - in
      - 1

@@ -458,7 +458,11 @@ die margins beside the slices are placement blockages, so no cell pulls a far
 net sideways into a channel. The far slice of column 2 takes its scan inputs
 over 290 um of row channel from the west strip, too far for one buffer, so a
 routed ECO stage puts a repeater for each such net, with a tap, in rows cut
-out of the blockage where the row channel crosses a column channel.
+out of the blockage where the row channel crosses a column channel. From
+release 1.5 the same stage also puts a repeater about halfway along any other
+net whose load the route stage's repair left over 80% of its slew limit, in
+the free place nearest to halfway outside the slices and channels, because
+sign-off's extraction reads such slews up to a sixth higher than the flow's.
 
 Final outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1012,6 +1016,39 @@ the build. The 1 GHz grade is built from the same patched RTL as release
 each output budget 30 ps shorter in its repairs, because flat timing, where
 the slices' registers pull the mean clock arrival earlier, ends the budgets
 about 22 ps sooner than the top's own timing.
+
+Release 1.5: the packer's reset at a BIST start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 repairs one fault of release 1.4's RTL. Its function, ports,
+registers (``ID`` still reads 0x4D46_4103), pin order, memories, outline,
+floorplan, constraints and limits are release 1.4's.
+
+The slice registers ``bist_active`` at its pin, and that copy
+(``bist_active_q``) switches the SRAM wrappers to the test side. The frame
+packer and the arrival skid buffer are reset by the front reset, a register
+of its own that now takes the pin as well as its copy, so it is low from the
+same cycle as the wrappers' select. A sweep visit or debug read issued in the
+cycle before the start reaches stage two while the packer is in reset. The
+close queue and the slots then clear instead of taking a frame made from the
+BIST pattern, and the debug answer carries zero words, as the slice port
+table promises while ``bist_active`` is high. The front reset still rises
+one cycle after ``bist_active_q`` falls, and the sweep and debug visits wait
+for the clear, so the March data left in the macros is never read. The front
+reset stays a plain register to keep the one-gate rule: no gate on a BIST
+signal sits between it and the packer's flops and clock gates.
+
+The repair and its bench case ``bist_start_sweep`` stand as a fourth patch
+after those of releases 1.1, 1.3 and 1.4. The case runs the BIST procedure of
+the integration notes again and again after a first run, with ``SWEEP`` at
+its reset value, the start moved across the sweep interval and traffic on
+both lanes before each start, and checks that nothing leaves the block while
+a run and its clear go on. The top's bench runs it after its run ``bist``,
+and the slice's bench runs it on its own. It fails on release 1.4's RTL
+(``make eco5-tests-before``). Both levels are laid out again from the
+patched RTL at 850 MHz as ``mfa_slice_r15`` and ``mfa_top_r15`` with release
+1.4's layout scripts and settings, and the 1 GHz grade is built from the
+same RTL as release 2.2 with the flows and constraints of release 2.1.
 
 Release 2.0: 1 GHz speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -148,8 +148,13 @@ The BIST data bit ``i`` at address ``a`` is
 Slice
 -----
 
-The frame packer and bitmap update unit form the front of the slice. They hand
-closing frames and empty cells to ``mfa_handoff``:
+The frame packer and bitmap update unit form the front of the slice. The
+packer and the arrival skid buffer take the front reset, a register that is low
+while ``rst_n`` is asserted and from the cycle in which the SRAM wrappers first
+pass the BIST data (the ``bist_active`` pin or its registered copy is high)
+until one cycle after the copy falls. The skid buffer also stays in reset while
+the queue state is cleared. The front hands closing frames and empty cells to
+``mfa_handoff``:
 
 .. list-table::
    :header-rows: 1
