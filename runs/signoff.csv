@@ -59,6 +59,21 @@ mfa_slice_r14,setup_slack_ns,0.101166
 mfa_slice_r14,synth_cells,22831
 mfa_slice_r14,timed_endpoints,37455
 mfa_slice_r14,wire_length_um,172736
+mfa_slice_r15,bench_arrivals_per_cycle,2
+mfa_slice_r15,bench_copies_per_cycle,4
+mfa_slice_r15,bench_elig_to_copy_cycles,8
+mfa_slice_r15,cell_area_um2,4408.22
+mfa_slice_r15,core_area_um2,9701.42
+mfa_slice_r15,die_area_um2,10131.6
+mfa_slice_r15,excepted_endpoints,0
+mfa_slice_r15,exceptions,2
+mfa_slice_r15,hold_slack_ns,0.011048
+mfa_slice_r15,period_ns,1.176
+mfa_slice_r15,power_mw,18.3643
+mfa_slice_r15,setup_slack_ns,0.090896
+mfa_slice_r15,synth_cells,22619
+mfa_slice_r15,timed_endpoints,37435
+mfa_slice_r15,wire_length_um,173366
 mfa_top,bench_arrivals_per_cycle,2
 mfa_top,bench_bist_cycles,5129
 mfa_top,bench_copies_per_cycle,4
@@ -161,3 +176,20 @@ mfa_top_r14,setup_slack_ns,0.046595
 mfa_top_r14,synth_cells,41159
 mfa_top_r14,timed_endpoints,82195
 mfa_top_r14,wire_length_um,1.24371e+06
+mfa_top_r15,bench_arrivals_per_cycle,2
+mfa_top_r15,bench_bist_cycles,5129
+mfa_top_r15,bench_copies_per_cycle,4
+mfa_top_r15,bench_elig_to_copy_cycles,8
+mfa_top_r15,cell_area_um2,10333.7
+mfa_top_r15,core_area_um2,120676
+mfa_top_r15,die_area_um2,121395
+mfa_top_r15,excepted_endpoints,372
+mfa_top_r15,exceptions,16
+mfa_top_r15,hold_slack_ns,0.008899
+mfa_top_r15,max_delays_ns,1.176
+mfa_top_r15,period_ns,1.176
+mfa_top_r15,power_mw,154.54
+mfa_top_r15,setup_slack_ns,0.031216
+mfa_top_r15,synth_cells,41156
+mfa_top_r15,timed_endpoints,82218
+mfa_top_r15,wire_length_um,1.26531e+06
