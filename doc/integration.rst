@@ -11,19 +11,20 @@ tester. Both levels are signed off at SS, TT and FF in the modes ``func``,
 the interface specification, and this page gives what the chip needs around
 that.
 
-These notes describe release 1.4. It has the function of release 1.3
+These notes describe release 1.5. It has the function of release 1.3
 (``UCAST_CREDITS`` at 0x01C, the sticky bit ``STATUS.credit_err``, ``ID``
-revision 03) with two repairs: arrivals keep moving beside a sweep that asks
-for the SRAM port in every cycle, and every valid output is low from the
-first edge after ``rst_n`` falls. Both levels were laid out again from RTL,
-with the clusters of spare cells placed in the flow. The outline, ports,
-pins, pin order, bumps and M9 straps are those of release 1.0, so a chip
-floorplanned around release 1.0 takes release 1.4 unchanged. Inside the
-block the M8 straps now come every 12.5 um, and the clock tree, the chains
-and the spare clusters are new. The hand-off views (``make handoff``) come
-from the 1.4 databases, and the figures below are from the clean run of
-release 1.4 (record ``r14_turn_reset``) unless a section names an earlier
-release. While
+revision 03) with three repairs: arrivals keep moving beside a sweep that
+asks for the SRAM port in every cycle, every valid output is low from the
+first edge after ``rst_n`` falls, and nothing leaves the block when a BIST
+run starts while a sweep visit is in flight. Both levels were laid out again
+from RTL, with the clusters of spare cells placed in the flow. The outline,
+ports, pins, pin order, bumps and M9 straps are those of release 1.0, so a
+chip floorplanned around release 1.0 takes release 1.5 unchanged. Inside the
+block the M8 straps come every 12.5 um, and the clock tree, the chains and
+the spare clusters are those of this layout. The hand-off views (``make
+handoff``) come from the 1.5 databases, and the figures below are from the
+clean run of release 1.5 (record ``r15_bist_start``) unless a section names
+an earlier release. While
 bring-up software looks for a stopped unicast lane, ``UCAST_CREDITS`` shows
 each lane's credit count as the block holds it, and ``STATUS.credit_err``
 whether a receiver has returned a credit too many since the bit was last
@@ -372,17 +373,17 @@ timed with 35 ps of setup and 8 ps of hold uncertainty on both, which must
 cover the chip's jitter at the pins.
 
 The block has its own clock tree. At SS, the top's registers sit on average
-467.7 ps behind the ``clk`` pin, with 40.9 ps of skew among them, and the
-registers on port paths sit within 19.1 ps of that mean. The slices' trees
+476.3 ps behind the ``clk`` pin, with 40.3 ps of skew among them, and the
+registers on port paths sit within 19.4 ps of that mean. The slices' trees
 are balanced to the top's registers by delay buffers in the top's tree.
 Because the port budgets count from this mean arrival, the chip must clock
 its own registers on these interfaces at the same time, treating the ``clk``
-pin as having 467.7 ps of insertion at SS. Any skew between the chip's registers and the block's mean
+pin as having 476.3 ps of insertion at SS. Any skew between the chip's registers and the block's mean
 comes out of the budgets above. The hand-off Liberty views time the ports of
 the routed top at each corner for the chip's own timing.
 
-The worst slew at any clock pin in flat timing of the chip is 101.4 ps at SS
-and 77.2 ps at FF, against the library's 320 ps.
+The worst slew at any clock pin in flat timing of the chip is 114.4 ps at SS
+and 104.2 ps at FF, against the library's 320 ps.
 
 Resets
 ------
@@ -679,7 +680,7 @@ one.
    * - port budgets
      - ``mfa_slice``
      - the slice pins' budgets as numbers, for flat timing of the chip. In
-       flat timing of the release 1.4 layout every slice pin is inside its
+       flat timing of the release 1.5 layout every slice pin is inside its
        budgets in ``func`` and ``bist``.
    * - chain lists (``mfa_top.chains.txt``, ``mfa_slice.chains.txt``)
      - ``mfa_top``, ``mfa_slice``
@@ -724,9 +725,9 @@ A cluster holds two ``SDFHx1`` scan flops, an ``ICGx1`` clock gate,
 ``INVx1``, ``INVx3``, ``BUFx2`` (two at the top), ``BUFx4``, ``NAND2x1``,
 ``NOR2x1``, ``XOR2x1``, ``XNOR2x1``, ``AOI21x1``, ``OAI21x1`` and
 ``AO22x1``, all RVT, with every input tied low through one of the cluster's
-two ``TIELOx1`` cells and every output open. The slice has 29 clusters and
-the top 66, of which the three at the crossings of the row and column
-channels have taps of their own. No spare is used in release 1.4. The specification's
+two ``TIELOx1`` cells and every output open. The slice has 27 clusters and
+the top 59, of which the three at the crossings of the row and column
+channels have taps of their own. No spare is used in release 1.5. The specification's
 section "Release 1.2: spare cells" gives the mix, the reach and how far a fix
 can reach at SS.
 
@@ -790,30 +791,30 @@ part of the design:
 * The simulations of the routed netlists (bench, March test, reset and scan
   shift) run without delays, so they judge function only. Timing rests on
   flat timing and the sign-off command.
-* In release 1.4's sign-off runs the bench catches 28 of 30 mutants of the
-  top and 27 of 30 of the slice, and 20 of 20 and 19 of 20 of the control
+* In release 1.5's sign-off runs the bench catches 28 of 30 mutants of the
+  top and 27 of 30 of the slice, and 19 of 20 of the slice's control
   draws. Top mutants 1 and 23 change nothing at the ports: the first is
   equivalent, since stage two of the packer selects one slot at a time, and
   the second leaves a stale vector in an eligibility replica through a reset,
   where no frame can close until a new vector has replaced it (record
-  ``r14_turn_reset``). Slice mutants 26, 28, 29 and control 109 change no
-  outcome that the specification bounds (record *Slice mutants and the
-  workload run*).
+  ``r14_turn_reset``). Slice mutants 27, 29, 30 and control 109 (26, 28, 29
+  and 109 in release 1.4) change no outcome that the specification bounds
+  (record *Slice mutants and the workload run*).
 
 The 1 GHz grade
 ---------------
 
-Release 2.1 is the same block at 1 GHz (``mfa_top_g1000`` with
-``mfa_slice_g1000``), built from release 1.4's RTL. Its outline, ports, pin
+Release 2.2 is the same block at 1 GHz (``mfa_top_g1000`` with
+``mfa_slice_g1000``), built from release 1.5's RTL. Its outline, ports, pin
 order, pins and bump positions are those above, so a chip floorplanned around
-release 1.4 takes it unchanged. What differs for the chip:
+release 1.5 takes it unchanged. What differs for the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.4
-     - Release 2.1
+     - Release 1.5
+     - Release 2.2
    * - ``clk`` in ``func`` and ``bist``
      - 1,176 ps
      - 1,000 ps
@@ -830,17 +831,17 @@ release 1.4 takes it unchanged. What differs for the chip:
      - 640 ps
      - 640 ps (325 ps)
    * - top's registers behind the ``clk`` pin at SS
-     - 467.7 ps
-     - 485.9 ps (33.4 ps of skew, 11.7 ps at the port registers)
+     - 476.3 ps
+     - 523.0 ps (45.0 ps of skew, 13.3 ps at the port registers)
    * - power on the workload
-     - 153.5 mW
-     - 181.9 mW
+     - 154.5 mW
+     - 183.3 mW
    * - static drop at the top (share 2.5%)
-     - 1.38%
-     - 1.63%
+     - 1.39%
+     - 1.64%
 
 The chip's neighbours on the south edge run at the same 1 GHz clock. The
 early budgets stay 0 ps, the APB and scan ports keep 30% of their 10 ns
 clocks, and the resets stay asynchronous. The hand-off views of the grade
-come from ``make handoff HANDOFF_RELEASE=2.1`` into ``build/handoff-2.1/``,
+come from ``make handoff HANDOFF_RELEASE=2.2`` into ``build/handoff-2.2/``,
 with the grade's chain and spare lists.

@@ -1,6 +1,52 @@
 Lydney-MFA release notes
 ========================
 
+Release 2.2
+-----------
+
+Release 2.2 is the 1 GHz speed grade of release 1.5, built with the flows,
+constraints and limits of release 2.1 from release 1.5's patched RTL. Its
+route ECO puts a repeater on every other net whose load the route stage
+left over 80% of its slew limit, 16 of them in this layout. One
+uninterrupted ``make signoff-g1000`` of commit 8ca5dca from an empty build
+folder ended in SIGNOFF PASS on ``mfa_slice_g1000`` (28 passed, +47.4 ps
+setup, +12.5 ps hold) and SIGNOFF OPEN on ``mfa_top_g1000`` (25 passed; open: bench, coverage, mutants, gatesim, +12.7 ps setup and
++12.8 ps hold by the slice views), with flat timing at +32.6 ps setup and
++8.5 ps hold, and every check of the grade's hand-off passing. The top's bench, coverage, mutants and gatesim stay
+open at the locked bench's run ``regs``, as in releases 2.0 and 2.1 (record
+``r15_bist_start``).
+
+Release 1.5
+-----------
+
+Release 1.5 repairs one fault of release 1.4. A sweep visit or debug read
+that was in the frame packer's second stage when a BIST run started took the
+BIST pattern as a queue's state, so the documented BIST procedure could make
+the block send frame descriptors, copies and free words for cells that were
+never taken, and answer a debug read with test data. The packer now enters
+reset in the same cycle as the SRAM wrappers switch to the test side. The
+ports, registers (``ID`` still reads 0x4D46_4103), pin order, outline,
+floorplan, constraints and limits are release 1.4's.
+
+The repair and its bench case are a fourth patch after those of releases
+1.1, 1.3 and 1.4, and the case fails on release 1.4's RTL. Both levels were
+laid out again from the patched RTL with release 1.4's layout scripts, as
+``mfa_slice_r15`` and ``mfa_top_r15``. The first clean run failed the top's
+slew check on one pin (343.6 ps against 320 ps), so the top's route ECO now
+also repeats every other net whose load the route stage left over 80% of
+its limit.
+
+One uninterrupted ``make signoff`` of commit 8ca5dca from an empty build
+folder took 5,600 s and ended in SIGNOFF PASS on ``mfa_slice_r15`` (28
+passed) and SIGNOFF PASS on ``mfa_top_r15`` (29 passed), record ``r15_bist_start``.
+The slice meets at +90.9 ps setup and +11.0 ps hold, the top by the slice
+views at +31.2 and +8.9 ps, and flat timing of the chip at +14.8 ps
+setup at SS and +11.4 ps hold at FF, with every slice pin inside its port
+budget. Power on the workload is 18.36 mW a slice and 154.5 mW in all,
+and the static drop 0.18% in the slice and 1.39% at the top. The top's
+bench catches 28 of 30 mutants and 20 of 20 in control logic (record
+``r15_bist_start``). The hand-off views pass every check.
+
 Release 2.1
 -----------
 
@@ -872,6 +918,166 @@ section below gives release 1.3's and 2.0's figures beside the same targets.
      - 34.0 s
      - 26.8 s
      - 26.8 s
+     - top sign-off run
+
+Results of releases 1.4 and 2.1
+-------------------------------
+
+The release 1.4 column comes from the clean ``make signoff`` of commit
+3beb363, and the release 2.1 column from the clean ``make signoff-g1000`` of
+commit f07ce16 (record ``r14_turn_reset``). The make targets named there are
+those of the commit, which carried the suffix ``-r14``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4 (3beb363)
+     - Release 2.1 (f07ce16)
+     - Run
+   * - Arrivals a cycle, sustained
+     - at least 2.0
+     - 2.00
+     - 2.00
+     - bench run ``workload``, RTL and routed netlists
+   * - Copies a cycle, sustained
+     - at least 4.0
+     - 4.00
+     - 4.00
+     - bench run ``workload``, RTL and routed netlists
+   * - Eligibility change to first copy
+     - at most 10 cycles
+     - 8
+     - 8
+     - bench runs ``workload`` and ``elig``
+   * - Arrivals beside a sweep in every cycle, and valids in reset
+     - every frame closes within a sweep round, an arrival waits a few cycles,
+       every valid low from the first edge of ``rst_n``
+     - the four cases pass in the bench's runs ``sweep`` and ``resets`` on
+       the RTL and the routed netlists, and fail on release 1.3's RTL
+     - the same at 0.990 ns
+     - sign-off check ``bench``; ``make own-final-r14``,
+       ``eco4-tests-before``
+   * - March C- on all 32 macros, top-level netlist
+     - at most 12,000 cycles
+     - 5,129
+     - 5,129
+     - bench run ``bist`` on the routed netlists
+   * - One gate on each functional SRAM path and the update loop
+     - 1
+     - 1 on every path of all 32 macros
+     - 1 on every path of all 32 macros
+     - ``scripts/one_gate_check.py`` on the routed netlists
+   * - Bench runs on the routed netlists
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12 at 0.990 ns; 11 of 12 at 1.000 ns, where run ``regs`` misses (open)
+     - ``make own-final-r14``, ``own-final-g1000``
+   * - Control outputs after reset, four-state
+     - none unknown
+     - 0 in 3,000 cycles (``ID`` 0x4D46_4103)
+     - 0 in 3,000 cycles (``ID`` 0x4D46_4103)
+     - ``tools/xcheck.sh`` on the routed netlists
+   * - Scan shift through every chain of the routed top
+     - all 164 chains
+     - 164 of 164
+     - 164 of 164
+     - ``scripts/scan_shift_check.py``
+   * - Slice setup and hold, extracted, every mode, SS, TT and FF
+     - 0 ps
+     - +101.2 ps setup, +12.7 ps hold
+     - +30.2 ps setup, +12.6 ps hold
+     - slice sign-off run
+   * - Top setup and hold by the slice views
+     - 0 ps
+     - +46.6 ps setup, +13.6 ps hold
+     - +15.3 ps setup, +10.9 ps hold
+     - top sign-off run
+   * - Flat setup and hold, extracted, func, bist and shift, SS and FF
+     - 0 ps
+     - +45.5 ps setup (func SS), +13.2 ps hold (func FF), +12.8 ps hold in shift at FF
+     - +16.0 ps setup (func SS), +13.4 ps hold (func FF), +11.4 ps hold in shift at FF
+     - ``make flat-timing-r14``, ``flat-timing-g1000``
+   * - Slew at every clock pin, flat, every mode, SS and FF
+     - the library's 320 ps (the SDC sets none)
+     - 101.4 ps at SS, 77.2 ps at FF
+     - 98.5 ps at SS, 87.7 ps at FF
+     - ``make flat-timing-r14``, ``flat-timing-g1000``
+   * - Slice port budgets against the chip, SS and FF
+     - every pin within its budget
+     - every pin in func and bist (closest group the arrival outputs, 652.5 of 740 ps)
+     - every pin in func and bist, against the 1 GHz budgets (closest group the arrival outputs)
+     - ``make port-budgets-r14``, ``port-budgets-g1000``
+   * - Spare cells, share of the level's placed cells
+     - near 1 to 2%
+     - slice 29 clusters, 406 spares and 58 ties (1.7%); top 66 clusters, 990 spares and 132 ties (1.6%); none used
+     - slice 26 clusters, 364 spares and 52 ties (1.5%); top 63 clusters, 945 spares and 126 ties (1.4%); none used
+     - ``make check-spares-slice-r14``, ``check-spares-top-r14`` and the grade's
+   * - Reach from every standard cell to a spare of each type
+     - 20 um slice, 25 um top (the specification's spare plan)
+     - 19.22 um slice, 24.00 um top
+     - 19.33 um slice, 23.84 um top
+     - the same
+   * - Clock insertion and skew at the registers, SS
+     - port-register skew as the sign-off's clocks check bounds it
+     - slice 202.1 ps insertion, 27.9 ps skew, 13.3 ps at the port registers; top 467.7 ps, 40.9 ps and 19.1 ps
+     - slice 208.8 ps insertion, 22.3 ps skew, 14.8 ps at the port registers; top 485.9 ps, 33.4 ps and 11.7 ps
+     - sign-off runs
+   * - Static IR drop
+     - 0.5% slice, 2.5% top
+     - 0.17% slice, 1.38% top (M8 straps every 12.5 um)
+     - 0.20% slice, 1.63% top
+     - sign-off runs
+   * - Power on the workload
+     -
+     - 18.25 mW a slice, 153.5 mW in all
+     - 21.58 mW a slice, 181.9 mW in all
+     - sign-off runs
+   * - Routing
+     - no overflow, no DRC
+     - 0 router markers, sign-off DRC clean on the windows it draws
+     - 0 router markers, sign-off DRC clean on the windows it draws
+     - layout stages, sign-off runs
+   * - Outline
+     - at most 10,132 um2 slice, 121,396 um2 top
+     - unchanged (10,131.6 um2 slice, 121,395.4 um2 top)
+     - unchanged
+     - sign-off runs (goals)
+   * - Slice cells
+     - plan 24,000, limit 48,000
+     - 22,792 counted by sign-off (22,831 synthesized), 27,690 placed with the spares
+     - 23,002 counted by sign-off (23,041 synthesized), 27,760 placed with the spares
+     - slice sign-off run
+   * - Top cells
+     - plan 41,000, limit 82,000
+     - 41,099 counted by sign-off (41,159 synthesized), 70,755 placed with the spares; 223,435 in all levels
+     - 43,904 counted by sign-off (44,207 synthesized), 75,790 placed with the spares; 227,920 in all levels
+     - top sign-off run
+   * - Scan chains
+     - at most 400 flops
+     - slice 16 x at most 379, top 36 x at most 370
+     - slice 16 x at most 379, top 36 x at most 370
+     - ``make check-final-slice-r14``, ``check-final-top-r14`` and the grade's
+   * - SLVT share of the final netlists
+     - at most 35%
+     - slice 0.2%, top 3.9%
+     - slice 0.6%, top 8.3%
+     - ``scripts/synth_cell_report.py``
+   * - Mutants caught (all, control)
+     - 26 of 30, 14 of 20
+     - top 28 of 30 and 20 of 20; slice 27 of 30 and 19 of 20
+     - slice 27 of 30 and 18 of 20; top open at 1.000 ns (run ``regs``)
+     - sign-off runs
+   * - Coverage, lines and branches
+     - 90%
+     - top 99.2% and 98.6%; slice 98.7% and 98.9%
+     - top open at 1.000 ns (run ``regs``)
+     - sign-off runs
+   * - Bench runs, all twelve, simulated time in the RTL
+     - 40 s (the sign-off's note)
+     - 27.3 s
+     - not judged at 1.000 ns (run ``regs`` stops at cycle 26,363)
      - top sign-off run
 
 Results of releases 1.3 and 2.0

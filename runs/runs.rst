@@ -568,3 +568,73 @@ worst of SS and FF.
      - 0
      - 
      - ``r14_turn_reset``
+   * - release 1.5, development build of the b542946 RTL
+     - both
+     - layouts to flat timing and port budgets, both grades
+     - flat +23.7 (850 MHz), +31.6 (1 GHz)
+     - 0
+     - flat +11.4, +8.9
+     - 0
+     - 0
+     - 
+     - ``r15_bist_start``
+   * - release 1.5, clean ``make signoff`` of 8dee3a7
+     - both
+     - SIGNOFF PASS ``mfa_slice_r15`` (28); SIGNOFF FAIL ``mfa_top_r15`` (28 passed; electrical, one pin at 343.6 ps against 320)
+     - +90.9 slice, +31.2 top (views); flat +23.7
+     - 0
+     - +11.0 slice, +8.9 top; flat +11.4
+     - 0
+     - 0
+     - 
+     - ``r15_bist_start``
+   * - release 2.2, clean ``make signoff-g1000`` of 8dee3a7
+     - both
+     - SIGNOFF PASS ``mfa_slice_g1000`` (28); stopped before the top's sign-off (14 pins over 80% of the slew limit in the flow's extraction)
+     - +47.4 slice; flat +31.6
+     - 0
+     - +12.5 slice; flat +8.9
+     - 0
+     - 0
+     - 
+     - ``r15_bist_start``
+   * - release 1.5, ``--release`` on the slice in the clean run's build of 8dee3a7
+     - slice
+     - SIGNOFF PASS ``mfa_slice_r15`` (29)
+     - +90.9
+     - 0
+     - +11.0
+     - 
+     - 0
+     - 
+     - ``r15_bist_start``
+   * - release 1.5 and 2.2, route ECO of 4bdbacf on the development layouts
+     - top
+     - route ECO to sign-off's electrical and slack checks, both grades
+     - +31.2 (850 MHz), +12.7 (1 GHz) (views)
+     - 0
+     - +8.9, +12.8
+     - 
+     - 0
+     - 
+     - ``r15_bist_start``
+   * - release 1.5, clean ``make signoff`` of 8ca5dca
+     - both
+     - SIGNOFF PASS ``mfa_slice_r15`` (28), ``mfa_top_r15`` (29), hand-off
+     - +90.9 slice, +31.2 top (views); flat +14.8
+     - 0
+     - +11.0 slice, +8.9 top; flat +11.4
+     - 0
+     - 0
+     - top 74,508 placed cells; slice 27,477
+     - ``r15_bist_start``
+   * - release 2.2, clean ``make signoff-g1000`` of 8ca5dca
+     - both
+     - SIGNOFF PASS ``mfa_slice_g1000`` (28); SIGNOFF OPEN ``mfa_top_g1000`` (25 passed; bench, coverage, mutants, gatesim open at run ``regs``); hand-off
+     - +47.4 slice, +12.7 top (views); flat +32.6
+     - 0
+     - +12.5 slice, +12.8 top; flat +8.5
+     - 0
+     - 0
+     - top 74,571 placed cells; slice 28,731
+     - ``r15_bist_start``

@@ -32,18 +32,18 @@ mfa_slice_eco2,wire_length_um,173233
 mfa_slice_g1000,bench_arrivals_per_cycle,2
 mfa_slice_g1000,bench_copies_per_cycle,4
 mfa_slice_g1000,bench_elig_to_copy_cycles,8
-mfa_slice_g1000,cell_area_um2,4420.77
+mfa_slice_g1000,cell_area_um2,4541.71
 mfa_slice_g1000,core_area_um2,9701.42
 mfa_slice_g1000,die_area_um2,10131.6
 mfa_slice_g1000,excepted_endpoints,0
 mfa_slice_g1000,exceptions,2
-mfa_slice_g1000,hold_slack_ns,0.01264
+mfa_slice_g1000,hold_slack_ns,0.012488
 mfa_slice_g1000,period_ns,1
-mfa_slice_g1000,power_mw,21.5794
-mfa_slice_g1000,setup_slack_ns,0.030215
-mfa_slice_g1000,synth_cells,23041
-mfa_slice_g1000,timed_endpoints,37451
-mfa_slice_g1000,wire_length_um,167420
+mfa_slice_g1000,power_mw,21.7683
+mfa_slice_g1000,setup_slack_ns,0.047408
+mfa_slice_g1000,synth_cells,22620
+mfa_slice_g1000,timed_endpoints,37439
+mfa_slice_g1000,wire_length_um,171090
 mfa_slice_r14,bench_arrivals_per_cycle,2
 mfa_slice_r14,bench_copies_per_cycle,4
 mfa_slice_r14,bench_elig_to_copy_cycles,8
@@ -146,19 +146,19 @@ mfa_top_g1000,bench_arrivals_per_cycle,2
 mfa_top_g1000,bench_bist_cycles,5129
 mfa_top_g1000,bench_copies_per_cycle,4
 mfa_top_g1000,bench_elig_to_copy_cycles,8
-mfa_top_g1000,cell_area_um2,10574.1
+mfa_top_g1000,cell_area_um2,10461.8
 mfa_top_g1000,core_area_um2,120676
 mfa_top_g1000,die_area_um2,121395
 mfa_top_g1000,excepted_endpoints,372
 mfa_top_g1000,exceptions,16
-mfa_top_g1000,hold_slack_ns,0.01091
+mfa_top_g1000,hold_slack_ns,0.012771
 mfa_top_g1000,max_delays_ns,1
 mfa_top_g1000,period_ns,1
-mfa_top_g1000,power_mw,181.924
-mfa_top_g1000,setup_slack_ns,0.015276
-mfa_top_g1000,synth_cells,44207
-mfa_top_g1000,timed_endpoints,82204
-mfa_top_g1000,wire_length_um,1.26397e+06
+mfa_top_g1000,power_mw,183.318
+mfa_top_g1000,setup_slack_ns,0.012714
+mfa_top_g1000,synth_cells,44124
+mfa_top_g1000,timed_endpoints,82210
+mfa_top_g1000,wire_length_um,1.28675e+06
 mfa_top_r14,bench_arrivals_per_cycle,2
 mfa_top_r14,bench_bist_cycles,5129
 mfa_top_r14,bench_copies_per_cycle,4
