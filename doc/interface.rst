@@ -527,6 +527,10 @@ Where requests meet
    * - ``CTRL.drain`` set while ``SWEEP.interval`` is 0
      - the sweep runs for the drain and stops again when ``CTRL.drain`` is
        cleared
+   * - A sweep visit asked for or under way when a ``SWEEP`` or ``CTRL``
+       write takes effect in the slices
+     - the visit is still made and is judged by the new ``idle_limit`` and
+       ``drain``
    * - A credit return lost on a lane while a write of one to
        ``STATUS.credit_err`` is carried out in ``clk`` cycle C
      - a return lost in cycle C-1 or later leaves the bit set; one lost in
